@@ -1,0 +1,114 @@
+=============================
+Groyne-LDPC interface
+=============================
+
+This is what the block shows at its ports and registers. The function behind it is in the specification
+(Groyne-LDPC decoder: specification). Every output is driven from a register.
+
+Ports
+=====
+
+=================  =====  =====  ==========  ===========================================================
+port               dir    width  clock       meaning
+=================  =====  =====  ==========  ===========================================================
+core_clk           in     1                  core clock, 1.125 GHz
+core_rst_n         in     1      async       core reset, active low, at least 50 ns
+pclk               in     1                  APB clock, 100 MHz, asynchronous to core_clk
+presetn            in     1      async       APB reset, active low, at least 3 pclk cycles
+det_valid          in     1      core_clk    detector beat valid
+det_ready          out    1      core_clk    block takes the beat
+det_llr            in     32     core_clk    eight 4-bit LLRs, LLR k at [4k+3:4k]
+det_lba            in     48     core_clk    sector LBA, sampled with the first beat
+det_last           in     1      core_clk    last beat of a sector (beat 4,608 when well formed)
+grd_valid          out    1      core_clk    grade record valid
+grd_ready          in     1      core_clk    receiver takes the record
+grd_data           out    128    core_clk    grade record
+apb_paddr          in     12     pclk        byte address; bits [1:0] ignored
+apb_psel           in     1      pclk        APB select
+apb_penable        in     1      pclk        APB access phase
+apb_pwrite         in     1      pclk        1 write, 0 read
+apb_pwdata         in     32     pclk        write data
+apb_pstrb          in     4      pclk        byte strobes for registers; the CODE window ignores them
+apb_pprot          in     3      pclk        not used
+apb_prdata         out    32     pclk        read data, 0 on an error
+apb_pready         out    1      pclk        transfer done
+apb_pslverr        out    1      pclk        transfer failed (see below)
+scan_en            in     1      both        scan shift enable; 0 in functional use
+scan_mode          in     1      static      scan mode: holds the synchronized resets inactive
+scan_in            in     16     both        scan chain inputs
+scan_out           out    16     both        scan chain outputs (tied low in the RTL)
+=================  =====  =====  ==========  ===========================================================
+
+Streams
+=======
+
+Both streams transfer in a cycle where valid and ready are 1. A source holds its data while valid is 1 and ready is
+0. The block never drops ``grd_valid`` without a transfer, and ``det_ready`` may rise and fall at any time.
+
+Registers
+=========
+
+Every register lives in the core clock domain, so every access crosses the handshake and takes about four pclk
+cycles. Reads of an address with no register, and writes to one, end with PSLVERR. Writes to read-only fields are
+ignored without an error. Byte strobes apply to the registers. Reset values are those after a core reset.
+
+=========  ===============  ======  =========  ============================================================
+address    name             access  reset      fields
+=========  ===============  ======  =========  ============================================================
+0x000      ID               RO      see field  [31:16] 0x6C64, [15:8] ROWS_PER_CYCLE (64), [7:0] revision
+                                               (0 base, 1 bins)
+0x004      CTRL             RW      0          [0] ENABLE: 1 starts validation; 0 stops taking sectors
+0x008      STATUS           RO      0          [0] ENABLED, [1] CODE_ERROR, [2] BUSY (validation, copy,
+                                               decode, readout or record wait), [3] BUFFER_FULL,
+                                               [4] RECORD_PENDING (grd_valid)
+0x00C      OFFSET           RW      1          [4:0] min-sum offset
+0x010      ITER_LIMIT       RW      16         [7:0] iteration limit, 0 acts as 1
+0x014      LLR_SCALE        RW      2          [3:0] k, posterior = floor(llr x k / 2)
+0x018      STALL_COUNT      RO/W    0          [31:0] pass 1 stall cycles, all sectors; any write clears it
+0x01C      SECTOR_COUNT     RO      0          [31:0] records sent on the grade stream
+0x020      BIN_THRESH       RW      see field  ``bins``: [6:0] T0 (8), [14:8] T1 (16), [22:16] T2 (24).
+                                               ``base``: reads 0, writes ignored
+0x024      WORST_CLEAR      WO      -          any write empties the eight-worst table
+0x040+4l   LAYER_DEGREE[l]  RW*     0          [5:0] degree of layer l, l = 0 to 20
+0x100+16k  WORST[k] word 0  RO      0          lba[31:0] of entry k (0 worst); takes the snapshot
+0x104+16k  WORST word 1     RO      0          [31:16] flips, [15:0] lba[47:32], from the snapshot
+0x108+16k  WORST word 2     RO      0          [31] entry valid, [15:8] status, [7:0] iterations, from the
+                                               snapshot
+0x800+8w   CODE[w] low      RW*     -          entries 3w (bits [15:0]) and 3w+1 ([31:16]), w = 0 to 223
+0x804+8w   CODE[w] high     RW*     -          entry 3w+2 ([15:0]); [31:16] read 0
+=========  ===============  ======  =========  ============================================================
+
+RW* fields can be written only while the decoder is disabled and not busy; other writes end with PSLVERR and
+change nothing. A write to CODE low only loads a staging register; the write to CODE high writes the whole
+64-bit word (staging, high) to the macro. Reads of the CODE window read the macro, under the same condition.
+
+CTRL: writing ENABLE = 1 while disabled and not busy starts validation (STATUS.BUSY during it). It ends with
+ENABLED = 1, or with CODE_ERROR = 1 and ENABLED = 0. A CTRL write while busy and disabled (validating or finishing a
+sector) ends with PSLVERR. Writing ENABLE = 0 clears ENABLED at once; a sector in progress completes.
+
+Where requests meet
+===================
+
+=====================================================  ==========================================================
+case                                                   outcome
+=====================================================  ==========================================================
+APB write to OFFSET, ITER_LIMIT, LLR_SCALE or          takes effect from the next sector taken; the sector
+BIN_THRESH during a decode                             being decoded keeps the values latched when it was taken
+APB write to CODE or LAYER_DEGREE while enabled or     PSLVERR, nothing changes
+busy
+CTRL.ENABLE = 0 during a decode                        the sector completes with its record; no further sector
+                                                       is taken; STATUS.BUSY falls after the record is sent
+A sector arrives while another decodes                 it streams into the input buffer; its first beat waits
+                                                       only while the buffer holds a sector not yet taken
+Grade stream stalled                                   the record waits in its register; the next sector is not
+                                                       taken; the stream stops one sector later
+Eight-worst table updated while software reads         words 1 and 2 come from the snapshot taken by word 0;
+an entry                                               an update in the snapshot's cycle is seen after it
+WORST_CLEAR in the cycle a record enters               the clear wins; the table is empty
+STALL_COUNT write in a stall cycle                     the write wins; the counter reads 0
+Any APB access while the core is in reset              PSLVERR, PRDATA 0
+APB access in the first pclk cycle after core reset    PSLVERR (the core is still seen in reset)
+APB access in the first pclk cycle after presetn       PREADY stays low until the pclk side is out of reset and
+rises                                                  has seen ``ack`` low, then it completes normally
+Detector beat while the core is in reset               not taken (``det_ready`` is 0)
+=====================================================  ==========================================================

@@ -1,0 +1,418 @@
+=====================================
+Groyne-LDPC decoder: specification
+=====================================
+
+Groyne-LDPC decodes the sectors that background media scrub reads back from the disk, and grades how much
+margin each one had. A sector of 36,864 channel LLRs arrives from the read channel's soft detector, is decoded by
+offset min-sum layered decoding of a quasi-cyclic LDPC code, is read out once to count the bits that decoding
+corrected, and leaves as one 128-bit grade record. The block keeps the eight worst records for software. It is one
+flat level, ``groyne``, clocked by ``core_clk`` at 1.125 GHz, with an APB4 port on ``pclk`` for set-up.
+
+The block is built in two revisions from one RTL tree. The base revision (``base``) ships first. The second
+(``bins``) adds margin bins to the readout: each bit's posterior magnitude is compared with three thresholds and
+the three low-bin counts fill the record's reserved field. Both have the same ports, outline, pins and memories.
+
+Ports, registers and the record are tabled in the interface description (Groyne-LDPC interface). This document
+gives the function, the timing rules that the reference model and the testbench depend on, and the physical plan.
+
+Code
+====
+
+The parity-check matrix has 21 layers of 192 rows and 192 block columns of 192 bits each, so a sector is
+192 x 192 = 36,864 bits (a 4 KB sector, metadata and parity). Every nonzero block is a circulant: the 192 x 192
+identity shifted by ``s``. Row ``r`` of a layer meets bit ``(r + s) mod 192`` of each block column that the layer
+holds. The code in service has column weight 3, so there are 576 circulants, and 576 = 21 x 27 + 9 gives nine
+layers of degree 28 and twelve of degree 27.
+
+The supported family, which the decoder checks when it is enabled (see `Code description`_):
+
+* 21 layers, each of degree (number of circulants) 2 to 32;
+* every column and every shift below 192;
+* no column twice in one layer.
+
+Any code of the family decodes correctly. The column weight is not checked; the iteration then simply has
+``3 x sum(degree)`` edge groups instead of 1,728.
+
+Bits are numbered ``192 c + j`` for block column ``c`` and bit ``j`` within it. The channel decision of a bit is 1
+when its LLR is negative.
+
+Arithmetic
+==========
+
+All quantities are two's complement unless stated. ``sat7(x)`` clamps to [-64, 63]. ``sign(x)`` is 1 when x < 0, so
+zero counts as positive everywhere.
+
+==================  =======================================================================================
+quantity            definition
+==================  =======================================================================================
+channel LLR         4 bits, [-8, 7]
+scaled posterior    ``L0 = sat7(floor(llr x k / 2))`` with ``k`` = LLR_SCALE (0 to 15); the result always fits
+posterior L         7 bits, saturated
+old message R'      from the previous iteration's check state of the row, below; 0 in the first iteration
+Q                   ``Q = sat7(L - R')``
+magnitude for min   ``m = min(|Q|, 31)`` (so -64 gives 31)
+new message R       ``sign(R) = P xor sign(Q)``; ``|R| = max(M - offset, 0)`` with ``M = min2`` if the edge is
+                    the row's minimum edge, else ``min1``
+new posterior       ``L' = sat7(Q + R)``
+==================  =======================================================================================
+
+Offset is the OFFSET register (0 to 31). A row's check state holds min1 and min2 (5 bits each), the index of the
+min1 edge within the layer (5 bits) and the sign product P (1 bit), 16 bits in all. Over the edges of a row in
+layer order, starting from min1 = min2 = 31, index = 0, P = 0:
+
+* if ``m < min1``: min2 = min1, min1 = m, index = edge;
+* else if ``m < min2``: min2 = m;
+* P = P xor sign(Q).
+
+So among equal magnitudes the first edge keeps the index, and min2 equals min1 when two edges share the minimum.
+
+The old message R' of an edge uses the row's state and the sign of the edge's Q from the previous iteration:
+``sign(R') = P_old xor sign(Q_old)`` and ``|R'| = max(M_old - offset, 0)``. Offset is latched per sector, so R' and R
+of one edge always use the same offset.
+
+Decoding
+========
+
+Rows per cycle
+--------------
+
+The decoder processes 64 rows a cycle (``ROWS_PER_CYCLE`` = 64, readable in the ID register). A layer splits into
+three row groups: row group ``g`` (0, 1, 2) holds rows ``3i + g`` for lanes ``i`` = 0 to 63. An iteration visits the
+layers in order 0 to 20 and, within a layer, row groups 0, 1, 2; so row groups are numbered ``n`` = 0 to 62 in an
+iteration, and run on without a break into the next iteration. One row group handles one circulant (an *edge
+group* of 64 edges) each cycle, so an iteration issues ``3 x 576 = 1,728`` edge groups. The value 48, the other
+divisor of 192 in the accepted range, needs four posterior banks and a different memory split; it is not built.
+
+A row group meeting column ``c`` with shift ``s`` reads posterior bank ``b = (g + s) mod 3`` at address ``c``, and
+its lane ``i`` takes memory lane ``(i + k) mod 64`` with rotation ``k = floor((g + s) / 3)``. Within a layer the
+three row groups therefore touch disjoint banks of each column.
+
+Two passes
+----------
+
+Each row group makes two passes over its edge groups.
+
+Pass 1, in layer order ``e`` = 0 to d-1: read the posterior word, rotate it into lane order, form Q from L and the
+old message, store Q with the lane's channel decision in the Q store, store sign(Q) in the edge-sign store, and run
+the two-minimum recurrence. Pass 1 also notes whether any lane's sign(Q) differs from sign(L).
+
+Pass 2, in rotated order ``e = (8 + j) mod d`` for ``j`` = 0 to d-1: read Q back, rebuild the new message from the
+row's final state, form L', rotate it back into memory order and write the whole posterior word
+{channel decision, L'} to the bank and address that pass 1 read. Pass 2 accumulates each row's parity (the XOR of
+sign(L') over the row's edges) and notes whether any lane's sign(L') differs from sign(Q). The rotated order makes
+each write land on the column that the next row group, one bank higher, is reading in that cycle.
+
+A row group *passes* when all 64 parities are even and no sign changed in either pass. An iteration passes when
+all its row groups pass. If no hard decision changed during the whole iteration and every row's parity was even
+when its layer was processed, the final decisions satisfy every check, so a passing iteration has found a codeword.
+(Testing parity alone is not enough: a bit can change in a later layer after an earlier layer's rows were found
+even.)
+
+Pipeline
+--------
+
+Cycle numbers count from the cycle ``t`` in which pass 1 reads the posterior macro (the *issue* cycle), and from
+``u`` in which pass 2 reads the Q macro. These latencies fix the stall count and are part of the specification.
+
+=========  ===========================================================================================
+cycle      pass 1
+=========  ===========================================================================================
+t          posterior read (bank, column); edge-sign read (bank ``p mod 2``, address ``floor(p / 2)``);
+           on a row group's first edge also the minima store read of the next row group's old state
+t+1        macro output registers
+t+2        bank select and rotator stage A; old message R'
+t+3        rotator stage B; Q = sat7(L - R'); sign-change flag
+t+4        Q store write (bank ``n mod 2``, address ``e``); two-minimum recurrence update
+t+5        edge-sign store write of sign(Q) at the same bank and address as read at ``t``
+=========  ===========================================================================================
+
+The final state of a row group whose last edge issued at ``t_last`` is ready from ``t_last + 5``.
+
+=========  ===========================================================================================
+cycle      pass 2
+=========  ===========================================================================================
+u          Q store read (bank ``n mod 2``, address ``e``)
+u+1        macro output registers
+u+2        new message R, L' and write rotator stage A; parity and sign-change accumulation
+u+3        write rotator stage B
+u+4        posterior write
+=========  ===========================================================================================
+
+Here ``p`` is the edge group's *schedule position*: its place in the iteration's order of pass 1 issues, counting
+edge groups layer by layer and row group by row group, so ``p = 3 B + g d + e`` where ``B`` is the number of
+circulants in the layers before and ``d`` the layer's degree.
+
+Scheduling rules
+----------------
+
+Pass 2 of row group ``n`` issues its d edge groups in consecutive cycles from
+
+  ``u_first(n) = max(t_last(n) + 5, u_last(n-1) + 1)``
+
+(for the first row group of a sector only the first term). It never stalls. The gap from a row group's last
+posterior read to its first write-back, ``u_first + 4 - t_last``, is therefore 9 cycles, and more only when pass 2
+waits for the previous row group's pass 2. That happens after a layer of lower degree than the one before, and
+lasts one cycle for the layer order that the code compiler produces (degree falling once per iteration, by one), so
+the gap is at most 10 cycles for a compiled code. An assertion in the RTL checks that the gap is 9 whenever pass 2
+starts on its own condition, in every bench run.
+
+Pass 1 issues at most one edge group a cycle, in order, and *stalls* (issues nothing) in a cycle ``t`` when any of
+these holds for its next edge group (column ``c``, bank ``b``, position ``p``, row group ``n``):
+
+1. *Pending write.* Bit (c, b) of the pending table is set. A pass 1 read sets the bit of its (column, bank) from
+   the next cycle on; the pass 2 write of that pair clears it from the cycle after the write.
+2. *Posterior port.* Pass 2 writes bank ``b`` in cycle ``t`` (the pass 2 edge issued at ``t - 4``).
+3. *Edge-sign port.* An edge-sign write falls in cycle ``t`` (from the issue at ``t - 5``) on bank ``p mod 2``. The
+   read and write are 5 cycles apart and 5 is odd, so this only happens after a stall.
+4. *Q store.* The edge group is the first of row group ``n >= 2`` of the sector, and pass 2 of row group ``n - 2``
+   (which reads the Q bank that ``n`` will write) has not issued its first edge group before cycle ``t``, or has
+   more than 4 edge groups left to issue from cycle ``t`` on.
+
+Rules 1 and 2 make every posterior access correct for any code of the family; the code compiler orders each
+layer's columns so that they rarely fire. Rule 4 also guarantees that the minimum-state and column buffers that
+pass 2 uses (two of each, alternating by row group and by layer) are free before pass 1 refills them. The rules hold
+across iteration boundaries, and row groups of the next iteration issue before the current one has been judged.
+
+The stall counter counts the cycles from a sector's first pass 1 issue up to the cycle of the stop decision in
+which pass 1 issues nothing. Every other cycle of that span issues one edge group, so a decode of ``N`` iterations
+without stalls spans ``1,728 N`` plus a constant.
+
+Stop decision
+-------------
+
+The iteration result is complete when pass 2 of row group 62 has formed its last L' (cycle ``u_last + 2``). In the
+next cycle the decoder decides: stop with *converged* if the iteration passed, stop with *limit* if this was
+iteration ``limit``, else go on. The decision is registered in one copy beside each macro group, and from the cycle
+after it pass 1 issues nothing, every posterior write of the following iteration is suppressed, and the pending
+table and all in-flight edge groups are cleared. Writes of the deciding iteration itself (the last one lands at
+``u_last + 4``) complete. Clearing the pending table matters: the next sector's first reads are the same (column,
+bank) pairs as this one's, and their writes were suppressed.
+
+The iteration limit is ITER_LIMIT (1 to 255; 0 acts as 1). The record's iteration count is the number of
+iterations run.
+
+Memories
+========
+
+Every macro is single-port, with no bit mask, so every write is a whole word.
+
+========================  ========================  =======  =================================  ==================
+store                     macros                    banks    word                               address
+========================  ========================  =======  =================================  ==================
+posterior                 6 x fakeram7_256x256      3 of 2   64 lanes x {decision, L}           block column
+input buffer              3 x fakeram7_256x256      1 of 3   192 LLRs of one block column       block column
+minima                    4 x fakeram7_64x256       1 of 4   64 rows x 16-bit state             ``3 l + g``
+edge signs                4 x fakeram7_2048x39      2 of 2   64 signs (bits 64 to 77 zero)      ``floor(p / 2)``
+Q                         4 x fakeram7_64x256       2 of 2   64 lanes x {decision, Q}           edge ``e``
+code description          1 x fakeram_256x64        1        three circulant entries            entry / 3
+========================  ========================  =======  =================================  ==================
+
+Word layouts (bit ``i`` meaning lane ``i``; the lower macro of a pair holds the lower half):
+
+* Posterior bank ``b``, address ``c``: memory lane ``m`` at bits ``[8m+7 : 8m]`` is {channel decision, L} of bit
+  ``3m + b`` of column ``c``.
+* Input buffer, address ``c``: LLR of bit ``j`` at bits ``[4j+3 : 4j]``, j = 0 to 191; macro ``k`` holds bits
+  ``64k`` to ``64k + 63``.
+* Minima, address ``3l + g``: row ``3i + g`` at bits ``[16i+15 : 16i]`` = {P, index, min2, min1}.
+* Q bank ``n mod 2``, address ``e``: lane ``i`` at ``[8i+7 : 8i]`` = {channel decision, Q}, in array lane order.
+* Edge signs bank ``p mod 2``, address ``floor(p / 2)``: bit ``i`` = sign(Q) of lane ``i``.
+* Code description word ``w``: entries ``3w``, ``3w + 1``, ``3w + 2`` at bits [15:0], [31:16], [47:32], each
+  {shift[15:8], column[7:0]}; bits [63:48] zero. Layer ``l``'s entries follow those of layers 0 to l-1, in the
+  order that pass 1 visits them.
+
+The minima store is read once per row group (at the first pass 1 issue of the row group before, for its old
+state) and written once per row group (its new state, in a free cycle after the state is final), so the two never
+need the same cycle twice in a row. In the first iteration its contents, and the edge signs, are ignored.
+
+Sector flow
+===========
+
+Stream input
+------------
+
+The detector stream carries eight LLRs a beat on ``det_llr`` (LLR ``k`` of the beat at bits ``[4k+3 : 4k]``).
+Beat ``q`` (0-based) of a sector carries bits ``8q`` to ``8q + 7``, so 24 beats fill one block column and a sector
+is 4,608 beats. ``det_lba`` is sampled with a sector's first beat. A transfer happens in a cycle where ``det_valid``
+and ``det_ready`` are both 1. The assembly register collects a column and writes it to the input buffer in the
+cycle after its 24th beat.
+
+A sector ends at the beat that carries ``det_last``. If that is beat 4,608 the sector is good. Otherwise (an early
+``det_last``, or one that comes late) the sector is a framing error: beats after the 4,608th are accepted and
+dropped, and the sector is not decoded but gets a record with the framing-error status, in its turn. The next beat
+after ``det_last`` is always a first beat. After a core reset in mid-sector the rest of the interrupted sector
+therefore arrives as a short sector, ends as a framing error, and the stream is aligned again.
+
+``det_ready`` comes from a register. It is 0 in core reset. Otherwise it is 1 inside a sector, and 1 at a first
+beat only while the input buffer is free, that is, holds no sector whose copy (or framing-error record) has not yet
+started. Sector N+1 can therefore stream in while sector N decodes, and a sector streams in 4,608 cycles when the
+detector does not pause.
+
+Sector copy
+-----------
+
+When the decoder is enabled and idle, the record output is free, and the buffer holds a complete sector, the
+sector is taken: OFFSET, ITER_LIMIT, LLR_SCALE and the bin thresholds are latched for it, and the copy reads the
+buffer column by column and writes all three posterior banks of each column in one cycle, {decision, L0} for every
+bit. The stream's column writes have priority on the buffer's port; since the next sector writes a column only 24
+beats after its first beat, and the copy is far ahead by then, the stream keeps loading behind the copy. The copy
+takes 192 cycles plus one for each stream write it meets. Decoding starts after the copy's last write. A
+framing-error sector is taken the same way but goes straight to its record.
+
+Readout
+-------
+
+After the stop decision the readout reads all six posterior macros at each column, 192 bits a cycle, and counts
+the bits whose decision sign(L) differs from the channel decision (the *flips*). In ``bins`` it also counts, for
+each threshold ``T0``, ``T1``, ``T2``, the bits with ``|L| < T`` (|-64| = 64).
+
+Grader
+------
+
+The record is
+
+=========  ==========  ====================================================================================
+bits       field       content
+=========  ==========  ====================================================================================
+127:80     lba         the sector's ``det_lba``
+79:72      iterations  iterations run (0 for a framing error)
+71:56      flips       flip count (0 for a framing error)
+55:48      status      bit 0 converged, bit 1 limit reached without convergence, bit 2 framing error
+47:0       reserved    ``base``: zero. ``bins``: counts below T0 [47:32], T1 [31:16], T2 [15:0]
+=========  ==========  ====================================================================================
+
+The record goes to one output register that drives ``grd_data`` and ``grd_valid``; the grade stream takes it when
+``grd_ready`` is 1. If the register is still full when the next record is ready, the core waits, and no further
+sector is taken until the record has moved on. A stalled grade stream therefore stops the decoder and, one sector
+later, the detector stream.
+
+Eight-worst table
+-----------------
+
+Each decoded record (not a framing error) is offered to the eight-worst table when it enters the output register.
+A record's key is {status bit 1, iterations, flips}, a 25-bit unsigned number, and a larger key is worse. The table
+is kept in order, entry 0 worst. A record enters when fewer than eight entries are valid, or when its key is greater
+than the smallest key in a full table, which it then displaces. It is placed after every entry whose key is equal
+or greater, so among equals the older record ranks first. The table holds lba, iterations, flips and status.
+
+Software reads an entry as three words. Reading word 0 of entry ``k`` copies the whole entry into a snapshot and
+returns its first word; words 1 and 2 return the snapshot. An update of the table between the reads does not
+tear the entry. An update in the same cycle as the snapshot is seen after it.
+
+Code description
+----------------
+
+The code description is the 21 layer degrees (LAYER_DEGREE registers) and the entries in the code description
+macro (CODE window). Both can be written only while the decoder is disabled and idle; other writes end with
+PSLVERR and change nothing. Setting CTRL.ENABLE starts validation, which reads every entry that the degrees cover
+and checks the supported family (`Code`_). The decoder is enabled when it passes; otherwise STATUS.CODE_ERROR is
+set and the decoder stays disabled. So a code cannot change under a running decoder, and a code that would make
+pass 1 wait on its own write (a column twice in one layer) never runs. Clearing CTRL.ENABLE lets a sector in
+progress finish; no further sector is taken.
+
+Clocks, resets and modes
+========================
+
+==========  =====================  ================  =========================================
+clock       port                   func              scan_shift
+==========  =====================  ================  =========================================
+core_clk    south-west corner      888.8 ps          10 ns
+pclk        north edge             10 ns             10 ns
+==========  =====================  ================  =========================================
+
+The clocks are asynchronous. Uncertainty is 25 ps for setup and 8 ps for hold in both modes. Timing is closed at
+SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+Each clock has its own active-low reset, ``core_rst_n`` and ``presetn``, asserted asynchronously from outside and
+taken through a two-stage synchronizer; the synchronized reset acts synchronously. In ``scan_mode`` the
+synchronized resets are held inactive.
+
+APB requests cross to the core by a four-phase level handshake: the pclk side holds address, write data and
+direction in registers and raises ``req``; the core sees ``req`` through a synchronizer, performs the access, holds
+the read data and error in registers and raises ``ack``; the pclk side sees ``ack``, ends the APB transfer and
+drops ``req``; the core drops ``ack``. The core's reset state (``core_active``) reaches the pclk side through a
+synchronizer as well.
+
+Core reset alone
+  Clears every core register: settings to their defaults, decoder disabled, input buffer and record output empty,
+  eight-worst table and counters cleared. SRAM contents are kept, but the degrees are cleared, so software must
+  program the degrees and enable again. ``det_ready`` and ``grd_valid`` are 0 during it. The pclk side sees the
+  core in reset, withdraws a request that is up and ends that transfer with PSLVERR; while the core is seen in
+  reset, every APB access ends with PSLVERR at once. After reset the core accepts a request only once it has seen
+  ``req`` low, so a request raised before the reset is never performed afterwards. An APB access that begins in the
+  first pclk cycle after ``core_rst_n`` rises still ends with PSLVERR; the pclk side sees the core active within
+  three core and three pclk cycles. A sector that was streaming continues as a framing error (`Stream input`_).
+
+APB reset alone
+  Clears the pclk side. A transfer in flight is abandoned (an abandoned write may or may not have taken effect).
+  The core finishes the access it has started and drops ``ack`` when it sees ``req`` low. After its reset the pclk
+  side raises a new request only once it has seen ``ack`` low, so an access in the first pclk cycle after
+  ``presetn`` rises waits with PREADY low and then completes normally. The core does not notice.
+
+Minimum lengths
+  ``presetn`` low for 3 pclk cycles: the synchronizer and one cycle in reset. ``core_rst_n`` low for 50 ns (five
+  pclk periods): the core synchronizer (three core cycles) and the capture of the core's reset state by the pclk
+  synchronizer, which needs the state low across a whole pclk period, with margin. Both together need both lengths.
+
+The modes are ``func`` and ``scan_shift``. In ``scan_shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks
+shift at 100 MHz. Full scan uses SDFH scan flops, which have only an inverted output, so the chains invert. There
+are 16 chains, stitched by location after placement. Core and pclk flops never share a chain, and no chain ends on
+a synchronizer's first stage. Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``.
+In the RTL ``scan_out`` is tied low; the layout flow rewires it.
+
+Floorplan and clocking
+======================
+
+The outline is a 3:2 rectangle, wider than tall. Until RTL freeze the core is about 351 x 234 um. At freeze it is
+fixed so that the base netlist's placed standard-cell area is 44% of the core less the macros and their halos.
+
+The macros total 51,800 um2, about two thirds of the core. The fakerams have their pins on one vertical edge on
+M4 and block M1 to M4 only, so they stand in columns, R0 or MY, mirrored in pairs so that two pin edges share a
+channel, and M5 to M7 above them carry the long buses. The posterior banks face the main channel, where the
+rotators and the row processor array sit with the scheduler in the middle; the minima and Q stores face it from
+the east, and the input buffer and code description lie west of it, next to the stream input at the west edge.
+The APB port, register file and grader sit along the north edge under their pins. The flow scripts place the
+macros by query; the run records compare the two candidate stack assignments.
+
+Pins: detector stream on the west edge near the clock; grade stream on the west half of the north edge, APB and
+``pclk`` on its east half; ``core_clk`` and ``core_rst_n`` at the south-west corner; scan on the south edge. The
+grade stream is on the west half because its outputs have 490 ps, and the east half is 410 to 580 um of route
+from the clock pin: 888.8 - 490 - 25 = 373.8 ps from clock pin to port leaves no room for a 300 to 345 ps
+insertion delay plus OCV. The grade output registers stand at their pins and are clocked early.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, straps on M5 to M7, and the SoC's M8 and M9 mesh, whose M9
+straps are the block's supply pins. Static drop is at most 3% per rail at SS, with 1.5 mW per 256x256 macro and
+0.6 mW per other macro.
+
+``core_clk`` enters at the south-west corner and runs on a planned trunk on M6 and M7 to the middle of the main
+channel. Insertion delay is at most 350 ps and skew at most 80 ps over every core_clk sink, macros included. The
+SRAM clock pins hang on their own branch, early against their registers, because every fakeram input needs 50 ps
+of hold. The offset is sized at FF with OCV and the spread among the 22 macro clock pins, and converted to SS
+before it is taken from the 80 ps skew budget; a remaining hold shortfall is covered by slower flops as macro input
+registers rather than by hold buffers.
+
+Sizes and margins
+=================
+
+==============================  ========================================================================
+quantity                        derivation
+==============================  ========================================================================
+iteration                       576 circulants x 3 row groups = 1,728 edge groups, one a cycle
+sector load                     36,864 bits / 8 per beat = 4,608 beats
+copy                            192 columns, plus one cycle per stream write met (at most 9)
+readout                         192 columns, one a cycle
+read-to-write gap               9 cycles (pipeline tables above), 10 after a degree drop of one
+edge-sign positions             at most 3 x 21 x 32 = 2,016, in 2 x 2,048 words
+code entries                    at most 21 x 32 = 672, in 224 of 256 words
+record wait                     one record register; a stalled grade stream stops the next sector's copy
+==============================  ========================================================================
+
+Verification
+============
+
+A Python reference model in ``model/`` implements this document bit-exactly: arithmetic, scheduling rules and
+stall count, stop decision, readout, record and eight-worst table. It also compiles a code description from a
+parity-check matrix (ordering the layers and each layer's columns) and writes test codes, codewords, noisy sectors
+and expected records to ``tests/cases/``. The self-checking testbench in ``tb/`` is written from this document and
+the interface description; the workload run prints ``FIGURE sector_load_cycles``, ``FIGURE rows_per_cycle`` and
+``FIGURE iteration_cycles``, the last measured from two decodes of one sector at two iteration limits, less the
+stall counter's difference, divided by the difference of the limits.
