@@ -1,0 +1,201 @@
+// Posterior store: three banks of two macros, with their input registers, the
+// write select between pass 2 write-back and the sector copy, and output
+// registers that load only after a read. The readout port drives the macro
+// pins straight through so that its data is out of the output registers two
+// cycles after the request, as a pass 1 read is.
+module post_store (
+    input  wire          clk,
+    input  wire          rst,
+    input  wire          scan_en,
+
+    // pass 1 read, issued next cycle
+    input  wire          read,
+    input  wire [1:0]    read_bank,
+    input  wire [7:0]    read_column,
+
+    // pass 2 write, landing next cycle
+    input  wire          write,
+    input  wire [1:0]    write_bank,
+    input  wire [7:0]    write_column,
+    input  wire [511:0]  write_word,
+    input  wire          stop,
+
+    // sector copy, landing next cycle in all banks
+    input  wire          copy_write,
+    input  wire [7:0]    copy_column,
+    input  wire [1535:0] copy_data,
+
+    // readout, read in this cycle
+    input  wire          readout_read,
+    input  wire [7:0]    readout_column,
+
+    output wire [1535:0] read_data
+);
+
+    wire [2:0]    pin_enable;
+    wire [2:0]    pin_write;
+    wire [23:0]   pin_address;
+    wire [1535:0] pin_word;
+    wire [1535:0] macro_data;
+
+    genvar bank;
+    genvar half;
+    generate
+        for (bank = 0; bank < 3; bank = bank + 1) begin : g_bank
+            // The stop decision suppresses the next iteration's write-back.
+            (* keep *) reg stop_copy;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    stop_copy <= 1'b0;
+                end else begin
+                    stop_copy <= stop;
+                end
+            end
+
+            wire write_here = write & (write_bank == bank) & ~stop_copy;
+            wire read_here = read & (read_bank == bank);
+
+            // macro input registers
+            reg       enable;
+            reg       write_enable;
+            reg [7:0] address;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    enable <= 1'b0;
+                    write_enable <= 1'b0;
+                end else begin
+                    enable <= write_here | read_here | copy_write;
+                    write_enable <= write_here | copy_write;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (copy_write) begin
+                    address <= copy_column;
+                end else if (write_here) begin
+                    address <= write_column;
+                end else begin
+                    address <= read_column;
+                end
+            end
+
+            // write data, loaded only for a write
+            wire [511:0] next_word = copy_write ? copy_data[512 * bank +: 512] : write_word;
+            reg  [511:0] word;
+            wire         word_clk;
+
+            clock_gate u_word_gate (
+                .clk         (clk),
+                .enable      (write_here | copy_write),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                word <= next_word;
+            end
+
+            // readout drives the pins directly
+            assign pin_enable[bank] = enable | readout_read;
+            assign pin_write[bank] = write_enable;
+            assign pin_address[8 * bank +: 8] = readout_read ? readout_column : address;
+            assign pin_word[512 * bank +: 512] = word;
+
+            // output registers load in the cycle after a read
+            reg read_strobe;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    read_strobe <= 1'b0;
+                end else begin
+                    read_strobe <= pin_enable[bank] & ~write_enable;
+                end
+            end
+
+            for (half = 0; half < 2; half = half + 1) begin : g_half
+                reg  [255:0] data;
+                wire         data_clk;
+
+                clock_gate u_data_gate (
+                    .clk         (clk),
+                    .enable      (read_strobe),
+                    .test_enable (scan_en),
+                    .gated_clk   (data_clk)
+                );
+
+                always @(posedge data_clk) begin
+                    data <= macro_data[512 * bank + 256 * half +: 256];
+                end
+
+                assign read_data[512 * bank + 256 * half +: 256] = data;
+            end
+
+            // One access a cycle: read, write-back, copy or readout.
+            always @(posedge clk) begin
+                if (!rst) begin
+                    assert (!(read_here && write_here));
+                    assert (!(copy_write && (read_here || write_here)));
+                    assert (!(readout_read && enable));
+                end
+            end
+        end
+    endgenerate
+
+    // macros
+    sram_256x256 u_bank0_lo (
+        .clk   (clk),
+        .ce    (pin_enable[0]),
+        .we    (pin_write[0]),
+        .addr  (pin_address[7:0]),
+        .wdata (pin_word[255:0]),
+        .rdata (macro_data[255:0])
+    );
+
+    sram_256x256 u_bank0_hi (
+        .clk   (clk),
+        .ce    (pin_enable[0]),
+        .we    (pin_write[0]),
+        .addr  (pin_address[7:0]),
+        .wdata (pin_word[511:256]),
+        .rdata (macro_data[511:256])
+    );
+
+    sram_256x256 u_bank1_lo (
+        .clk   (clk),
+        .ce    (pin_enable[1]),
+        .we    (pin_write[1]),
+        .addr  (pin_address[15:8]),
+        .wdata (pin_word[767:512]),
+        .rdata (macro_data[767:512])
+    );
+
+    sram_256x256 u_bank1_hi (
+        .clk   (clk),
+        .ce    (pin_enable[1]),
+        .we    (pin_write[1]),
+        .addr  (pin_address[15:8]),
+        .wdata (pin_word[1023:768]),
+        .rdata (macro_data[1023:768])
+    );
+
+    sram_256x256 u_bank2_lo (
+        .clk   (clk),
+        .ce    (pin_enable[2]),
+        .we    (pin_write[2]),
+        .addr  (pin_address[23:16]),
+        .wdata (pin_word[1279:1024]),
+        .rdata (macro_data[1279:1024])
+    );
+
+    sram_256x256 u_bank2_hi (
+        .clk   (clk),
+        .ce    (pin_enable[2]),
+        .we    (pin_write[2]),
+        .addr  (pin_address[23:16]),
+        .wdata (pin_word[1535:1280]),
+        .rdata (macro_data[1535:1280])
+    );
+
+endmodule

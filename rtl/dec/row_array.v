@@ -1,0 +1,161 @@
+// The 64 row lanes with the per-row-group state around them: the old state of
+// the row group in pass 1, and two final-state slots that pass 2 reads,
+// alternating by row group. Both keep magnitudes with the offset already taken
+// off, so the lanes only pick min1 or min2. Every register group runs on a
+// clock gated per eight lanes, so the array is quiet between sectors.
+module row_array (
+    input  wire          clk,
+    input  wire          scan_en,
+    input  wire [4:0]    offset,
+
+    // pass 1 stages
+    input  wire          old_load,
+    input  wire [1023:0] min_read,
+    input  wire          valid_t2,
+    input  wire          first_iteration,
+    input  wire [4:0]    edge_t2,
+    input  wire          sign_bank_t2,
+    input  wire [63:0]   sign_read0,
+    input  wire [63:0]   sign_read1,
+    input  wire          valid_t3,
+    input  wire          first_t3,
+    input  wire [511:0]  posterior,
+    input  wire          valid_t4,
+    input  wire          first_t4,
+    input  wire [4:0]    edge_t4,
+    input  wire          capture,
+    input  wire          slot_t5,
+
+    // pass 2 stages
+    input  wire          valid_u1,
+    input  wire [4:0]    edge_u1,
+    input  wire          slot_u1,
+    input  wire          valid_u2,
+    input  wire          first_u2,
+    input  wire          slot_u2,
+    input  wire [511:0]  q_read0,
+    input  wire [511:0]  q_read1,
+
+    output wire [511:0]  q_words,
+    output wire [1023:0] states,
+    output wire [511:0]  new_posterior,
+    output wire          pass1_changed,
+    output wire          pass2_failed
+);
+
+    wire [63:0] changed_pass1;
+    wire [63:0] parity;
+    wire [63:0] changed_pass2;
+
+    wire [63:0] sign_read = sign_bank_t2 ? sign_read1 : sign_read0;
+    wire [511:0] q_read = slot_u2 ? q_read1 : q_read0;
+
+    // Clock gates per eight lanes: old state, two slots, then the lane stages.
+    wire [7:0] enables [0:7];
+
+    assign enables[0] = {8{old_load}};
+    assign enables[1] = {8{capture & ~slot_t5}};
+    assign enables[2] = {8{capture & slot_t5}};
+    assign enables[3] = {8{valid_t2}};
+    assign enables[4] = {8{valid_t3}};
+    assign enables[5] = {8{valid_t4}};
+    assign enables[6] = {8{valid_u1}};
+    assign enables[7] = {8{valid_u2}};
+
+    wire [7:0] gated [0:7];
+
+    genvar kind;
+    genvar group;
+    genvar lane;
+    generate
+        for (kind = 0; kind < 8; kind = kind + 1) begin : g_kind
+            for (group = 0; group < 8; group = group + 1) begin : g_group
+                clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (enables[kind][group]),
+                    .test_enable (scan_en),
+                    .gated_clk   (gated[kind][group])
+                );
+            end
+        end
+
+        for (lane = 0; lane < 64; lane = lane + 1) begin : g_lane
+            wire [15:0] stored = min_read[16 * lane +: 16];
+            wire [15:0] final_state = states[16 * lane +: 16];
+
+            // magnitudes max(min - offset, 0)
+            wire [5:0] stored_less1 = {1'b0, stored[4:0]} - {1'b0, offset};
+            wire [5:0] stored_less2 = {1'b0, stored[9:5]} - {1'b0, offset};
+            wire [5:0] final_less1 = {1'b0, final_state[4:0]} - {1'b0, offset};
+            wire [5:0] final_less2 = {1'b0, final_state[9:5]} - {1'b0, offset};
+
+            // old state of the row group in pass 1
+            reg       old_product;
+            reg [4:0] old_index;
+            reg [4:0] old_magnitude1;
+            reg [4:0] old_magnitude2;
+
+            always @(posedge gated[0][lane / 8]) begin
+                old_product <= stored[15];
+                old_index <= stored[14:10];
+                old_magnitude1 <= stored_less1[5] ? 5'd0 : stored_less1[4:0];
+                old_magnitude2 <= stored_less2[5] ? 5'd0 : stored_less2[4:0];
+            end
+
+            // final-state slots {P, index, magnitude2, magnitude1}
+            wire [15:0] final_slot = {final_state[15:10],
+                                      final_less2[5] ? 5'd0 : final_less2[4:0],
+                                      final_less1[5] ? 5'd0 : final_less1[4:0]};
+            reg [15:0] slot0;
+            reg [15:0] slot1;
+
+            always @(posedge gated[1][lane / 8]) begin
+                slot0 <= final_slot;
+            end
+
+            always @(posedge gated[2][lane / 8]) begin
+                slot1 <= final_slot;
+            end
+
+            wire [4:0]  slot_index = slot_u1 ? slot1[14:10] : slot0[14:10];
+            wire [10:0] slot_now = slot_u2 ? {slot1[15], slot1[9:0]} : {slot0[15], slot0[9:0]};
+
+            row_lane u_lane (
+                .clk_message     (gated[3][lane / 8]),
+                .clk_q           (gated[4][lane / 8]),
+                .clk_state       (gated[5][lane / 8]),
+                .clk_select      (gated[6][lane / 8]),
+                .clk_check       (gated[7][lane / 8]),
+                .first_iteration (first_iteration),
+                .edge_t2         (edge_t2),
+                .old_product     (old_product),
+                .old_index       (old_index),
+                .old_magnitude1  (old_magnitude1),
+                .old_magnitude2  (old_magnitude2),
+                .old_q_sign      (sign_read[lane]),
+                .first_t3        (first_t3),
+                .posterior       (posterior[8 * lane +: 8]),
+                .first_t4        (first_t4),
+                .edge_t4         (edge_t4),
+                .edge_u1         (edge_u1),
+                .slot_index      (slot_index),
+                .first_u2        (first_u2),
+                .q_read          (q_read[8 * lane +: 8]),
+                .slot_product    (slot_now[10]),
+                .slot_magnitude1 (slot_now[4:0]),
+                .slot_magnitude2 (slot_now[9:5]),
+                .q_word          (q_words[8 * lane +: 8]),
+                .state           (states[16 * lane +: 16]),
+                .changed_pass1   (changed_pass1[lane]),
+                .new_posterior   (new_posterior[8 * lane +: 8]),
+                .parity          (parity[lane]),
+                .changed_pass2   (changed_pass2[lane])
+            );
+        end
+    endgenerate
+
+    // row group results
+    assign pass1_changed = |changed_pass1;
+    assign pass2_failed = |(parity | changed_pass2);
+
+endmodule
