@@ -129,7 +129,6 @@ module decoder #(
     wire         min_write;
     wire [5:0]   min_write_address;
     wire         capture;
-    wire         old_load;
     wire         valid_t2;
     wire         first_iteration_t2;
     wire [4:0]   edge_t2;
@@ -205,7 +204,6 @@ module decoder #(
         .min_write           (min_write),
         .min_write_address   (min_write_address),
         .capture             (capture),
-        .old_load            (old_load),
         .valid_t2            (valid_t2),
         .first_iteration_t2  (first_iteration_t2),
         .edge_t2             (edge_t2),
@@ -341,7 +339,6 @@ module decoder #(
         .clk             (clk),
         .scan_en         (scan_en),
         .offset          (offset),
-        .old_load        (old_load),
         .min_read        (min_data),
         .valid_t2        (valid_t2),
         .first_iteration (first_iteration_t2),

@@ -70,8 +70,9 @@ module min_store (
     genvar part;
     generate
         for (part = 0; part < 4; part = part + 1) begin : g_part
-            // write registers, loaded with a complete final state
-            reg  [255:0] word;
+            // Write registers, loaded with a complete final state and held
+            // inverted, so that the flops' QN outputs drive the macro pins.
+            reg  [255:0] word_inverted;
             wire         word_clk;
 
             clock_gate u_word_gate (
@@ -82,10 +83,10 @@ module min_store (
             );
 
             always @(posedge word_clk) begin
-                word <= states[256 * part +: 256];
+                word_inverted <= ~states[256 * part +: 256];
             end
 
-            assign pin_word[256 * part +: 256] = word;
+            assign pin_word[256 * part +: 256] = ~word_inverted;
 
             // output registers
             reg  [255:0] data;

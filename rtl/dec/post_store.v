@@ -81,9 +81,11 @@ module post_store (
                 end
             end
 
-            // write data, loaded only for a write
+            // Write data, loaded only for a write. It is held inverted: the
+            // kit's only flop has a QN output, which then drives the macro
+            // pins without an inverter.
             wire [511:0] next_word = copy_write ? copy_data[512 * bank +: 512] : write_word;
-            reg  [511:0] word;
+            reg  [511:0] word_inverted;
             wire         word_clk;
 
             clock_gate u_word_gate (
@@ -94,14 +96,14 @@ module post_store (
             );
 
             always @(posedge word_clk) begin
-                word <= next_word;
+                word_inverted <= ~next_word;
             end
 
             // readout drives the pins directly
             assign pin_enable[bank] = enable | readout_read;
             assign pin_write[bank] = write_enable;
             assign pin_address[8 * bank +: 8] = readout_read ? readout_column : address;
-            assign pin_word[512 * bank +: 512] = word;
+            assign pin_word[512 * bank +: 512] = ~word_inverted;
 
             // output registers load in the cycle after a read
             reg read_strobe;

@@ -1,15 +1,15 @@
-// The 64 row lanes with the per-row-group state around them: the old state of
-// the row group in pass 1, and two final-state slots that pass 2 reads,
-// alternating by row group. Both keep magnitudes with the offset already taken
-// off, so the lanes only pick min1 or min2. Every register group runs on a
-// clock gated per eight lanes, so the array is quiet between sectors.
+// The 64 row lanes with the per-row-group state around them: two final-state
+// slots that pass 2 reads, alternating by row group, with the offset already
+// taken off the magnitudes so that the lanes only pick one. Pass 1 takes the
+// old state straight from the minima store's output registers. Every register
+// group runs on a clock gated per eight lanes, so the array is quiet between
+// sectors.
 module row_array (
     input  wire          clk,
     input  wire          scan_en,
     input  wire [4:0]    offset,
 
     // pass 1 stages
-    input  wire          old_load,
     input  wire [1023:0] min_read,
     input  wire          valid_t2,
     input  wire          first_iteration,
@@ -50,29 +50,28 @@ module row_array (
     wire [63:0] sign_read = sign_bank_t2 ? sign_read1 : sign_read0;
     wire [511:0] q_read = slot_u2 ? q_read1 : q_read0;
 
-    // Clock gates per eight lanes: old state, two slots, then the lane stages.
-    wire [7:0] enables [0:7];
+    // Clock gates per eight lanes: two slots, then the lane stages.
+    wire [6:0] enables;
 
-    assign enables[0] = {8{old_load}};
-    assign enables[1] = {8{capture & ~slot_t5}};
-    assign enables[2] = {8{capture & slot_t5}};
-    assign enables[3] = {8{valid_t2}};
-    assign enables[4] = {8{valid_t3}};
-    assign enables[5] = {8{valid_t4}};
-    assign enables[6] = {8{valid_u1}};
-    assign enables[7] = {8{valid_u2}};
+    assign enables[0] = capture & ~slot_t5;
+    assign enables[1] = capture & slot_t5;
+    assign enables[2] = valid_t2;
+    assign enables[3] = valid_t3;
+    assign enables[4] = valid_t4;
+    assign enables[5] = valid_u1;
+    assign enables[6] = valid_u2;
 
-    wire [7:0] gated [0:7];
+    wire [7:0] gated [0:6];
 
     genvar kind;
     genvar group;
     genvar lane;
     generate
-        for (kind = 0; kind < 8; kind = kind + 1) begin : g_kind
+        for (kind = 0; kind < 7; kind = kind + 1) begin : g_kind
             for (group = 0; group < 8; group = group + 1) begin : g_group
                 clock_gate u_gate (
                     .clk         (clk),
-                    .enable      (enables[kind][group]),
+                    .enable      (enables[kind]),
                     .test_enable (scan_en),
                     .gated_clk   (gated[kind][group])
                 );
@@ -80,27 +79,11 @@ module row_array (
         end
 
         for (lane = 0; lane < 64; lane = lane + 1) begin : g_lane
-            wire [15:0] stored = min_read[16 * lane +: 16];
             wire [15:0] final_state = states[16 * lane +: 16];
 
             // magnitudes max(min - offset, 0)
-            wire [5:0] stored_less1 = {1'b0, stored[4:0]} - {1'b0, offset};
-            wire [5:0] stored_less2 = {1'b0, stored[9:5]} - {1'b0, offset};
             wire [5:0] final_less1 = {1'b0, final_state[4:0]} - {1'b0, offset};
             wire [5:0] final_less2 = {1'b0, final_state[9:5]} - {1'b0, offset};
-
-            // old state of the row group in pass 1
-            reg       old_product;
-            reg [4:0] old_index;
-            reg [4:0] old_magnitude1;
-            reg [4:0] old_magnitude2;
-
-            always @(posedge gated[0][lane / 8]) begin
-                old_product <= stored[15];
-                old_index <= stored[14:10];
-                old_magnitude1 <= stored_less1[5] ? 5'd0 : stored_less1[4:0];
-                old_magnitude2 <= stored_less2[5] ? 5'd0 : stored_less2[4:0];
-            end
 
             // final-state slots {P, index, magnitude2, magnitude1}
             wire [15:0] final_slot = {final_state[15:10],
@@ -109,11 +92,11 @@ module row_array (
             reg [15:0] slot0;
             reg [15:0] slot1;
 
-            always @(posedge gated[1][lane / 8]) begin
+            always @(posedge gated[0][lane / 8]) begin
                 slot0 <= final_slot;
             end
 
-            always @(posedge gated[2][lane / 8]) begin
+            always @(posedge gated[1][lane / 8]) begin
                 slot1 <= final_slot;
             end
 
@@ -121,17 +104,15 @@ module row_array (
             wire [10:0] slot_now = slot_u2 ? {slot1[15], slot1[9:0]} : {slot0[15], slot0[9:0]};
 
             row_lane u_lane (
-                .clk_message     (gated[3][lane / 8]),
-                .clk_q           (gated[4][lane / 8]),
-                .clk_state       (gated[5][lane / 8]),
-                .clk_select      (gated[6][lane / 8]),
-                .clk_check       (gated[7][lane / 8]),
+                .clk_message     (gated[2][lane / 8]),
+                .clk_q           (gated[3][lane / 8]),
+                .clk_state       (gated[4][lane / 8]),
+                .clk_select      (gated[5][lane / 8]),
+                .clk_check       (gated[6][lane / 8]),
+                .offset          (offset),
                 .first_iteration (first_iteration),
                 .edge_t2         (edge_t2),
-                .old_product     (old_product),
-                .old_index       (old_index),
-                .old_magnitude1  (old_magnitude1),
-                .old_magnitude2  (old_magnitude2),
+                .old_state       (min_read[16 * lane +: 16]),
                 .old_q_sign      (sign_read[lane]),
                 .first_t3        (first_t3),
                 .posterior       (posterior[8 * lane +: 8]),

@@ -10,12 +10,10 @@ module row_lane (
     input  wire       clk_check,
 
     // pass 1, cycle t+2
+    input  wire [4:0] offset,
     input  wire       first_iteration,
     input  wire [4:0] edge_t2,
-    input  wire       old_product,
-    input  wire [4:0] old_index,
-    input  wire [4:0] old_magnitude1,
-    input  wire [4:0] old_magnitude2,
+    input  wire [15:0] old_state,
     input  wire       old_q_sign,
 
     // pass 1, cycle t+3
@@ -37,7 +35,7 @@ module row_lane (
     input  wire [4:0] slot_magnitude1,
     input  wire [4:0] slot_magnitude2,
 
-    output reg  [7:0] q_word,
+    output wire [7:0] q_word,
     output wire [15:0] state,
     output reg        changed_pass1,
     output wire [7:0] new_posterior,
@@ -45,35 +43,40 @@ module row_lane (
     output reg        changed_pass2
 );
 
-    reg  [5:0] message_negated;
+    reg  [5:0] message;
+    reg  [7:0] q_word_inverted;
     reg  [4:0] min1;
     reg  [4:0] min2;
     reg  [4:0] index;
     reg        product;
     reg        min_edge;
 
-    // old message R', kept as -R'
-    wire       old_min_edge = (old_index == edge_t2);
-    wire [4:0] old_magnitude = old_min_edge ? old_magnitude2 : old_magnitude1;
-    wire [4:0] message_magnitude = first_iteration ? 5'd0 : old_magnitude;
-    wire       message_sign = (old_product ^ old_q_sign) & ~first_iteration;
-    wire [5:0] magnitude_wide = {1'b0, message_magnitude};
-    wire [5:0] negated = message_sign ? magnitude_wide : -magnitude_wide;
+    // old message R' from {P, index, min2, min1}
+    wire       old_min_edge = (old_state[14:10] == edge_t2);
+    wire [4:0] old_minimum = old_min_edge ? old_state[9:5] : old_state[4:0];
+    wire [5:0] old_less = {1'b0, old_minimum} - {1'b0, offset};
+    wire [4:0] message_magnitude = (first_iteration | old_less[5]) ? 5'd0 : old_less[4:0];
+    wire       message_sign = (old_state[15] ^ old_q_sign) & ~first_iteration;
 
     always @(posedge clk_message) begin
-        message_negated <= negated;
+        message <= {message_sign, message_magnitude};
     end
 
-    // Q = sat7(L - R')
-    wire [7:0] q_sum = {posterior[6], posterior[6:0]} + {{2{message_negated[5]}}, message_negated};
+    // Q = sat7(L - R'), one adder: L + (R' < 0 ? |R'| : ~|R'| + 1)
+    wire       subtract = ~message[5];
+    wire [7:0] q_sum = {posterior[6], posterior[6:0]} + ({3'd0, message[4:0]} ^ {8{subtract}}) + {7'd0, subtract};
     wire       q_overflow = q_sum[7] ^ q_sum[6];
     wire [6:0] q_value = q_overflow ? {q_sum[7], {6{~q_sum[7]}}} : q_sum[6:0];
     wire       q_flip = q_value[6] ^ posterior[6];
 
+    // Q is held inverted: the kit's only flop has a QN output, which then
+    // drives the Q store's pins without an inverter.
     always @(posedge clk_q) begin
-        q_word <= {posterior[7], q_value};
+        q_word_inverted <= ~{posterior[7], q_value};
         changed_pass1 <= q_flip | (changed_pass1 & ~first_t3);
     end
+
+    assign q_word = ~q_word_inverted;
 
     // magnitude for the minimum
     wire [6:0] q_held = q_word[6:0];
@@ -102,12 +105,10 @@ module row_lane (
         min_edge <= (slot_index == edge_u1);
     end
 
-    // new message R and L' = sat7(Q + R)
+    // new message R and L' = sat7(Q + R), one adder as for Q
     wire [4:0] new_magnitude = min_edge ? slot_magnitude2 : slot_magnitude1;
     wire       new_sign = slot_product ^ q_read[6];
-    wire [7:0] new_wide = {3'd0, new_magnitude};
-    wire [7:0] new_message = new_sign ? -new_wide : new_wide;
-    wire [7:0] l_sum = {q_read[6], q_read[6:0]} + new_message;
+    wire [7:0] l_sum = {q_read[6], q_read[6:0]} + ({3'd0, new_magnitude} ^ {8{new_sign}}) + {7'd0, new_sign};
     wire       l_overflow = l_sum[7] ^ l_sum[6];
     wire [6:0] l_value = l_overflow ? {l_sum[7], {6{~l_sum[7]}}} : l_sum[6:0];
 

@@ -79,7 +79,6 @@ module scheduler (
     output wire         capture,
 
     // row array
-    output wire         old_load,
     output wire         valid_t2,
     output wire         first_iteration_t2,
     output wire [4:0]   edge_t2,
@@ -351,15 +350,16 @@ module scheduler (
         .read_entry  (column_entry)
     );
 
-    // minima: old-state read at a row group's first issue, for the next row
-    // group; the new state is written in the next cycle without a read
+    // Minima: a row group reads its old state at its first issue, and the
+    // output registers hold it through its pass 1. The new state is written
+    // in the next cycle without a read.
     reg       min_write_waiting;
     reg [5:0] min_write_held;
 
     wire min_ready = capture | min_write_waiting;
 
     assign min_read = issue & head_first;
-    assign min_read_address = next_group_index;
+    assign min_read_address = group_index;
     assign min_write = min_ready & ~min_read;
     assign min_write_address = capture ? t5_group_index : min_write_held;
 
@@ -723,7 +723,6 @@ module scheduler (
 
     assign capture = t5_valid & t5_last;
 
-    assign old_load = t1_valid & t1_first;
     assign valid_t2 = t2_valid;
     assign first_iteration_t2 = t2_first_iteration;
     assign edge_t2 = t2_edge;

@@ -34,13 +34,15 @@ module write_rotator (
                 .gated_clk   (gated_clk)
             );
 
-            reg [63:0] part;
+            // held inverted, so that stage B and the posterior write
+            // registers take the flops' QN outputs as they are
+            reg [63:0] part_inverted;
 
             always @(posedge gated_clk) begin
-                part <= fine_rotated[64 * group +: 64];
+                part_inverted <= ~fine_rotated[64 * group +: 64];
             end
 
-            assign stage_a[64 * group +: 64] = part;
+            assign stage_a[64 * group +: 64] = ~part_inverted;
         end
     endgenerate
 
