@@ -1,0 +1,218 @@
+// Sector sequencer. A complete sector is taken when the decoder is enabled,
+// we are idle and the grade register is empty, and the settings are latched
+// for it. A good sector is copied column by column from the input buffer into
+// the posterior banks, decoded and read out, and its record then goes to the
+// grade register; a framing-error sector goes to its record at once.
+module sequencer #(
+    parameter BINS = 0
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_en,
+
+    input  wire         enabled,
+    input  wire         buffer_full,
+    input  wire         record_pending,
+    input  wire [47:0]  sector_lba,
+    input  wire         sector_framing,
+    output wire         take,
+    output wire         busy,
+
+    input  wire [4:0]   offset_setting,
+    input  wire [7:0]   limit_setting,
+    input  wire [3:0]   scale_setting,
+    input  wire [20:0]  threshold_setting,
+    output wire [4:0]   offset,
+    output wire [7:0]   iter_limit,
+    output wire [3:0]   scale,
+    output wire [20:0]  bounds,
+    output wire [2:0]   bound_zero,
+
+    output wire         read_next,
+    output wire [7:0]   read_column,
+    input  wire         read_grant,
+    input  wire         read_valid,
+
+    output wire         copy_write,
+    output wire [7:0]   copy_column,
+    output wire         decode_start,
+    input  wire         decode_done,
+    input  wire         converged,
+    input  wire [7:0]   iterations,
+    output wire         readout_read,
+    output wire [7:0]   readout_column,
+    output wire         readout_last,
+    input  wire         readout_done,
+
+    output wire         record_load,
+    output wire [47:0]  record_lba,
+    output wire [7:0]   record_iterations,
+    output wire [7:0]   record_status
+);
+
+    localparam IDLE = 3'd0;
+    localparam COPY = 3'd1;
+    localparam DECODE = 3'd2;
+    localparam READOUT = 3'd3;
+    localparam RECORD = 3'd4;
+
+    wire lba_clk;
+
+    reg [2:0]  state;
+    reg        issuing;
+    reg [7:0]  issue_column;
+    reg [7:0]  deliver_column;
+    reg        decode_start_q;
+    reg        framing_q;
+    reg        converged_q;
+    reg        limit_hit_q;
+    reg [7:0]  iterations_q;
+    reg [47:0] lba_q;
+    reg [4:0]  offset_q;
+    reg [7:0]  limit_q;
+    reg [3:0]  scale_q;
+
+    assign take = (state == IDLE) & enabled & buffer_full & ~record_pending;
+
+    // sector steps
+    always @(posedge clk) begin
+        if (rst) begin
+            state <= IDLE;
+            issuing <= 1'b0;
+            decode_start_q <= 1'b0;
+            framing_q <= 1'b0;
+            converged_q <= 1'b0;
+            limit_hit_q <= 1'b0;
+            iterations_q <= 8'd0;
+        end else begin
+            decode_start_q <= 1'b0;
+            case (state)
+                IDLE: begin
+                    if (take) begin
+                        state <= sector_framing ? RECORD : COPY;
+                        issuing <= ~sector_framing;
+                        framing_q <= sector_framing;
+                        converged_q <= 1'b0;
+                        limit_hit_q <= 1'b0;
+                        iterations_q <= 8'd0;
+                    end
+                end
+                COPY: begin
+                    if (read_grant & (issue_column == 8'd191))
+                        issuing <= 1'b0;
+                    if (read_valid & (deliver_column == 8'd191)) begin
+                        state <= DECODE;
+                        decode_start_q <= 1'b1;
+                    end
+                end
+                DECODE: begin
+                    if (decode_done) begin
+                        state <= READOUT;
+                        issuing <= 1'b1;
+                        converged_q <= converged;
+                        limit_hit_q <= ~converged;
+                        iterations_q <= iterations;
+                    end
+                end
+                READOUT: begin
+                    if (issuing & (issue_column == 8'd191))
+                        issuing <= 1'b0;
+                    if (readout_done)
+                        state <= RECORD;
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // column counters
+    // The issue counter serves the copy's buffer reads and then the readout.
+    always @(posedge clk) begin
+        if (take | decode_done)
+            issue_column <= 8'd0;
+        else if (read_grant | readout_read)
+            issue_column <= issue_column + 8'd1;
+    end
+
+    always @(posedge clk) begin
+        if (take)
+            deliver_column <= 8'd0;
+        else if (read_valid)
+            deliver_column <= deliver_column + 8'd1;
+    end
+
+    // settings for the sector
+    always @(posedge clk) begin
+        if (rst) begin
+            offset_q <= 5'd0;
+            limit_q <= 8'd1;
+            scale_q <= 4'd0;
+        end else if (take) begin
+            offset_q <= offset_setting;
+            limit_q <= (limit_setting == 8'd0) ? 8'd1 : limit_setting;
+            scale_q <= scale_setting;
+        end
+    end
+
+    // Each threshold is kept as ~(T - 1) for the readout's carry chain,
+    // with a flag for T = 0.
+    genvar bin;
+    generate
+        if (BINS != 0) begin : g_bounds
+            for (bin = 0; bin < 3; bin = bin + 1) begin : g_bin
+                reg [6:0] bound_q;
+                reg       zero_q;
+
+                always @(posedge clk) begin
+                    if (rst) begin
+                        bound_q <= 7'd0;
+                        zero_q <= 1'b0;
+                    end else if (take) begin
+                        bound_q <= ~(threshold_setting[7 * bin + 6:7 * bin] - 7'd1);
+                        zero_q <= (threshold_setting[7 * bin + 6:7 * bin] == 7'd0);
+                    end
+                end
+
+                assign bounds[7 * bin + 6:7 * bin] = bound_q;
+                assign bound_zero[bin] = zero_q;
+            end
+        end else begin : g_no_bounds
+            assign bounds = 21'd0;
+            assign bound_zero = 3'd0;
+        end
+    endgenerate
+
+    // sector address
+    clock_gate u_lba_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (lba_clk)
+    );
+
+    always @(posedge lba_clk) begin
+        lba_q <= sector_lba;
+    end
+
+    assign busy = (state != IDLE);
+    assign offset = offset_q;
+    assign iter_limit = limit_q;
+    assign scale = scale_q;
+
+    assign read_next = (state == COPY) & issuing;
+    assign read_column = issue_column;
+    assign copy_write = read_valid;
+    assign copy_column = deliver_column;
+    assign decode_start = decode_start_q;
+    assign readout_read = (state == READOUT) & issuing;
+    assign readout_column = issue_column;
+    assign readout_last = (issue_column == 8'd191);
+
+    assign record_load = (state == RECORD);
+    assign record_lba = lba_q;
+    assign record_iterations = iterations_q;
+    assign record_status = {5'd0, framing_q, limit_hit_q, converged_q};
+
+endmodule

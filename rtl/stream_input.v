@@ -1,0 +1,139 @@
+// Detector stream input. Beats are counted into block columns of 24 beats,
+// each beat landing in its own 32-bit slot of the assembly register, and a
+// full column goes to the input buffer in the cycle after its 24th beat. A
+// sector ends at det_last and is good only when that is beat 4,608; it then
+// waits in the buffer until the sequencer takes it, and a first beat is
+// accepted only while the buffer holds no such sector.
+module stream_input (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_en,
+
+    input  wire         det_valid,
+    output wire         det_ready,
+    input  wire [31:0]  det_llr,
+    input  wire [47:0]  det_lba,
+    input  wire         det_last,
+
+    input  wire         take,
+    output wire         buffer_full,
+    output wire [47:0]  sector_lba,
+    output wire         sector_framing,
+
+    output wire         write_next,
+    output wire [7:0]   write_column,
+    output wire [767:0] column_data
+);
+
+    wire beat;
+    wire first_beat;
+    wire last_beat;
+    wire column_end;
+    wire sector_good;
+    wire in_sector_next;
+    wire full_next;
+    wire lba_clk;
+
+    reg       ready_q;
+    reg       in_sector;
+    reg [4:0] slot;
+    reg [7:0] column;
+    reg       overflow;
+    reg       full_q;
+    reg       framing_q;
+    reg [47:0] lba_q;
+
+    assign beat = det_valid & ready_q;
+    assign first_beat = beat & ~in_sector;
+    assign last_beat = beat & det_last;
+    assign column_end = beat & (slot == 5'd23) & ~overflow;
+    assign sector_good = (column == 8'd191) & (slot == 5'd23) & ~overflow;
+
+    // beat and column count
+    // Beats past the 4,608th set overflow; they are taken and dropped.
+    always @(posedge clk) begin
+        if (rst) begin
+            in_sector <= 1'b0;
+            slot <= 5'd0;
+            column <= 8'd0;
+            overflow <= 1'b0;
+        end else if (last_beat) begin
+            in_sector <= 1'b0;
+            slot <= 5'd0;
+            column <= 8'd0;
+            overflow <= 1'b0;
+        end else if (beat) begin
+            in_sector <= 1'b1;
+            if (slot != 5'd23) begin
+                slot <= slot + 5'd1;
+            end else begin
+                slot <= 5'd0;
+                if (column == 8'd191)
+                    overflow <= 1'b1;
+                else
+                    column <= column + 8'd1;
+            end
+        end
+    end
+
+    // buffer state and ready
+    // A sector in the buffer never overlaps a sector in progress, so the take
+    // and the end of a sector never meet in one cycle.
+    assign in_sector_next = ~last_beat & (in_sector | beat);
+    assign full_next = (full_q & ~take) | last_beat;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ready_q <= 1'b0;
+            full_q <= 1'b0;
+            framing_q <= 1'b0;
+        end else begin
+            ready_q <= in_sector_next | ~full_next;
+            full_q <= full_next;
+            if (last_beat)
+                framing_q <= ~sector_good;
+        end
+    end
+
+    // sector address
+    clock_gate u_lba_gate (
+        .clk         (clk),
+        .enable      (first_beat),
+        .test_enable (scan_en),
+        .gated_clk   (lba_clk)
+    );
+
+    always @(posedge lba_clk) begin
+        lba_q <= det_lba;
+    end
+
+    // assembly register
+    genvar index;
+    generate
+        for (index = 0; index < 24; index = index + 1) begin : g_slot
+            wire slot_clk;
+            reg [31:0] slot_q;
+
+            clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (beat & ~overflow & (slot == index)),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                slot_q <= det_llr;
+            end
+
+            assign column_data[32 * index + 31:32 * index] = slot_q;
+        end
+    endgenerate
+
+    assign det_ready = ready_q;
+    assign buffer_full = full_q;
+    assign sector_lba = lba_q;
+    assign sector_framing = framing_q;
+    assign write_next = column_end;
+    assign write_column = column;
+
+endmodule

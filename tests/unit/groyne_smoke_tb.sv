@@ -1,0 +1,557 @@
+// Smoke test of the chip around the decoder: registers, stream, copy, records, resets
+`timescale 1ps / 1ps
+
+module groyne_smoke_tb;
+
+    localparam CORE_PERIOD = 889;
+    localparam APB_PERIOD = 10000;
+    localparam BEATS = 4608;
+
+    reg          core_clk = 1'b0;
+    reg          pclk = 1'b0;
+    reg          core_rst_n = 1'b0;
+    reg          presetn = 1'b0;
+    reg          det_valid = 1'b0;
+    wire         det_ready;
+    reg  [31:0]  det_llr = 32'd0;
+    reg  [47:0]  det_lba = 48'd0;
+    reg          det_last = 1'b0;
+    wire         grd_valid;
+    reg          grd_ready = 1'b1;
+    wire [127:0] grd_data;
+    reg  [11:0]  apb_paddr = 12'd0;
+    reg          apb_psel = 1'b0;
+    reg          apb_penable = 1'b0;
+    reg          apb_pwrite = 1'b0;
+    reg  [31:0]  apb_pwdata = 32'd0;
+    reg  [3:0]   apb_pstrb = 4'hf;
+    wire [31:0]  apb_prdata;
+    wire         apb_pready;
+    wire         apb_pslverr;
+    wire [15:0]  scan_out;
+
+`ifdef STANDIN
+    localparam bit EXACT = 1'b1;
+`else
+    localparam bit EXACT = 1'b0;
+`endif
+
+    integer failures = 0;
+    integer revision;
+
+    always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+    always #(APB_PERIOD / 2) pclk = ~pclk;
+
+    groyne dut (
+        .core_clk    (core_clk),
+        .core_rst_n  (core_rst_n),
+        .pclk        (pclk),
+        .presetn     (presetn),
+        .det_valid   (det_valid),
+        .det_ready   (det_ready),
+        .det_llr     (det_llr),
+        .det_lba     (det_lba),
+        .det_last    (det_last),
+        .grd_valid   (grd_valid),
+        .grd_ready   (grd_ready),
+        .grd_data    (grd_data),
+        .apb_paddr   (apb_paddr),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_pwdata  (apb_pwdata),
+        .apb_pstrb   (apb_pstrb),
+        .apb_pprot   (3'd0),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
+        .scan_en     (1'b0),
+        .scan_mode   (1'b0),
+        .scan_in     (16'd0),
+        .scan_out    (scan_out)
+    );
+
+    task automatic fail(input string text);
+        failures = failures + 1;
+        $display("FAIL %0t: %s", $time, text);
+    endtask
+
+    // APB master
+    // Inputs change 1 ps after a clock edge and outputs are sampled at the
+    // falling edge, so the bench never races the design at an edge.
+    task automatic apb_access(input bit write, input [11:0] address, input [31:0] data, input [3:0] strobe,
+                              output [31:0] rdata, output bit error);
+        integer wait_cycles;
+        @(posedge pclk);
+        #1;
+        apb_paddr = address;
+        apb_pwrite = write;
+        apb_pwdata = data;
+        apb_pstrb = strobe;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        @(posedge pclk);
+        #1;
+        apb_penable = 1'b1;
+        wait_cycles = 0;
+        @(negedge pclk);
+        while (!apb_pready && wait_cycles < 200) begin
+            @(negedge pclk);
+            wait_cycles = wait_cycles + 1;
+        end
+        if (!apb_pready)
+            fail($sformatf("APB access to %h hangs", address));
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        @(posedge pclk);
+        #1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+    endtask
+
+    task automatic apb_write(input [11:0] address, input [31:0] data, input bit expect_error = 1'b0,
+                             input [3:0] strobe = 4'hf);
+        reg [31:0] rdata;
+        bit error;
+        apb_access(1'b1, address, data, strobe, rdata, error);
+        if (error != expect_error)
+            fail($sformatf("write %h: PSLVERR %0d, expected %0d", address, error, expect_error));
+    endtask
+
+    task automatic apb_read(input [11:0] address, output [31:0] rdata, input bit expect_error = 1'b0);
+        bit error;
+        apb_access(1'b0, address, 32'd0, 4'hf, rdata, error);
+        if (error != expect_error)
+            fail($sformatf("read %h: PSLVERR %0d, expected %0d", address, error, expect_error));
+        if (error && rdata != 0)
+            fail($sformatf("read %h: PRDATA %h on an error", address, rdata));
+    endtask
+
+    task automatic apb_expect(input [11:0] address, input [31:0] expected, input [31:0] mask = 32'hffffffff);
+        reg [31:0] rdata;
+        apb_read(address, rdata);
+        if ((rdata & mask) !== (expected & mask))
+            fail($sformatf("read %h = %h, expected %h", address, rdata, expected));
+    endtask
+
+    // sectors
+    reg [3:0] sector_llr [0:36863];
+    integer   scale_for_copy = 2;
+    integer   copy_checks = 0;
+
+    typedef struct {
+        bit [47:0] lba;
+        bit [7:0]  status;
+        bit [15:0] flips;
+        bit [7:0]  iterations;
+        bit [47:0] reserved;
+        bit        exact;
+    } record_t;
+
+    record_t expected_records [$];
+    integer  records_seen = 0;
+
+    function automatic integer lane_count(input integer which, input integer threshold, input integer scale);
+        integer count;
+        integer index;
+        integer value;
+        count = 0;
+        for (index = 0; index < 36864; index = index + 1) begin
+            value = ($signed(sector_llr[index]) * scale) >>> 1;
+            if (which == 0 && value < 0)
+                count = count + 1;
+            if (which == 1 && (value < 0 ? -value : value) < threshold)
+                count = count + 1;
+        end
+        return count;
+    endfunction
+
+    task automatic make_sector(input integer negatives, input integer seed);
+        integer index;
+        integer position;
+        integer state;
+        state = seed;
+        for (index = 0; index < 36864; index = index + 1)
+            sector_llr[index] = 4'd3 + index % 5;
+        for (index = 0; index < negatives; index = index + 1) begin
+            state = (state * 1103515245 + 12345) & 32'h7fffffff;
+            position = state % 36864;
+            while (sector_llr[position][3])
+                position = (position + 1) % 36864;
+            sector_llr[position] = (index % 3 == 0) ? 4'hf : 4'he;
+        end
+    endtask
+
+    task automatic stream_sector(input [47:0] lba, input integer beats, input integer last_at, input bit pauses);
+        integer beat;
+        integer lane;
+        bit     accepted;
+        beat = 0;
+        @(posedge core_clk);
+        #1;
+        while (beat < beats) begin
+            if (!(pauses && ($urandom % 4 == 0))) begin
+                det_valid = 1'b1;
+                for (lane = 0; lane < 8; lane = lane + 1)
+                    det_llr[4 * lane +: 4] = sector_llr[(8 * beat + lane) % 36864];
+                det_lba = lba;
+                det_last = (beat == last_at);
+            end else begin
+                det_valid = 1'b0;
+                det_last = 1'b0;
+            end
+            @(negedge core_clk);
+            accepted = det_valid && det_ready;
+            @(posedge core_clk);
+            #1;
+            if (accepted)
+                beat = beat + 1;
+        end
+        det_valid = 1'b0;
+        det_last = 1'b0;
+    endtask
+
+    task automatic expect_good(input [47:0] lba, input integer scale, input bit exact, input [20:0] thresholds);
+        record_t record;
+        integer negatives;
+        record.lba = lba;
+        negatives = lane_count(0, 0, scale);
+        record.status = 8'h01;
+        record.flips = negatives;
+        record.iterations = (negatives != 0) ? 8'd2 : 8'd1;
+        record.reserved = 48'd0;
+        if (revision == 1) begin
+            record.reserved[47:32] = lane_count(1, thresholds[6:0], scale);
+            record.reserved[31:16] = lane_count(1, thresholds[13:7], scale);
+            record.reserved[15:0] = lane_count(1, thresholds[20:14], scale);
+            if (thresholds[6:0] == 0)
+                record.reserved[47:32] = 0;
+            if (thresholds[13:7] == 0)
+                record.reserved[31:16] = 0;
+            if (thresholds[20:14] == 0)
+                record.reserved[15:0] = 0;
+        end
+        record.exact = exact && EXACT;
+        expected_records.push_back(record);
+    endtask
+
+    task automatic expect_framing(input [47:0] lba);
+        record_t record;
+        record.lba = lba;
+        record.status = 8'h04;
+        record.flips = 0;
+        record.iterations = 0;
+        record.reserved = 0;
+        record.exact = 1'b1;
+        expected_records.push_back(record);
+    endtask
+
+    // grade stream
+    always @(posedge core_clk) begin
+        if (grd_valid && grd_ready) begin
+            record_t expected;
+            records_seen = records_seen + 1;
+            if (expected_records.size() == 0) begin
+                fail($sformatf("unexpected record %h", grd_data));
+            end else begin
+                expected = expected_records.pop_front();
+                if (grd_data[127:80] !== expected.lba)
+                    fail($sformatf("record lba %h, expected %h", grd_data[127:80], expected.lba));
+                if (grd_data[55:48] !== expected.status)
+                    fail($sformatf("record status %h, expected %h", grd_data[55:48], expected.status));
+                if (grd_data[71:56] !== expected.flips)
+                    fail($sformatf("record flips %0d, expected %0d", grd_data[71:56], expected.flips));
+                if (expected.exact && grd_data[79:72] !== expected.iterations)
+                    fail($sformatf("record iterations %0d, expected %0d", grd_data[79:72], expected.iterations));
+                if (expected.exact && grd_data[47:0] !== expected.reserved)
+                    fail($sformatf("record reserved %h, expected %h", grd_data[47:0], expected.reserved));
+            end
+        end
+    end
+
+    // Checks on the grade stream rules
+    reg         held_valid = 1'b0;
+    reg [127:0] held_data;
+
+    always @(posedge core_clk) begin
+        if (held_valid && core_rst_n && !grd_valid)
+            fail("grd_valid dropped without a transfer");
+        if (held_valid && grd_valid && grd_data !== held_data)
+            fail("grd_data changed while waiting");
+        held_valid <= grd_valid && !grd_ready;
+        held_data <= grd_data;
+    end
+
+`ifdef STANDIN
+    // The stand-in keeps the copied posterior, so the copy can be checked bit by bit.
+    always @(posedge core_clk) begin
+        if (dut.u_dec.decode_start) begin
+            integer column;
+            integer bank;
+            integer lane;
+            integer index;
+            reg [7:0] word;
+            reg [7:0] expected;
+            for (column = 0; column < 192; column = column + 1)
+                for (bank = 0; bank < 3; bank = bank + 1)
+                    for (lane = 0; lane < 64; lane = lane + 1) begin
+                        index = 192 * column + 3 * lane + bank;
+                        word = dut.u_dec.post[column][512 * bank + 8 * lane +: 8];
+                        expected = {sector_llr[index][3],
+                                    7'(($signed(sector_llr[index]) * scale_for_copy) >>> 1)};
+                        if (word !== expected) begin
+                            fail($sformatf("copy column %0d bank %0d lane %0d: %h, expected %h", column, bank,
+                                           lane, word, expected));
+                            column = 192;
+                            bank = 3;
+                            lane = 64;
+                        end
+                    end
+            copy_checks = copy_checks + 1;
+        end
+    end
+`endif
+
+    // code description: every column in three layers, at entries n, n + 192 and n + 384
+    task automatic load_code();
+        integer layer;
+        integer entry;
+        reg [15:0] entries [0:671];
+        reg [31:0] rdata;
+        for (layer = 0; layer < 21; layer = layer + 1)
+            apb_write(12'h040 + 4 * layer, (layer < 9) ? 28 : 27);
+        for (entry = 0; entry < 672; entry = entry + 1)
+            entries[entry] = {8'((entry * 37 + 11) % 192), 8'(entry % 192)};
+        for (entry = 0; entry < 224; entry = entry + 1) begin
+            apb_write(12'h800 + 8 * entry, {entries[3 * entry + 1], entries[3 * entry]});
+            apb_write(12'h804 + 8 * entry, {16'hdead, entries[3 * entry + 2]});
+        end
+        apb_expect(12'h800 + 8 * 5, {entries[16], entries[15]});
+        apb_expect(12'h804 + 8 * 5, {16'd0, entries[17]});
+        apb_read(12'h800 + 8 * 224, rdata, 1'b1);
+    endtask
+
+    task automatic enable_and_wait();
+        reg [31:0] status;
+        integer tries;
+        apb_write(12'h004, 32'd1);
+        tries = 0;
+        do begin
+            apb_read(12'h008, status);
+            tries = tries + 1;
+        end while (status[2] && tries < 100);
+        if (status[1:0] != 2'b01)
+            fail($sformatf("enable ends with STATUS %h", status));
+    endtask
+
+    task automatic wait_records(input integer timeout_cycles);
+        integer cycles;
+        cycles = 0;
+        while (expected_records.size() != 0 && cycles < timeout_cycles) begin
+            @(posedge core_clk);
+            cycles = cycles + 1;
+        end
+        if (expected_records.size() != 0)
+            fail($sformatf("%0d records missing", expected_records.size()));
+    endtask
+
+    reg [31:0] value;
+    reg [31:0] stall_before;
+    integer    index;
+    integer    good_sectors = 0;
+
+    initial begin
+        // reset, then the register defaults
+        repeat (8) @(posedge pclk);
+        core_rst_n = 1'b1;
+        presetn = 1'b1;
+        repeat (4) @(posedge pclk);
+
+        apb_read(12'h000, value);
+        revision = value[7:0];
+        if (value[31:8] != 24'h6c6440 || revision > 1)
+            fail($sformatf("ID %h", value));
+        $display("revision %0d", revision);
+        apb_expect(12'h004, 0);
+        apb_expect(12'h008, 0);
+        apb_expect(12'h00c, 1);
+        apb_expect(12'h010, 16);
+        apb_expect(12'h014, 2);
+        apb_expect(12'h018, 0);
+        apb_expect(12'h01c, 0);
+        apb_expect(12'h020, (revision == 1) ? 32'h00181008 : 32'd0);
+        apb_expect(12'h040, 0);
+        apb_expect(12'h108, 0);
+
+        // map holes and strobes
+        apb_read(12'h028, value, 1'b1);
+        apb_read(12'h03c, value, 1'b1);
+        apb_read(12'h094, value, 1'b1);
+        apb_read(12'h10c, value, 1'b1);
+        apb_read(12'h180, value, 1'b1);
+        apb_read(12'hf00, value, 1'b1);
+        apb_write(12'h200, 32'd5, 1'b1);
+        apb_write(12'h000, 32'd5);
+        apb_expect(12'h000, 32'h6c644000 | revision);
+        apb_write(12'h010, 32'd40, 1'b0, 4'b1110);
+        apb_expect(12'h010, 16);
+        apb_write(12'h010, 32'h1234_5628, 1'b0, 4'b0001);
+        apb_expect(12'h010, 32'h28);
+        apb_write(12'h020, 32'h0055_6677, 1'b0, 4'b0010);
+        apb_expect(12'h020, (revision == 1) ? 32'h00186608 : 32'd0);
+        apb_write(12'h020, 32'h0018_1008);
+        apb_write(12'h010, 32'd16);
+
+        // code, then enable
+        load_code();
+        enable_and_wait();
+        apb_write(12'h800, 32'd0, 1'b1);
+        apb_read(12'h804, value, 1'b1);
+        apb_write(12'h040, 32'd5, 1'b1);
+        apb_expect(12'h040, 28);
+        apb_expect(12'h004, 1);
+
+        // one good sector, scale 2
+        make_sector(EXACT ? 37 : 9, 1);
+        expect_good(48'h0000_1234_5678, 2, 1'b1, {7'd24, 7'd16, 7'd8});
+        stream_sector(48'h0000_1234_5678, BEATS, BEATS - 1, 1'b0);
+        wait_records(200000);
+        good_sectors = good_sectors + 1;
+
+        // scale 5 and new thresholds, with detector pauses and a slow grade stream
+        apb_write(12'h014, 32'd5);
+        apb_write(12'h020, {9'd0, 7'd70, 1'b0, 7'd0, 1'b0, 7'd3});
+        scale_for_copy = 5;
+        make_sector(EXACT ? 500 : 12, 7);
+        expect_good(48'hab_cdef_0011, 5, 1'b1, {7'd70, 7'd0, 7'd3});
+        grd_ready = 1'b0;
+        stream_sector(48'hab_cdef_0011, BEATS, BEATS - 1, 1'b1);
+        index = 0;
+        while (!grd_valid && index < 100000) begin
+            @(posedge core_clk);
+            index = index + 1;
+        end
+        repeat (500) @(posedge core_clk);
+        if (!grd_valid)
+            fail("no record waiting");
+        grd_ready = 1'b1;
+        wait_records(200000);
+        good_sectors = good_sectors + 1;
+
+        // framing: early det_last, late det_last, then a good sector
+        apb_read(12'h018, stall_before);
+        expect_framing(48'h11);
+        stream_sector(48'h11, 100, 99, 1'b0);
+        expect_framing(48'h22);
+        stream_sector(48'h22, BEATS + 50, BEATS + 49, 1'b0);
+        make_sector(0, 3);
+        expect_good(48'h33, 5, 1'b1, {7'd70, 7'd0, 7'd3});
+        stream_sector(48'h33, BEATS, BEATS - 1, 1'b0);
+        wait_records(200000);
+        good_sectors = good_sectors + 1;
+
+        // counters and table
+        apb_expect(12'h01c, 5);
+        apb_read(12'h100, value);
+        if (value != 32'hcdef_0011)
+            fail($sformatf("WORST[0] word 0 %h", value));
+        apb_expect(12'h104, {EXACT ? 16'd500 : 16'd12, 16'h00ab});
+        apb_expect(12'h108, 32'h8000_0102, EXACT ? 32'hffffffff : 32'hffffff00);
+        apb_read(12'h110, value);
+        apb_expect(12'h118, 32'h8000_0102, EXACT ? 32'hffffffff : 32'hffffff00);
+        apb_read(12'h130, value);
+        apb_expect(12'h138, 32'h0000_0000);
+        apb_write(12'h024, 32'd0);
+        apb_read(12'h100, value);
+        apb_expect(12'h108, 32'h0000_0000);
+        apb_write(12'h018, 32'd0);
+        apb_expect(12'h018, 0);
+
+        // disable while decoding: the sector completes, nothing more is taken
+        scale_for_copy = 2;
+        apb_write(12'h014, 32'd2);
+        make_sector(5, 9);
+        expect_good(48'h44, 2, 1'b1, {7'd70, 7'd0, 7'd3});
+        stream_sector(48'h44, BEATS, BEATS - 1, 1'b0);
+        repeat (100) @(posedge core_clk);
+        apb_write(12'h004, 32'd0);
+        apb_write(12'h004, 32'd1, 1'b1);
+        wait_records(200000);
+        apb_expect(12'h008, 32'h0);
+        good_sectors = good_sectors + 1;
+        expect_good(48'h55, 2, 1'b1, {7'd70, 7'd0, 7'd3});
+        stream_sector(48'h55, BEATS, BEATS - 1, 1'b0);
+        repeat (3000) @(posedge core_clk);
+        if (records_seen != 6)
+            fail("a sector was taken while disabled");
+        apb_expect(12'h008, 32'h8);
+        enable_and_wait();
+        wait_records(200000);
+        good_sectors = good_sectors + 1;
+`ifdef STANDIN
+        apb_expect(12'h018, 10);
+`endif
+
+        // core reset in mid-sector, then an access right after it
+        fork
+            stream_sector(48'h66, 2000, BEATS - 1, 1'b0);
+            begin
+                repeat (1000) @(posedge core_clk);
+                core_rst_n = 1'b0;
+                #50000;
+                core_rst_n = 1'b1;
+                apb_read(12'h000, value, 1'b1);
+            end
+        join
+        apb_expect(12'h040, 0);
+        apb_expect(12'h01c, 0);
+        apb_expect(12'h008, 0);
+        load_code();
+        enable_and_wait();
+        // the rest of the interrupted sector ends as a framing error
+        expect_framing(48'h66);
+        stream_sector(48'h77, 300, 299, 1'b0);
+        make_sector(11, 13);
+        expect_good(48'h88, 2, 1'b1, {7'd24, 7'd16, 7'd8});
+        stream_sector(48'h88, BEATS, BEATS - 1, 1'b0);
+        wait_records(200000);
+
+        // APB reset in the middle of a transfer, then an access at once
+        fork
+            begin
+                reg [31:0] ignored;
+                bit error;
+                apb_access(1'b0, 12'h00c, 32'd0, 4'hf, ignored, error);
+            end
+            begin
+                @(posedge pclk);
+                @(posedge pclk);
+                #1000;
+                presetn = 1'b0;
+                repeat (3) @(posedge pclk);
+                #1000;
+                presetn = 1'b1;
+            end
+        join
+        apb_expect(12'h00c, 1);
+        apb_expect(12'h01c, 2);
+
+        repeat (20) @(posedge core_clk);
+`ifdef STANDIN
+        if (copy_checks != 6)
+            fail($sformatf("%0d copies checked", copy_checks));
+`endif
+        if (failures == 0)
+            $display("SMOKE PASS");
+        else
+            $display("SMOKE FAIL (%0d)", failures);
+        $finish;
+    end
+
+    initial begin
+        #200_000_000;
+        $display("SMOKE FAIL (watchdog)");
+        $finish;
+    end
+
+endmodule
