@@ -22,8 +22,10 @@ module pending_table (
 
     reg  [191:0] pending [0:2];
 
-    wire [191:0] set_columns = {191'd0, set} << set_column;
-    wire [191:0] clear_columns = {191'd0, clear} << clear_column;
+    // The decode is masked after the shift, so that an idle port with an
+    // unknown column sets nothing in four-state simulation either.
+    wire [191:0] set_columns = ({191'd0, 1'b1} << set_column) & {192{set}};
+    wire [191:0] clear_columns = ({191'd0, 1'b1} << clear_column) & {192{clear}};
 
     genvar bank;
     generate

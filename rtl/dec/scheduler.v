@@ -604,7 +604,10 @@ module scheduler (
     end
 
     always @(posedge clk) begin
-        if (stop) begin
+        if (rst) begin
+            converged_reg <= 1'b0;
+            iterations_reg <= 8'd0;
+        end else if (stop) begin
             converged_reg <= iteration_passed;
             iterations_reg <= iteration;
         end
@@ -676,7 +679,7 @@ module scheduler (
     end
 
     always @(posedge clk) begin
-        if (validate_start) begin
+        if (rst || validate_start) begin
             validate_ok_reg <= 1'b0;
         end else if (check_end) begin
             validate_ok_reg <= ~(check_error | entry_error);

@@ -221,6 +221,10 @@ module dec_tb;
 
         repeat (4) @(negedge clk);
         rst = 1'b0;
+        @(negedge clk);
+        if ((^{code_ack, validate_done, validate_ok, decode_done, converged, iterations, stall}) === 1'bx) begin
+            fail("unknown control output after reset");
+        end
 
         // code port read back
         load_code(0);
