@@ -205,6 +205,11 @@ def main():
 
     sectors = []
     # (code, noise, offset, limit, scale)
+    # random degrees from 2 to 32
+    random_degrees = [rng.randint(2, 32) for _ in range(LAYERS)]
+    random_code = make_code(rng, random_degrees, weight3=False)
+    codes = [code, step_code, random_code]
+
     plan = [
         (code, 0.0, 1, 16, 2),
         (code, 0.35, 1, 16, 2),
@@ -212,6 +217,9 @@ def main():
         (code, 0.45, 2, 16, 4),
         (step_code, 0.4, 1, 4, 2),
         (step_code, 0.0, 0, 16, 2),
+        (random_code, 0.45, 31, 5, 15),
+        (random_code, 0.4, 3, 1, 7),
+        (code, 0.3, 0, 255, 15),
     ]
     for which, sigma, offset, limit, scale in plan:
         llr = np.clip(np.round((1 + sigma * nrng.normal(0, 1, (SIZE, SIZE))) * 4), -8, 7).astype(int)
@@ -225,7 +233,7 @@ def main():
         sectors.append((which, post0, decisions, post, iterations, converged, stalls, offset, limit))
         print(f"sector: iterations {iterations} converged {converged} stalls {stalls}")
 
-    for name, which in (("service", code), ("steps", step_code)):
+    for name, which in (("service", code), ("steps", step_code), ("random", random_code)):
         with open(out / f"{name}_words.hex", "w") as f:
             for w in code_words(which):
                 f.write(f"{w:016x}\n")
@@ -240,7 +248,7 @@ def main():
                 f_copy.write(f"{w:0384x}\n")
             for w in posterior_words(post, decisions):
                 f_exp.write(f"{w:0384x}\n")
-            code_id = 0 if which is code else 1
+            code_id = codes.index(which)
             f_res.write(f"{code_id:02x}{offset:02x}{limit:02x}{iterations:02x}{int(converged):02x}{stalls:08x}\n")
 
 

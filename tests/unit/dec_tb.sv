@@ -3,7 +3,7 @@
 
 module dec_tb;
 
-    localparam SECTORS = 6;
+    localparam SECTORS = 9;
 
     reg          clk = 1'b0;
     reg          rst = 1'b1;
@@ -62,12 +62,14 @@ module dec_tb;
 
     always #0.5 clk = ~clk;
 
-    reg [63:0]   words [0:1][0:223];
-    reg [7:0]    degrees [0:1][0:20];
+    reg [63:0]   words [0:2][0:223];
+    reg [7:0]    degrees [0:2][0:20];
     reg [63:0]   service_words [0:223];
     reg [63:0]   step_words [0:223];
+    reg [63:0]   random_words [0:223];
     reg [7:0]    service_degrees [0:20];
     reg [7:0]    step_degrees [0:20];
+    reg [7:0]    random_degrees [0:20];
     reg [1535:0] copies [0:192 * SECTORS - 1];
     reg [1535:0] expects [0:192 * SECTORS - 1];
     reg [71:0]   results [0:SECTORS - 1];
@@ -197,6 +199,30 @@ module dec_tb;
         end
     endtask
 
+    // copy and start a sector, then wait out a reset
+    task automatic run_partial(input integer s);
+        integer c;
+        begin
+            for (c = 0; c < 192; c = c + 1) begin
+                @(negedge clk);
+                copy_write = 1'b1;
+                copy_column = c[7:0];
+                copy_data = copies[192 * s + c];
+            end
+            @(negedge clk);
+            copy_write = 1'b0;
+            decode_start = 1'b1;
+            @(negedge clk);
+            decode_start = 1'b0;
+            wait (rst);
+            wait (!rst);
+            @(negedge clk);
+            if (decode_done || stall) begin
+                fail("decoder active after reset");
+            end
+        end
+    endtask
+
     integer s;
     integer w;
     reg [63:0] back;
@@ -207,16 +233,20 @@ module dec_tb;
         $readmemh("build/dec/unit/steps_words.hex", step_words);
         $readmemh("build/dec/unit/service_degrees.hex", service_degrees);
         $readmemh("build/dec/unit/steps_degrees.hex", step_degrees);
+        $readmemh("build/dec/unit/random_words.hex", random_words);
+        $readmemh("build/dec/unit/random_degrees.hex", random_degrees);
         $readmemh("build/dec/unit/copy.hex", copies);
         $readmemh("build/dec/unit/expect.hex", expects);
         $readmemh("build/dec/unit/results.hex", results);
         for (w = 0; w < 224; w = w + 1) begin
             words[0][w] = service_words[w];
             words[1][w] = step_words[w];
+            words[2][w] = random_words[w];
         end
         for (w = 0; w < 21; w = w + 1) begin
             degrees[0][w] = service_degrees[w];
             degrees[1][w] = step_degrees[w];
+            degrees[2][w] = random_degrees[w];
         end
 
         repeat (4) @(negedge clk);
@@ -254,6 +284,22 @@ module dec_tb;
         for (s = 0; s < SECTORS; s = s + 1) begin
             run_sector(s);
         end
+
+        // reset in the middle of a decode, then the sector again from its copy
+        fork
+            begin
+                wait (dut.u_sched.decoding);
+                repeat (2500) @(negedge clk);
+                rst = 1'b1;
+                repeat (3) @(negedge clk);
+                rst = 1'b0;
+            end
+            begin
+                run_partial(1);
+            end
+        join
+        loaded = -1;
+        run_sector(1);
 
         if (errors == 0) begin
             $display("UNIT PASS");
