@@ -144,7 +144,7 @@ module decoder #(
     wire         slot_u1;
     wire         valid_u2;
     wire         first_u2;
-    wire         slot_u2;
+    wire [7:0]   slot_u2;
     wire         pass1_changed;
     wire         pass2_failed;
 

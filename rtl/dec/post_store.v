@@ -43,17 +43,17 @@ module post_store (
     generate
         for (bank = 0; bank < 3; bank = bank + 1) begin : g_bank
             // The stop decision suppresses the next iteration's write-back.
-            (* keep *) reg stop_copy;
+            (* keep *) reg stop_copy_post;
 
             always @(posedge clk) begin
                 if (rst) begin
-                    stop_copy <= 1'b0;
+                    stop_copy_post <= 1'b0;
                 end else begin
-                    stop_copy <= stop;
+                    stop_copy_post <= stop;
                 end
             end
 
-            wire write_here = write & (write_bank == bank) & ~stop_copy;
+            wire write_here = write & (write_bank == bank) & ~stop_copy_post;
             wire read_here = read & (read_bank == bank);
 
             // macro input registers

@@ -32,7 +32,7 @@ module row_array (
     input  wire          slot_u1,
     input  wire          valid_u2,
     input  wire          first_u2,
-    input  wire          slot_u2,
+    input  wire [7:0]    slot_u2,
     input  wire [511:0]  q_read0,
     input  wire [511:0]  q_read1,
 
@@ -48,7 +48,6 @@ module row_array (
     wire [63:0] changed_pass2;
 
     wire [63:0] sign_read = sign_bank_t2 ? sign_read1 : sign_read0;
-    wire [511:0] q_read = slot_u2 ? q_read1 : q_read0;
 
     // Clock gates per eight lanes: two slots, then the lane stages.
     wire [6:0] enables;
@@ -101,7 +100,9 @@ module row_array (
             end
 
             wire [4:0]  slot_index = slot_u1 ? slot1[14:10] : slot0[14:10];
-            wire [10:0] slot_now = slot_u2 ? {slot1[15], slot1[9:0]} : {slot0[15], slot0[9:0]};
+            wire        slot_select = slot_u2[lane / 8];
+            wire [10:0] slot_now = slot_select ? {slot1[15], slot1[9:0]} : {slot0[15], slot0[9:0]};
+            wire [7:0]  q_read = slot_select ? q_read1[8 * lane +: 8] : q_read0[8 * lane +: 8];
 
             row_lane u_lane (
                 .clk_message     (gated[2][lane / 8]),
@@ -121,7 +122,7 @@ module row_array (
                 .edge_u1         (edge_u1),
                 .slot_index      (slot_index),
                 .first_u2        (first_u2),
-                .q_read          (q_read[8 * lane +: 8]),
+                .q_read          (q_read),
                 .slot_product    (slot_now[10]),
                 .slot_magnitude1 (slot_now[4:0]),
                 .slot_magnitude2 (slot_now[9:5]),

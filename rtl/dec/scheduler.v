@@ -94,16 +94,18 @@ module scheduler (
     output wire         slot_u1,
     output wire         valid_u2,
     output wire         first_u2,
-    output wire         slot_u2,
+    output wire [7:0]   slot_u2,
     input  wire         pass1_changed,
     input  wire         pass2_failed
 );
 
     reg decoding;
     reg validating;
-    reg stopping;
 
-    // ------------------------------------------------------------------
+    // The scheduler's own copy of the stop decision clears everything in
+    // flight in the cycle after the decision.
+    (* keep *) reg stop_copy_sched;
+
     // pass 1 issue
 
     // position of the queue head in the iteration
@@ -152,7 +154,7 @@ module scheduler (
 
     // rule 1: pending write
     wire layer_clear = t0_valid & t0_check & t0_first;
-    wire pending_clear = rst | decode_start | stopping | layer_clear;
+    wire pending_clear = rst | decode_start | stop_copy_sched | layer_clear;
     wire pending_hit;
 
     pending_table u_pending (
@@ -180,7 +182,7 @@ module scheduler (
     wire [2:0] waiting = {1'b0, waiting_count} + {2'd0, t0_valid & t0_last & ~t0_check};
     wire       rule_q = head_first & ((waiting > 3'd1) | ((waiting == 3'd1) & (p2_remaining > 5'd4)));
 
-    wire issue = decoding & ~stopping & head_valid & ~pending_hit & ~rule_port & ~rule_sign & ~rule_q;
+    wire issue = decoding & ~stop_copy_sched & head_valid & ~pending_hit & ~rule_port & ~rule_sign & ~rule_q;
     wire check = validating & head_valid;
 
     assign pop = issue | check;
@@ -208,7 +210,7 @@ module scheduler (
     end
 
     always @(posedge clk) begin
-        if (rst || stopping) begin
+        if (rst || stop_copy_sched) begin
             t0_valid <= 1'b0;
         end else begin
             t0_valid <= pop;
@@ -231,7 +233,6 @@ module scheduler (
         t0_first_iteration <= first_iteration;
     end
 
-    // ------------------------------------------------------------------
     // pass 1 pipeline, stages t+1 to t+5
 
     reg        t1_valid;
@@ -277,7 +278,7 @@ module scheduler (
     reg        t5_slot;
 
     always @(posedge clk) begin
-        if (rst || stopping) begin
+        if (rst || stop_copy_sched) begin
             t1_valid <= 1'b0;
             t2_valid <= 1'b0;
             t3_valid <= 1'b0;
@@ -333,7 +334,15 @@ module scheduler (
         t5_slot <= t4_count[0];
     end
 
-    // column buffer, filled by row group 0 of each layer
+    // Column buffer, filled by row group 0 of each layer. It takes its own
+    // copy of the issued entry, because its 64 entries would otherwise load
+    // the stage-0 column that the pending lookup compares against.
+    (* keep *) reg [15:0] t0_entry;
+
+    always @(posedge clk) begin
+        t0_entry <= {head_column, validating ? 2'd0 : head_bank, head_rotation};
+    end
+
     wire [15:0] column_entry;
     reg         u0_buffer;
     reg  [4:0]  u0_edge;
@@ -344,7 +353,7 @@ module scheduler (
         .write       (t0_valid & ~t0_check & t0_group0),
         .write_layer (t0_buffer),
         .write_edge  (t0_edge),
-        .write_entry ({t0_column, t0_bank, t0_rotation}),
+        .write_entry (t0_entry),
         .read_layer  (u0_buffer),
         .read_edge   (u0_edge),
         .read_entry  (column_entry)
@@ -364,7 +373,7 @@ module scheduler (
     assign min_write_address = capture ? t5_group_index : min_write_held;
 
     always @(posedge clk) begin
-        if (rst || stopping) begin
+        if (rst || stop_copy_sched) begin
             min_write_waiting <= 1'b0;
         end else begin
             min_write_waiting <= min_ready & min_read;
@@ -375,7 +384,6 @@ module scheduler (
         min_write_held <= min_write_address;
     end
 
-    // ------------------------------------------------------------------
     // pass 2
 
     reg [4:0] p2_degree_less1;
@@ -395,8 +403,8 @@ module scheduler (
     wire [5:0] p2_degree = layer_degree[6 * p2_layer +: 6];
     wire       group_ready = t4_valid & t4_last;
     wire       ready_now = (ready_count != 2'd0) | group_ready;
-    wire       start = decoding & ~stopping & ready_now & (p2_remaining == 5'd0);
-    wire       proceed = ~stopping & (p2_remaining != 5'd0);
+    wire       start = decoding & ~stop_copy_sched & ready_now & (p2_remaining == 5'd0);
+    wire       proceed = ~stop_copy_sched & (p2_remaining != 5'd0);
 
     // rotated order starts at edge 8 mod d
     reg [4:0] start_edge;
@@ -422,7 +430,7 @@ module scheduler (
     assign q_read_address = issue_edge;
 
     always @(posedge clk) begin
-        if (rst || decode_start || stopping) begin
+        if (rst || decode_start || stop_copy_sched) begin
             ready_count <= 2'd0;
             waiting_count <= 2'd0;
             p2_remaining <= 5'd0;
@@ -456,7 +464,7 @@ module scheduler (
     end
 
     always @(posedge clk) begin
-        if (rst || stopping) begin
+        if (rst || stop_copy_sched) begin
             u0_valid <= 1'b0;
         end else begin
             u0_valid <= start | proceed;
@@ -496,6 +504,10 @@ module scheduler (
     reg       u1_last_group;
     reg       u1_own;
 
+    // The slot and Q bank select of stage u+2 fans out to every lane, so it is
+    // held once per eight lanes.
+    (* keep *) reg [7:0] u2_slot;
+
     reg       u2_valid;
     reg       u2_first;
     reg       u2_last;
@@ -519,7 +531,7 @@ module scheduler (
     reg       u4_own;
 
     always @(posedge clk) begin
-        if (rst || stopping) begin
+        if (rst || stop_copy_sched) begin
             u1_valid <= 1'b0;
             u2_valid <= 1'b0;
             u3_valid <= 1'b0;
@@ -544,6 +556,7 @@ module scheduler (
         u1_own <= u0_own;
 
         u2_first <= u1_first;
+        u2_slot <= {8{u1_count[0]}};
         u2_last <= u1_last;
         u2_column <= u1_column;
         u2_bank <= u1_bank;
@@ -568,7 +581,6 @@ module scheduler (
         u4_own <= u3_own;
     end
 
-    // ------------------------------------------------------------------
     // row group results and the stop decision
 
     reg [3:0] changed;
@@ -616,12 +628,12 @@ module scheduler (
     always @(posedge clk) begin
         if (rst) begin
             decoding <= 1'b0;
-            stopping <= 1'b0;
+            stop_copy_sched <= 1'b0;
             done_reg <= 1'b0;
         end else begin
-            decoding <= decode_start | (decoding & ~stopping);
-            stopping <= stop;
-            done_reg <= stopping;
+            decoding <= decode_start | (decoding & ~stop_copy_sched);
+            stop_copy_sched <= stop;
+            done_reg <= stop_copy_sched;
         end
     end
 
@@ -639,7 +651,6 @@ module scheduler (
         end
     end
 
-    // ------------------------------------------------------------------
     // validation of the code description
 
     reg check_error;
@@ -686,12 +697,11 @@ module scheduler (
         end
     end
 
-    // ------------------------------------------------------------------
     // outputs
 
     assign walk_start = decode_start | (validate_start & degrees_ok);
     assign walk_once = validate_start;
-    assign walk_stop = stopping;
+    assign walk_stop = stop_copy_sched;
 
     assign validate_done = validate_done_reg;
     assign validate_ok = validate_ok_reg;
@@ -741,9 +751,8 @@ module scheduler (
     assign slot_u1 = u1_count[0];
     assign valid_u2 = u2_valid;
     assign first_u2 = u2_first;
-    assign slot_u2 = u2_count[0];
+    assign slot_u2 = u2_slot;
 
-    // ------------------------------------------------------------------
     // A row group whose pass 2 starts on its own condition writes back
     // exactly 9 cycles after its last posterior read.
     always @(posedge clk) begin
