@@ -50,8 +50,9 @@ module grader (
         .gated_clk   (data_clk)
     );
 
+    // held as the complement, for the same reason as the assembly register
     always @(posedge data_clk) begin
-        data_q <= {record_lba, record_iterations, record_flips, record_status, record_reserved};
+        data_q <= ~{record_lba, record_iterations, record_flips, record_status, record_reserved};
     end
 
     // Decoded records only; a framing error has status bit 2.
@@ -75,7 +76,7 @@ module grader (
     );
 
     assign grd_valid = valid_q;
-    assign grd_data = data_q;
+    assign grd_data = ~data_q;
     assign record_sent = valid_q & grd_ready;
 
 endmodule

@@ -115,6 +115,7 @@ module reg_file #(
     wire        code_high;
 
     reg [31:0]  read_value;
+    integer     entry;
 
     // request synchronizer
     // No reset, so that after a core reset it shows the real req level.
@@ -360,8 +361,10 @@ module reg_file #(
                 read_value = sector_count;
             if (is_thresh)
                 read_value = {9'd0, thresholds[20:14], 1'b0, thresholds[13:7], 1'b0, thresholds[6:0]};
-            if (is_degree)
-                read_value = {26'd0, degree_q[degree_index]};
+            for (entry = 0; entry < 21; entry = entry + 1) begin
+                if (is_degree & ({27'd0, degree_index} == entry))
+                    read_value = {26'd0, degree_q[entry]};
+            end
             if (is_worst & (worst_word == 2'd0))
                 read_value = snapshot_lba[31:0];
             if (is_worst & (worst_word == 2'd1))

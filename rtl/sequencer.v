@@ -59,7 +59,8 @@ module sequencer #(
     wire lba_clk;
 
     reg [2:0]  state;
-    reg        issuing;
+    reg        copy_issuing;
+    reg        readout_issuing;
     reg [7:0]  issue_column;
     reg [7:0]  deliver_column;
     reg        decode_start_q;
@@ -78,7 +79,8 @@ module sequencer #(
     always @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
-            issuing <= 1'b0;
+            copy_issuing <= 1'b0;
+            readout_issuing <= 1'b0;
             decode_start_q <= 1'b0;
             framing_q <= 1'b0;
             converged_q <= 1'b0;
@@ -90,7 +92,7 @@ module sequencer #(
                 IDLE: begin
                     if (take) begin
                         state <= sector_framing ? RECORD : COPY;
-                        issuing <= ~sector_framing;
+                        copy_issuing <= ~sector_framing;
                         framing_q <= sector_framing;
                         converged_q <= 1'b0;
                         limit_hit_q <= 1'b0;
@@ -99,7 +101,7 @@ module sequencer #(
                 end
                 COPY: begin
                     if (read_grant & (issue_column == 8'd191))
-                        issuing <= 1'b0;
+                        copy_issuing <= 1'b0;
                     if (read_valid & (deliver_column == 8'd191)) begin
                         state <= DECODE;
                         decode_start_q <= 1'b1;
@@ -108,15 +110,15 @@ module sequencer #(
                 DECODE: begin
                     if (decode_done) begin
                         state <= READOUT;
-                        issuing <= 1'b1;
+                        readout_issuing <= 1'b1;
                         converged_q <= converged;
                         limit_hit_q <= ~converged;
                         iterations_q <= iterations;
                     end
                 end
                 READOUT: begin
-                    if (issuing & (issue_column == 8'd191))
-                        issuing <= 1'b0;
+                    if (readout_issuing & (issue_column == 8'd191))
+                        readout_issuing <= 1'b0;
                     if (readout_done)
                         state <= RECORD;
                 end
@@ -201,12 +203,12 @@ module sequencer #(
     assign iter_limit = limit_q;
     assign scale = scale_q;
 
-    assign read_next = (state == COPY) & issuing;
+    assign read_next = copy_issuing;
     assign read_column = issue_column;
     assign copy_write = read_valid;
     assign copy_column = deliver_column;
     assign decode_start = decode_start_q;
-    assign readout_read = (state == READOUT) & issuing;
+    assign readout_read = readout_issuing;
     assign readout_column = issue_column;
     assign readout_last = (issue_column == 8'd191);
 

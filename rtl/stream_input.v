@@ -108,6 +108,8 @@ module stream_input (
     end
 
     // assembly register
+    // The slots hold the complement, so that the flops' inverted outputs
+    // drive the macro's write data with no inverter per bit.
     genvar index;
     generate
         for (index = 0; index < 24; index = index + 1) begin : g_slot
@@ -122,10 +124,10 @@ module stream_input (
             );
 
             always @(posedge slot_clk) begin
-                slot_q <= det_llr;
+                slot_q <= ~det_llr;
             end
 
-            assign column_data[32 * index + 31:32 * index] = slot_q;
+            assign column_data[32 * index + 31:32 * index] = ~slot_q;
         end
     endgenerate
 

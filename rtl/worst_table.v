@@ -1,8 +1,10 @@
 // Eight-worst table, kept in order with entry 0 the worst. A record's key is
 // {limit, iterations, flips}, and a new record is placed after every entry
 // whose key is equal or greater, so the entries from that place on move down
-// by one and the last falls out. Each entry loads under its own clock gate,
-// only when it changes. Reading word 0 of an entry copies it to the snapshot.
+// by one and the last falls out. The key comparisons are registered: the
+// record is stable for a cycle before it is offered, and between offers only
+// a clear changes the table. Each entry loads under its own clock gate, only
+// when it changes. Reading word 0 of an entry copies it to the snapshot.
 module worst_table (
     input  wire        clk,
     input  wire        rst,
@@ -26,12 +28,14 @@ module worst_table (
 
     wire [72:0] record;
     wire [24:0] key;
+    wire [7:0]  ranks_above;
     wire [7:0]  keeps;
     wire        enter;
     wire [72:0] entry [0:7];
     wire        snapshot_clk;
 
     reg  [7:0]  valid;
+    reg  [7:0]  keeps_q;
     reg         snapshot_valid_q;
     reg  [72:0] snapshot_q;
 
@@ -47,7 +51,7 @@ module worst_table (
             wire [72:0] entry_next;
             reg  [72:0] entry_q;
 
-            assign keeps[index] = valid[index] & (entry_q[72:48] >= key);
+            assign ranks_above[index] = valid[index] & (entry_q[72:48] >= key);
 
             if (index == 0) begin : g_head
                 assign entry_next = record;
@@ -69,6 +73,16 @@ module worst_table (
             assign entry[index] = entry_q;
         end
     endgenerate
+
+    // comparisons
+    always @(posedge clk) begin
+        if (rst | clear)
+            keeps_q <= 8'd0;
+        else
+            keeps_q <= ranks_above;
+    end
+
+    assign keeps = keeps_q;
 
     // valid flags
     // A clear in the cycle of an insert wins, and the table is empty.
