@@ -43,6 +43,11 @@ module grader (
             valid_q <= 1'b0;
     end
 
+    always @(posedge clk) begin
+        if (!rst)
+            assert (!(record_load && valid_q));
+    end
+
     clock_gate u_data_gate (
         .clk         (clk),
         .enable      (record_load),

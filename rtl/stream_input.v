@@ -83,6 +83,11 @@ module stream_input (
     assign full_next = (full_q & ~take) | last_beat;
 
     always @(posedge clk) begin
+        if (!rst)
+            assert (!(take && (in_sector || !full_q)));
+    end
+
+    always @(posedge clk) begin
         if (rst) begin
             ready_q <= 1'b0;
             full_q <= 1'b0;

@@ -247,8 +247,12 @@ module groyne_smoke_tb;
     endtask
 
     // grade stream
+    // Outputs count only once the first reset has acted, since the design
+    // may start from any state.
+    bit started = 1'b0;
+
     always @(posedge core_clk) begin
-        if (grd_valid && grd_ready) begin
+        if (started && grd_valid && grd_ready) begin
             record_t expected;
             records_seen = records_seen + 1;
             if (expected_records.size() == 0) begin
@@ -274,7 +278,7 @@ module groyne_smoke_tb;
     reg [127:0] held_data;
 
     always @(posedge core_clk) begin
-        if (held_valid && core_rst_n && !grd_valid)
+        if (started && held_valid && core_rst_n && !grd_valid)
             fail("grd_valid dropped without a transfer");
         if (held_valid && grd_valid && grd_data !== held_data)
             fail("grd_data changed while waiting");
@@ -363,6 +367,7 @@ module groyne_smoke_tb;
     initial begin
         // reset, then the register defaults
         repeat (8) @(posedge pclk);
+        started = 1'b1;
         core_rst_n = 1'b1;
         presetn = 1'b1;
         repeat (4) @(posedge pclk);
