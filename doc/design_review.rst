@@ -1,0 +1,121 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and
+the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the
+plan against the requirements added cases 13 to 17. The table keeps each failing case, its severity, the fix (or
+why there is none) and the bench run, assertion or flow run that covers it. Bench runs are named by their
+plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Edge-sign banks alternating by iteration put the last row group's sign writes and the first row group's sign
+       reads on one single-port bank at every iteration boundary, so decodes of two or more iterations lost signs.
+     - high
+     - Banks by parity of the schedule position; signs rewritten in place 5 cycles (odd) after their read; a stall
+       rule for the case where a stall breaks the parity.
+     - ``test=workload``: sectors of 3 and more iterations, records bit-exact against the model.
+   * - 2
+     - After a layer of lower degree, pass 1 of row group n+2 overwrote the Q bank that pass 2 of row group n was
+       still reading, and two pass 2 runs overlapped, with no stall rule firing.
+     - high
+     - Pass 2 of n starts no earlier than the cycle after pass 2 of n-1 ends; pass 1 of n+2 waits for pass 2 of n
+       (stall rule 4); the compiler lets the degree fall once per iteration, by one.
+     - ``test=steps``: a code with degree steps of 1 and of 4 or more, bit-exact, with the model's stall count.
+   * - 3
+     - Pass 2 writes whole posterior words, but the channel decision had no store between the passes, so the first
+       write-back destroyed the decisions and the flip counts.
+     - high
+     - Q saturated to 7 bits and stored beside the channel decision in the Q word.
+     - ``test=workload`` and ``test=early``: flip counts bit-exact, one sector with a known number of flips.
+   * - 4
+     - A core reset of the planned length while an APB request was up left the old request to be performed after
+       reset; a toggle handshake cannot be cleared by one side's reset.
+     - high
+     - Four-phase level handshake; the pclk side withdraws on seeing the core in reset; the core accepts only after
+       seeing the request low since its reset; minimum core reset 50 ns.
+     - ``test=core_reset``: minimum-length core reset in each pclk cycle of an APB write and read, access in the
+       first cycle after the reset.
+   * - 5
+     - One store per macro column needs 11 columns and leaves 26 um for all the logic.
+     - high
+     - Mixed stacks in mirrored pairs; two candidate assignments compared at global route.
+     - Floorplan runs in runs/; the floorplan check in CI.
+   * - 6
+     - Every fakeram input needs 50 ps of hold, which scan flops at FF miss by about 28 ps on 4,788 inputs.
+     - high
+     - SRAM clock pins on their own branch, early against their registers (see case 17).
+     - Clock tree run: hold buffer count at the macro inputs and the skew split, at each corner (not yet run).
+   * - 7
+     - An APB write to the offset, limit or scaling in mid-sector changed the decode at a point set by the crossing's
+       latency; code writes while "disabled" could meet the scheduler's reads.
+     - medium
+     - Settings latched when a sector is taken; code writes only while disabled and idle, else PSLVERR.
+     - ``test=apb``: settings and code written during a decode.
+   * - 8
+     - A layer of degree 33, or a column twice in one layer, was accepted and decoded wrongly.
+     - medium
+     - Validation on enable with an error status.
+     - ``test=apb``: each kind of bad code description refused.
+   * - 9
+     - The copy held the input buffer's port for 192 cycles, so ``det_ready`` dropped and a sector took 4,616
+       cycles or more.
+     - medium
+     - Stream writes have priority; the copy takes up to 201 cycles; a first beat waits only for a full buffer.
+     - ``test=workload``: ``sector_load_cycles`` with copies overlapping loads.
+   * - 10
+     - After an early stop the pending bits of the next iteration's first reads stayed set and the next sector
+       waited forever.
+     - medium
+     - Pending table and in-flight edge groups cleared at the stop.
+     - ``test=early``: sectors converging in iteration 1, back to back.
+   * - 11
+     - The plan's own register rules give about 15,500 flops, not 12,000.
+     - medium
+     - Recounted; rows per cycle chosen on the first synthesis count.
+     - First synthesis, cell and flop count per unit in runs/.
+   * - 12
+     - The 10-cycle read-to-write limit came to 10 or 11 cycles by stage count.
+     - medium
+     - Stages counted in the specification: 9 cycles, 10 after a degree drop of one.
+     - RTL assertion on the gap, live in every bench run.
+   * - 13
+     - Testing only the parity of updated posteriors stops on a word that is not a codeword, when a bit flips in one
+       layer after another layer's rows were found even.
+     - high
+     - A row group passes only if its parities are even and no sign changed between L and Q in pass 1 or between Q
+       and L' in pass 2.
+     - ``test=early``: the ``parity_trap`` case, decoded correctly.
+   * - 14
+     - Grade outputs on the east half of the north edge cannot meet 490 ps behind a 300 to 345 ps insertion delay.
+     - high
+     - Grade pins moved to the west half of the north edge, APB to the east half; grade output registers at their
+       pins, clocked early.
+     - Port timing at placement (floorplan run record); at clock tree, the sign-off slack on ``grd_*`` (not yet run).
+   * - 15
+     - A code changed after validation (written while idle but enabled) could hold a column twice in a layer and
+       hang pass 1 on its own pending write.
+     - high
+     - Code and degree writes accepted only while the decoder is disabled and idle; validation before every
+       enable.
+     - ``test=apb``: code writes while enabled and idle refused.
+   * - 16
+     - A core reset in mid-sector misaligned every later sector, which then took wrong LBAs.
+     - high
+     - A sector ends at ``det_last``; any other length is a framing error, and the next beat is a first beat.
+     - ``test=framing`` and ``test=core_reset``: reset after part of a sector, later sectors aligned.
+   * - 17
+     - The 35 ps early SRAM clock, a share of the skew limit at SS, shrinks at FF, where the hold miss is.
+     - medium
+     - Offset sized at FF with OCV and macro spread, converted to SS for the skew budget; slower flops as macro
+       input registers for any remainder.
+     - Clock tree run at each corner (not yet run).

@@ -1,0 +1,43 @@
+# Groyne-LDPC sign-off configuration, both revisions (-D variant=bins for the final RTL drop)
+include = "signoff/groyne.limits.toml"
+name = "groyne-$variant"
+design = "designs/groyne-$variant.json"
+patience = 4
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow-$variant/synth/groyne.v"
+def = "build/flow-$variant/final/groyne.def"
+gds = "build/flow-$variant/final/groyne.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/groyne_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/groyne_scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
