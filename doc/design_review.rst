@@ -70,7 +70,7 @@ plusargs (``test=NAME``).
      - The copy held the input buffer's port for 192 cycles, so ``det_ready`` dropped and a sector took 4,616
        cycles or more.
      - medium
-     - Stream writes have priority; the copy takes up to 201 cycles; a first beat waits only for a full buffer.
+     - Stream writes have priority; the copy takes up to 601 cycles; a first beat waits only for a full buffer.
      - ``test=workload``: ``sector_load_cycles`` with copies overlapping loads.
    * - 10
      - After an early stop the pending bits of the next iteration's first reads stayed set and the next sector

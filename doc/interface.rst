@@ -48,8 +48,8 @@ Both streams transfer in a cycle where valid and ready are 1. A source holds its
 Registers
 =========
 
-Every register lives in the core clock domain, so every access crosses the handshake and takes about four pclk
-cycles. Reads of an address with no register, and writes to one, end with PSLVERR. Writes to read-only fields are
+Every register lives in the core clock domain, so every access crosses the handshake and takes five pclk cycles
+from its setup phase. PSLVERR is 1 only together with PREADY. A WORST entry that is not valid reads as zero. Reads of an address with no register, and writes to one, end with PSLVERR. Writes to read-only fields are
 ignored without an error. Byte strobes apply to the registers. Reset values are those after a core reset.
 
 =========  ===============  ======  =========  ============================================================
@@ -57,9 +57,11 @@ address    name             access  reset      fields
 =========  ===============  ======  =========  ============================================================
 0x000      ID               RO      see field  [31:16] 0x6C64, [15:8] ROWS_PER_CYCLE (64), [7:0] revision
                                                (0 base, 1 bins)
-0x004      CTRL             RW      0          [0] ENABLE: 1 starts validation; 0 stops taking sectors
+0x004      CTRL             RW      0          [0] ENABLE: 1 starts validation; 0 stops taking sectors;
+                                               reads as written, and 0 after a failed validation
 0x008      STATUS           RO      0          [0] ENABLED, [1] CODE_ERROR, [2] BUSY (validation, copy,
-                                               decode, readout or record wait), [3] BUFFER_FULL,
+                                               decode or readout; falls when the record enters the
+                                               output register), [3] BUFFER_FULL,
                                                [4] RECORD_PENDING (grd_valid)
 0x00C      OFFSET           RW      1          [4:0] min-sum offset
 0x010      ITER_LIMIT       RW      16         [7:0] iteration limit, 0 acts as 1
@@ -97,7 +99,8 @@ BIN_THRESH during a decode                             being decoded keeps the v
 APB write to CODE or LAYER_DEGREE while enabled or     PSLVERR, nothing changes
 busy
 CTRL.ENABLE = 0 during a decode                        the sector completes with its record; no further sector
-                                                       is taken; STATUS.BUSY falls after the record is sent
+                                                       is taken; STATUS.BUSY falls when the record enters
+                                                       the output register
 A sector arrives while another decodes                 it streams into the input buffer; its first beat waits
                                                        only while the buffer holds a sector not yet taken
 Grade stream stalled                                   the record waits in its register; the next sector is not

@@ -252,18 +252,21 @@ Sector copy
 
 When the decoder is enabled and idle, the record output is free, and the buffer holds a complete sector, the
 sector is taken: OFFSET, ITER_LIMIT, LLR_SCALE and the bin thresholds are latched for it, and the copy reads the
-buffer column by column and writes all three posterior banks of each column in one cycle, {decision, L0} for every
-bit. The stream's column writes have priority on the buffer's port; since the next sector writes a column only 24
-beats after its first beat, and the copy is far ahead by then, the stream keeps loading behind the copy. The copy
-takes 192 cycles plus one for each stream write it meets. Decoding starts after the copy's last write. A
-framing-error sector is taken the same way but goes straight to its record.
+buffer column by column and writes the three posterior banks of each column in three consecutive cycles, bank 0
+first, {decision, L0} for each of the bank's 64 bits. Scaling one bank a cycle needs 64 scalers rather than 192.
+The stream's column writes have priority on the buffer's port; since the next sector writes a column only 24 beats
+after its first beat, and the copy is far ahead by then, the stream keeps loading behind the copy. The copy takes
+576 cycles plus one for each stream write it meets. Decoding starts after the copy's last write. A framing-error
+sector is taken the same way but goes straight to its record.
 
 Readout
 -------
 
 After the stop decision the readout reads all six posterior macros at each column, 192 bits a cycle, and counts
-the bits whose decision sign(L) differs from the channel decision (the *flips*). In ``bins`` it also counts, for
-each threshold ``T0``, ``T1``, ``T2``, the bits with ``|L| < T`` (|-64| = 64).
+the bits whose decision sign(L) differs from the channel decision (the *flips*). In ``bins`` it makes three passes
+over the columns, one for each threshold ``T0``, ``T1``, ``T2``, and counts in each the bits with ``|L| < T``
+(|-64| = 64); the flips are counted in the first pass. One comparator per bit keeps the bins to a few percent of
+the logic.
 
 Grader
 ------
@@ -277,13 +280,12 @@ bits       field       content
 79:72      iterations  iterations run (0 for a framing error)
 71:56      flips       flip count (0 for a framing error)
 55:48      status      bit 0 converged, bit 1 limit reached without convergence, bit 2 framing error
-47:0       reserved    ``base``: zero. ``bins``: counts below T0 [47:32], T1 [31:16], T2 [15:0]
+47:0       reserved    ``base``: zero. ``bins``: counts below T0 [47:32], T1 [31:16], T2 [15:0]; zero on a framing error
 =========  ==========  ====================================================================================
 
 The record goes to one output register that drives ``grd_data`` and ``grd_valid``; the grade stream takes it when
-``grd_ready`` is 1. If the register is still full when the next record is ready, the core waits, and no further
-sector is taken until the record has moved on. A stalled grade stream therefore stops the decoder and, one sector
-later, the detector stream.
+``grd_ready`` is 1. A sector is taken only while that register is empty, so a finished record never waits in the
+core. A stalled grade stream therefore stops the decoder and, one sector later, the detector stream.
 
 Eight-worst table
 -----------------
@@ -398,8 +400,9 @@ quantity                        derivation
 ==============================  ========================================================================
 iteration                       576 circulants x 3 row groups = 1,728 edge groups, one a cycle
 sector load                     36,864 bits / 8 per beat = 4,608 beats
-copy                            192 columns, plus one cycle per stream write met (at most 9)
-readout                         192 columns, one a cycle
+copy                            3 banks x 192 columns = 576 cycles, plus one per stream write met (at most 25)
+readout                         192 cycles; 576 in ``bins`` (three passes)
+sector time                     copy + 1,728 per iteration + readout: 4,224 cycles at two iterations in ``base``
 read-to-write gap               9 cycles (pipeline tables above), 10 after a degree drop of one
 edge-sign positions             at most 3 x 21 x 32 = 2,016, in 2 x 2,048 words
 code entries                    at most 21 x 32 = 672, in 224 of 256 words
