@@ -210,7 +210,7 @@ module code_reader (
     assign code_ack = ack_delay[2];
     assign code_rdata = data;
 
-    // entry: {shift, column}; shift and row group give bank and rotation
+    // entry {shift, column}, with the bank and rotation of the row group
     wire [15:0] entry = (f2_tags[7:6] == 2'd0) ? data[15:0] : ((f2_tags[7:6] == 2'd1) ? data[31:16] : data[47:32]);
     wire [7:0]  column = entry[7:0];
     wire [7:0]  shift = entry[15:8];
@@ -236,7 +236,7 @@ module code_reader (
         end
     end
 
-    // Entry 0 is the head; a pop moves every entry down by one.
+    // Entry 0 is the head, and a pop moves every entry down by one.
     genvar slot;
     generate
         for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_slot

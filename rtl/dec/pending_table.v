@@ -39,7 +39,7 @@ module pending_table (
         end
     endgenerate
 
-    // lookup; columns above 191 read as free
+    // lookup, with columns above 191 free
     wire [191:0] look_row = pending[look_bank == 2'd2 ? 2 : (look_bank == 2'd1 ? 1 : 0)];
     wire [255:0] look_wide = {64'd0, look_row};
     wire         look_bit = look_wide[look_column];

@@ -1,6 +1,6 @@
 // Q store: two banks alternating by row group, each two macros. Pass 1
-// writes the Q register of the array straight in; pass 2 reads it back into
-// output registers that load only after a read.
+// writes the Q registers of the array straight in, and pass 2 reads them back
+// into output registers that load only after a read.
 module q_store (
     input  wire          clk,
     input  wire          rst,

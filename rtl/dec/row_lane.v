@@ -1,6 +1,6 @@
 // One row of a row group. Pass 1 rebuilds the old message, forms Q and runs
-// the two-minimum recurrence; pass 2 forms the new message and L' and keeps the
-// row's parity and sign-change flag. Each register group loads on its own
+// the two-minimum recurrence. Pass 2 forms the new message and L' and keeps
+// the row's parity and sign-change flag. Each register group loads on its own
 // clock, gated by the array with the valid bit of its pipeline stage.
 module row_lane (
     input  wire       clk_message,
@@ -83,7 +83,7 @@ module row_lane (
     wire [6:0] q_absolute = q_held[6] ? -q_held : q_held;
     wire [4:0] magnitude = (q_absolute[6] | q_absolute[5]) ? 5'd31 : q_absolute[4:0];
 
-    // two-minimum recurrence; a row group's first edge starts from 31, 31, 0, 0
+    // two-minimum recurrence, from 31, 31, 0, 0 at a row group's first edge
     wire [4:0] min1_now = min1 | {5{first_t4}};
     wire [4:0] min2_now = min2 | {5{first_t4}};
     wire [4:0] index_now = index & {5{~first_t4}};

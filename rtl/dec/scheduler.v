@@ -1,11 +1,10 @@
-// Decode control. Pass 1 issues the queued edge groups one a cycle unless one
-// of the four stall rules holds; each issue travels down a six-stage pipeline
-// that times the stores, rotators and lanes. Pass 2 starts a row group once its
-// last pass 1 issue has reached stage 4 and the previous row group's pass 2 is
-// out, and walks its edges in rotated order from the column buffer. The last
-// row group of each iteration decides whether to stop; the decision clears
-// everything in flight one cycle later. The same queue drives the validation of
-// the code description, with the pending table finding repeated columns.
+// Decode control. Pass 1 issues the queued edge groups one a cycle unless a
+// stall rule holds, and each issue travels down a pipeline that times the
+// stores, rotators and lanes. Pass 2 starts a row group once its last pass 1
+// issue has reached stage t+4 and the previous row group's pass 2 is out, and
+// the last row group of an iteration decides whether to stop. Validation of
+// the code description uses the same queue, with the pending table finding
+// repeated columns.
 module scheduler (
     input  wire         clk,
     input  wire         rst,
