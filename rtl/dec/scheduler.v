@@ -405,21 +405,18 @@ module scheduler (
     wire       start = decoding & ~stop_copy_sched & ready_now & (p2_remaining == 5'd0);
     wire       proceed = ~stop_copy_sched & (p2_remaining != 5'd0);
 
-    // rotated order starts at edge 8 mod d
-    reg [4:0] start_edge;
+    // rotated order starts at edge 8 mod d, from a table by degree
+    wire [4:0] start_edges [0:63];
 
-    always @(*) begin
-        case (p2_degree)
-            6'd2: start_edge = 5'd0;
-            6'd3: start_edge = 5'd2;
-            6'd4: start_edge = 5'd0;
-            6'd5: start_edge = 5'd3;
-            6'd6: start_edge = 5'd2;
-            6'd7: start_edge = 5'd1;
-            6'd8: start_edge = 5'd0;
-            default: start_edge = 5'd8;
-        endcase
-    end
+    genvar degree_value;
+    generate
+        for (degree_value = 0; degree_value < 64; degree_value = degree_value + 1) begin : g_start
+            localparam integer START = (degree_value > 8 || degree_value == 0) ? 8 : 8 % degree_value;
+            assign start_edges[degree_value] = START[4:0];
+        end
+    endgenerate
+
+    wire [4:0] start_edge = start_edges[p2_degree];
 
     wire [4:0] next_edge = (u0_edge == p2_degree_less1) ? 5'd0 : u0_edge + 5'd1;
     wire [4:0] issue_edge = start ? start_edge : next_edge;
