@@ -23,8 +23,9 @@ module decoder #(
     output wire                   validate_ok,
 
     input  wire                   copy_write,
+    input  wire [1:0]             copy_bank,
     input  wire [7:0]             copy_column,
-    input  wire [24 * LANES - 1:0] copy_data,
+    input  wire [8 * LANES - 1:0] copy_data,
 
     input  wire                   decode_start,
     input  wire [4:0]             offset,
@@ -243,6 +244,7 @@ module decoder #(
         .write_word     (write_word),
         .stop           (stop),
         .copy_write     (copy_write),
+        .copy_bank      (copy_bank),
         .copy_column    (copy_column),
         .copy_data      (copy_data),
         .readout_read   (readout_read),

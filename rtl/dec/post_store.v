@@ -1,8 +1,9 @@
 // Posterior store: three banks of two macros, with their input registers, the
 // write select between pass 2 write-back and the sector copy, and output
-// registers that load only after a read. The readout port drives the macro
-// pins straight through so that its data is out of the output registers two
-// cycles after the request, as a pass 1 read is.
+// registers that load only after a read. Both writers fill one bank a cycle,
+// so one write register serves all three banks. The readout port drives the
+// macro pins straight through, so that its data is out of the output
+// registers two cycles after the request, as a pass 1 read is.
 module post_store (
     input  wire          clk,
     input  wire          rst,
@@ -20,10 +21,11 @@ module post_store (
     input  wire [511:0]  write_word,
     input  wire          stop,
 
-    // sector copy, landing next cycle in all banks
+    // sector copy, landing next cycle
     input  wire          copy_write,
+    input  wire [1:0]    copy_bank,
     input  wire [7:0]    copy_column,
-    input  wire [1535:0] copy_data,
+    input  wire [511:0]  copy_data,
 
     // readout, read in this cycle
     input  wire          readout_read,
@@ -35,8 +37,27 @@ module post_store (
     wire [2:0]    pin_enable;
     wire [2:0]    pin_write;
     wire [23:0]   pin_address;
-    wire [1535:0] pin_word;
     wire [1535:0] macro_data;
+
+    // Write data, loaded only for a write. It is held inverted: the kit's
+    // only flop has a QN output, which then drives the macro pins without an
+    // inverter.
+    wire [511:0] next_word = copy_write ? copy_data : write_word;
+    reg  [511:0] word_inverted;
+    wire         word_clk;
+
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (write | copy_write),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk) begin
+        word_inverted <= ~next_word;
+    end
+
+    wire [511:0] pin_word = ~word_inverted;
 
     genvar bank;
     genvar half;
@@ -55,6 +76,7 @@ module post_store (
 
             wire write_here = write & (write_bank == bank) & ~stop_copy_post;
             wire read_here = read & (read_bank == bank);
+            wire copy_here = copy_write & (copy_bank == bank);
 
             // macro input registers
             reg       enable;
@@ -66,13 +88,13 @@ module post_store (
                     enable <= 1'b0;
                     write_enable <= 1'b0;
                 end else begin
-                    enable <= write_here | read_here | copy_write;
-                    write_enable <= write_here | copy_write;
+                    enable <= write_here | read_here | copy_here;
+                    write_enable <= write_here | copy_here;
                 end
             end
 
             always @(posedge clk) begin
-                if (copy_write) begin
+                if (copy_here) begin
                     address <= copy_column;
                 end else if (write_here) begin
                     address <= write_column;
@@ -81,29 +103,10 @@ module post_store (
                 end
             end
 
-            // Write data, loaded only for a write. It is held inverted: the
-            // kit's only flop has a QN output, which then drives the macro
-            // pins without an inverter.
-            wire [511:0] next_word = copy_write ? copy_data[512 * bank +: 512] : write_word;
-            reg  [511:0] word_inverted;
-            wire         word_clk;
-
-            clock_gate u_word_gate (
-                .clk         (clk),
-                .enable      (write_here | copy_write),
-                .test_enable (scan_en),
-                .gated_clk   (word_clk)
-            );
-
-            always @(posedge word_clk) begin
-                word_inverted <= ~next_word;
-            end
-
             // readout drives the pins directly
             assign pin_enable[bank] = enable | readout_read;
             assign pin_write[bank] = write_enable;
             assign pin_address[8 * bank +: 8] = readout_read ? readout_column : address;
-            assign pin_word[512 * bank +: 512] = ~word_inverted;
 
             // output registers load in the cycle after a read
             reg read_strobe;
@@ -138,7 +141,7 @@ module post_store (
             always @(posedge clk) begin
                 if (!rst) begin
                     assert (!(read_here && write_here));
-                    assert (!(copy_write && (read_here || write_here)));
+                    assert (!(copy_write && (read || write)));
                     assert (!(readout_read && enable));
                 end
             end
@@ -169,7 +172,7 @@ module post_store (
         .ce    (pin_enable[1]),
         .we    (pin_write[1]),
         .addr  (pin_address[15:8]),
-        .wdata (pin_word[767:512]),
+        .wdata (pin_word[255:0]),
         .rdata (macro_data[767:512])
     );
 
@@ -178,7 +181,7 @@ module post_store (
         .ce    (pin_enable[1]),
         .we    (pin_write[1]),
         .addr  (pin_address[15:8]),
-        .wdata (pin_word[1023:768]),
+        .wdata (pin_word[511:256]),
         .rdata (macro_data[1023:768])
     );
 
@@ -187,7 +190,7 @@ module post_store (
         .ce    (pin_enable[2]),
         .we    (pin_write[2]),
         .addr  (pin_address[23:16]),
-        .wdata (pin_word[1279:1024]),
+        .wdata (pin_word[255:0]),
         .rdata (macro_data[1279:1024])
     );
 
@@ -196,7 +199,7 @@ module post_store (
         .ce    (pin_enable[2]),
         .we    (pin_write[2]),
         .addr  (pin_address[23:16]),
-        .wdata (pin_word[1535:1280]),
+        .wdata (pin_word[511:256]),
         .rdata (macro_data[1535:1280])
     );
 

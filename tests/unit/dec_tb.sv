@@ -18,8 +18,9 @@ module dec_tb;
     wire         validate_done;
     wire         validate_ok;
     reg          copy_write = 1'b0;
+    reg  [1:0]   copy_bank = 2'd0;
     reg  [7:0]   copy_column = 8'd0;
-    reg  [1535:0] copy_data = 1536'd0;
+    reg  [511:0] copy_data = 512'd0;
     reg          decode_start = 1'b0;
     reg  [4:0]   offset = 5'd1;
     reg  [7:0]   iter_limit = 8'd16;
@@ -46,6 +47,7 @@ module dec_tb;
         .validate_done  (validate_done),
         .validate_ok    (validate_ok),
         .copy_write     (copy_write),
+        .copy_bank      (copy_bank),
         .copy_column    (copy_column),
         .copy_data      (copy_data),
         .decode_start   (decode_start),
@@ -147,12 +149,13 @@ module dec_tb;
                 loaded = which;
             end
 
-            // copy
-            for (c = 0; c < 192; c = c + 1) begin
+            // copy, one bank a cycle
+            for (c = 0; c < 3 * 192; c = c + 1) begin
                 @(negedge clk);
                 copy_write = 1'b1;
-                copy_column = c[7:0];
-                copy_data = copies[192 * s + c];
+                copy_bank = c % 3;
+                copy_column = c / 3;
+                copy_data = copies[192 * s + c / 3][512 * (c % 3) +: 512];
             end
             @(negedge clk);
             copy_write = 1'b0;
@@ -203,11 +206,12 @@ module dec_tb;
     task automatic run_partial(input integer s);
         integer c;
         begin
-            for (c = 0; c < 192; c = c + 1) begin
+            for (c = 0; c < 3 * 192; c = c + 1) begin
                 @(negedge clk);
                 copy_write = 1'b1;
-                copy_column = c[7:0];
-                copy_data = copies[192 * s + c];
+                copy_bank = c % 3;
+                copy_column = c / 3;
+                copy_data = copies[192 * s + c / 3][512 * (c % 3) +: 512];
             end
             @(negedge clk);
             copy_write = 1'b0;
