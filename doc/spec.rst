@@ -118,11 +118,11 @@ Cycle numbers count from the cycle ``t`` in which pass 1 reads the posterior mac
 cycle      pass 1
 =========  ===========================================================================================
 t          posterior read (bank, column); edge-sign read (bank ``p mod 2``, address ``floor(p / 2)``);
-           on a row group's first edge also the minima store read of the next row group's old state
+           on a row group's first edge also the minima store read of its own old state
 t+1        macro output registers
 t+2        bank select and rotator stage A; old message R'
 t+3        rotator stage B; Q = sat7(L - R'); sign-change flag
-t+4        Q store write (bank ``n mod 2``, address ``e``); two-minimum recurrence update
+t+4        Q store write (bank ``N mod 2``, address ``e``); two-minimum recurrence update
 t+5        edge-sign store write of sign(Q) at the same bank and address as read at ``t``
 =========  ===========================================================================================
 
@@ -131,7 +131,7 @@ The final state of a row group whose last edge issued at ``t_last`` is ready fro
 =========  ===========================================================================================
 cycle      pass 2
 =========  ===========================================================================================
-u          Q store read (bank ``n mod 2``, address ``e``)
+u          Q store read (bank ``N mod 2``, address ``e``)
 u+1        macro output registers
 u+2        new message R, L' and write rotator stage A; parity and sign-change accumulation
 u+3        write rotator stage B
@@ -140,7 +140,9 @@ u+4        posterior write
 
 Here ``p`` is the edge group's *schedule position*: its place in the iteration's order of pass 1 issues, counting
 edge groups layer by layer and row group by row group, so ``p = 3 B + g d + e`` where ``B`` is the number of
-circulants in the layers before and ``d`` the layer's degree.
+circulants in the layers before and ``d`` the layer's degree. ``N`` counts row groups from the start of the sector,
+across iterations. Because 63 row groups and 21 layers are both odd, alternating by ``N`` rather than by ``n``
+keeps consecutive row groups apart at the iteration boundary.
 
 Scheduling rules
 ----------------
@@ -170,7 +172,8 @@ these holds for its next edge group (column ``c``, bank ``b``, position ``p``, r
 
 Rules 1 and 2 make every posterior access correct for any code of the family; the code compiler orders each
 layer's columns so that they rarely fire. Rule 4 also guarantees that the minimum-state and column buffers that
-pass 2 uses (two of each, alternating by row group and by layer) are free before pass 1 refills them. The rules hold
+pass 2 uses (two of each, alternating by row group and by layer counted from the start of the sector) are free
+before pass 1 refills them. The rules hold
 across iteration boundaries, and row groups of the next iteration issue before the current one has been judged.
 
 The stall counter counts the cycles from a sector's first pass 1 issue up to the cycle of the stop decision in
@@ -214,14 +217,14 @@ Word layouts (bit ``i`` meaning lane ``i``; the lower macro of a pair holds the 
 * Input buffer, address ``c``: LLR of bit ``j`` at bits ``[4j+3 : 4j]``, j = 0 to 191; macro ``k`` holds bits
   ``64k`` to ``64k + 63``.
 * Minima, address ``3l + g``: row ``3i + g`` at bits ``[16i+15 : 16i]`` = {P, index, min2, min1}.
-* Q bank ``n mod 2``, address ``e``: lane ``i`` at ``[8i+7 : 8i]`` = {channel decision, Q}, in array lane order.
+* Q bank ``N mod 2``, address ``e``: lane ``i`` at ``[8i+7 : 8i]`` = {channel decision, Q}, in array lane order.
 * Edge signs bank ``p mod 2``, address ``floor(p / 2)``: bit ``i`` = sign(Q) of lane ``i``.
 * Code description word ``w``: entries ``3w``, ``3w + 1``, ``3w + 2`` at bits [15:0], [31:16], [47:32], each
   {shift[15:8], column[7:0]}; bits [63:48] zero. Layer ``l``'s entries follow those of layers 0 to l-1, in the
   order that pass 1 visits them.
 
-The minima store is read once per row group (at the first pass 1 issue of the row group before, for its old
-state) and written once per row group (its new state, in a free cycle after the state is final), so the two never
+The minima store is read once per row group (at its first pass 1 issue, for its old state, which the output
+registers then hold through pass 1) and written once per row group (its new state, in a free cycle after the state is final), so the two never
 need the same cycle twice in a row. In the first iteration its contents, and the edge signs, are ignored.
 
 Sector flow
