@@ -1,26 +1,22 @@
-// Scaling of one buffered column into the three posterior bank words
+// Scaling of one bank's 64 buffered LLRs into the posterior bank word
 module copy_scale (
-    input  wire [767:0]  column_llr,
-    input  wire [3:0]    scale,
-    output wire [1535:0] bank_words
+    input  wire [255:0] bank_llr,
+    input  wire [3:0]   scale,
+    output wire [511:0] bank_word
 );
 
-    // Bit j of the column goes to bank j mod 3, memory lane j / 3. The
-    // product llr x k lies in [-120, 105], so its upper seven bits are
+    // The product llr x k lies in [-120, 105], so its upper seven bits are
     // floor(llr x k / 2) without saturation.
-    genvar bit_index;
+    genvar lane;
     generate
-        for (bit_index = 0; bit_index < 192; bit_index = bit_index + 1) begin : g_bit
-            localparam BANK = bit_index % 3;
-            localparam LANE = bit_index / 3;
-
+        for (lane = 0; lane < 64; lane = lane + 1) begin : g_lane
             wire signed [3:0] llr;
             wire signed [8:0] product;
 
-            assign llr = column_llr[4 * bit_index + 3:4 * bit_index];
+            assign llr = bank_llr[4 * lane + 3:4 * lane];
             assign product = llr * $signed({1'b0, scale});
-            assign bank_words[512 * BANK + 8 * LANE + 7] = llr[3];
-            assign bank_words[512 * BANK + 8 * LANE + 6:512 * BANK + 8 * LANE] = product[7:1];
+            assign bank_word[8 * lane + 7] = llr[3];
+            assign bank_word[8 * lane + 6:8 * lane] = product[7:1];
         end
     endgenerate
 

@@ -90,9 +90,10 @@ module groyne (
     wire [767:0]  column_data;
     wire          read_next;
     wire [7:0]    read_column;
+    wire [1:0]    read_bank;
     wire          read_grant;
     wire          read_valid;
-    wire [767:0]  read_data;
+    wire [255:0]  read_data;
 
     wire [4:0]    offset;
     wire [7:0]    iter_limit;
@@ -100,8 +101,9 @@ module groyne (
     wire [20:0]   bounds;
     wire [2:0]    bound_zero;
     wire          copy_write;
+    wire [1:0]    copy_bank;
     wire [7:0]    copy_column;
-    wire [1535:0] copy_data;
+    wire [511:0]  copy_data;
     wire          decode_start;
     wire          decode_done;
     wire          converged;
@@ -233,6 +235,7 @@ module groyne (
         .write_data   (column_data),
         .read_next    (read_next),
         .read_column  (read_column),
+        .read_bank    (read_bank),
         .read_grant   (read_grant),
         .read_valid   (read_valid),
         .read_data    (read_data)
@@ -263,9 +266,11 @@ module groyne (
         .bound_zero        (bound_zero),
         .read_next         (read_next),
         .read_column       (read_column),
+        .read_bank         (read_bank),
         .read_grant        (read_grant),
         .read_valid        (read_valid),
         .copy_write        (copy_write),
+        .copy_bank         (copy_bank),
         .copy_column       (copy_column),
         .decode_start      (decode_start),
         .decode_done       (decode_done),
@@ -282,9 +287,9 @@ module groyne (
     );
 
     copy_scale u_scale (
-        .column_llr (read_data),
-        .scale      (scale),
-        .bank_words (copy_data)
+        .bank_llr  (read_data),
+        .scale     (scale),
+        .bank_word (copy_data)
     );
 
     // decoder core
@@ -305,6 +310,7 @@ module groyne (
         .validate_done  (validate_done),
         .validate_ok    (validate_ok),
         .copy_write     (copy_write),
+        .copy_bank      (copy_bank),
         .copy_column    (copy_column),
         .copy_data      (copy_data),
         .decode_start   (decode_start),

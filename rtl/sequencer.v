@@ -1,8 +1,9 @@
 // Sector sequencer. A complete sector is taken when the decoder is enabled,
 // we are idle and the grade register is empty, and the settings are latched
-// for it. A good sector is copied column by column from the input buffer into
-// the posterior banks, decoded and read out, and its record then goes to the
-// grade register; a framing-error sector goes to its record at once.
+// for it. A good sector is copied from the input buffer into the posterior
+// banks one bank a cycle (column by column, bank 0 first), decoded and read
+// out, and its record then goes to the grade register; a framing-error sector
+// goes to its record at once.
 module sequencer #(
     parameter BINS = 0
 ) (
@@ -30,10 +31,12 @@ module sequencer #(
 
     output wire         read_next,
     output wire [7:0]   read_column,
+    output wire [1:0]   read_bank,
     input  wire         read_grant,
     input  wire         read_valid,
 
     output wire         copy_write,
+    output wire [1:0]   copy_bank,
     output wire [7:0]   copy_column,
     output wire         decode_start,
     input  wire         decode_done,
@@ -62,7 +65,9 @@ module sequencer #(
     reg        copy_issuing;
     reg        readout_issuing;
     reg [7:0]  issue_column;
+    reg [1:0]  issue_bank;
     reg [7:0]  deliver_column;
+    reg [1:0]  deliver_bank;
     reg        decode_start_q;
     reg        framing_q;
     reg        converged_q;
@@ -100,9 +105,9 @@ module sequencer #(
                     end
                 end
                 COPY: begin
-                    if (read_grant & (issue_column == 8'd191))
+                    if (read_grant & (issue_column == 8'd191) & (issue_bank == 2'd2))
                         copy_issuing <= 1'b0;
-                    if (read_valid & (deliver_column == 8'd191)) begin
+                    if (read_valid & (deliver_column == 8'd191) & (deliver_bank == 2'd2)) begin
                         state <= DECODE;
                         decode_start_q <= 1'b1;
                     end
@@ -129,20 +134,34 @@ module sequencer #(
         end
     end
 
-    // column counters
-    // The issue counter serves the copy's buffer reads and then the readout.
+    // column and bank counters
+    // The issue column serves the copy's buffer reads and then the readout.
     always @(posedge clk) begin
         if (take | decode_done)
             issue_column <= 8'd0;
-        else if (read_grant | readout_read)
+        else if ((read_grant & (issue_bank == 2'd2)) | readout_read)
             issue_column <= issue_column + 8'd1;
+    end
+
+    always @(posedge clk) begin
+        if (take | (read_grant & (issue_bank == 2'd2)))
+            issue_bank <= 2'd0;
+        else if (read_grant)
+            issue_bank <= issue_bank + 2'd1;
     end
 
     always @(posedge clk) begin
         if (take)
             deliver_column <= 8'd0;
-        else if (read_valid)
+        else if (read_valid & (deliver_bank == 2'd2))
             deliver_column <= deliver_column + 8'd1;
+    end
+
+    always @(posedge clk) begin
+        if (take | (read_valid & (deliver_bank == 2'd2)))
+            deliver_bank <= 2'd0;
+        else if (read_valid)
+            deliver_bank <= deliver_bank + 2'd1;
     end
 
     // settings for the sector
@@ -205,7 +224,9 @@ module sequencer #(
 
     assign read_next = copy_issuing;
     assign read_column = issue_column;
+    assign read_bank = issue_bank;
     assign copy_write = read_valid;
+    assign copy_bank = deliver_bank;
     assign copy_column = deliver_column;
     assign decode_start = decode_start_q;
     assign readout_read = readout_issuing;

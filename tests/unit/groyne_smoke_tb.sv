@@ -30,12 +30,6 @@ module groyne_smoke_tb;
     wire         apb_pslverr;
     wire [15:0]  scan_out;
 
-`ifdef STANDIN
-    localparam bit EXACT = 1'b1;
-`else
-    localparam bit EXACT = 1'b0;
-`endif
-
     integer failures = 0;
     integer revision;
 
@@ -77,34 +71,32 @@ module groyne_smoke_tb;
     endtask
 
     // APB master
-    // Inputs change 1 ps after a clock edge and outputs are sampled at the
-    // falling edge, so the bench never races the design at an edge.
+    // Inputs change at the falling edge and outputs are sampled there too, so
+    // the bench never races the design at a rising edge. An access that
+    // reaches the core takes five cycles from its setup phase.
+    integer access_cycles;
+
     task automatic apb_access(input bit write, input [11:0] address, input [31:0] data, input [3:0] strobe,
                               output [31:0] rdata, output bit error);
-        integer wait_cycles;
-        @(posedge pclk);
-        #1;
+        @(negedge pclk);
         apb_paddr = address;
         apb_pwrite = write;
         apb_pwdata = data;
         apb_pstrb = strobe;
         apb_psel = 1'b1;
         apb_penable = 1'b0;
-        @(posedge pclk);
-        #1;
-        apb_penable = 1'b1;
-        wait_cycles = 0;
         @(negedge pclk);
-        while (!apb_pready && wait_cycles < 200) begin
+        apb_penable = 1'b1;
+        access_cycles = 2;
+        while (!apb_pready && access_cycles < 200) begin
             @(negedge pclk);
-            wait_cycles = wait_cycles + 1;
+            access_cycles = access_cycles + 1;
         end
         if (!apb_pready)
             fail($sformatf("APB access to %h hangs", address));
         rdata = apb_prdata;
         error = apb_pslverr;
-        @(posedge pclk);
-        #1;
+        @(negedge pclk);
         apb_psel = 1'b0;
         apb_penable = 1'b0;
     endtask
@@ -135,9 +127,14 @@ module groyne_smoke_tb;
     endtask
 
     // sectors
+    // The bench keeps each sector's LLRs from its stream until its copy, so
+    // that the copy port can be checked word by word.
     reg [3:0] sector_llr [0:36863];
-    integer   scale_for_copy = 2;
-    integer   copy_checks = 0;
+    reg [3:0] copy_llr [0:3][0:36863];
+    integer   copy_scale [0:3];
+    integer   copy_head = 0;
+    integer   copy_tail = 0;
+    integer   copies_checked = 0;
 
     typedef struct {
         bit [47:0] lba;
@@ -151,21 +148,34 @@ module groyne_smoke_tb;
     record_t expected_records [$];
     integer  records_seen = 0;
 
-    function automatic integer lane_count(input integer which, input integer threshold, input integer scale);
+    function automatic integer scaled(input integer index, input integer scale);
+        return ($signed(sector_llr[index]) * scale) >>> 1;
+    endfunction
+
+    function automatic integer count_negative(input integer scale);
+        integer count;
+        integer index;
+        count = 0;
+        for (index = 0; index < 36864; index = index + 1)
+            if (scaled(index, scale) < 0)
+                count = count + 1;
+        return count;
+    endfunction
+
+    function automatic integer count_below(input integer threshold, input integer scale);
         integer count;
         integer index;
         integer value;
         count = 0;
         for (index = 0; index < 36864; index = index + 1) begin
-            value = ($signed(sector_llr[index]) * scale) >>> 1;
-            if (which == 0 && value < 0)
-                count = count + 1;
-            if (which == 1 && (value < 0 ? -value : value) < threshold)
+            value = scaled(index, scale);
+            if ((value < 0 ? -value : value) < threshold)
                 count = count + 1;
         end
         return count;
     endfunction
 
+    // A sector near the all-zero codeword, with a few weak negative LLRs.
     task automatic make_sector(input integer negatives, input integer seed);
         integer index;
         integer position;
@@ -182,13 +192,23 @@ module groyne_smoke_tb;
         end
     endtask
 
+    // A sector of LLRs spread over the whole range.
+    task automatic make_noise(input integer seed);
+        integer index;
+        integer state;
+        state = seed;
+        for (index = 0; index < 36864; index = index + 1) begin
+            state = (state * 1103515245 + 12345) & 32'h7fffffff;
+            sector_llr[index] = state[19:16];
+        end
+    endtask
+
     task automatic stream_sector(input [47:0] lba, input integer beats, input integer last_at, input bit pauses);
         integer beat;
         integer lane;
         bit     accepted;
         beat = 0;
-        @(posedge core_clk);
-        #1;
+        @(negedge core_clk);
         while (beat < beats) begin
             if (!(pauses && ($urandom % 4 == 0))) begin
                 det_valid = 1'b1;
@@ -200,10 +220,9 @@ module groyne_smoke_tb;
                 det_valid = 1'b0;
                 det_last = 1'b0;
             end
-            @(negedge core_clk);
+            // det_ready is a register, so its value now is the one the next edge sees
             accepted = det_valid && det_ready;
-            @(posedge core_clk);
-            #1;
+            @(negedge core_clk);
             if (accepted)
                 beat = beat + 1;
         end
@@ -211,28 +230,51 @@ module groyne_smoke_tb;
         det_last = 1'b0;
     endtask
 
-    task automatic expect_good(input [47:0] lba, input integer scale, input bit exact, input [20:0] thresholds);
+    task automatic expect_copy(input integer scale);
+        integer index;
+        for (index = 0; index < 36864; index = index + 1)
+            copy_llr[copy_tail % 4][index] = sector_llr[index];
+        copy_scale[copy_tail % 4] = scale;
+        copy_tail = copy_tail + 1;
+    endtask
+
+    // A decoded sector: the decoder must find the all-zero codeword, so the
+    // flips are the negative channel decisions. The iterations and the bins
+    // depend on the decode and are not checked.
+    task automatic expect_decoded(input [47:0] lba, input integer scale);
         record_t record;
         integer negatives;
         record.lba = lba;
-        negatives = lane_count(0, 0, scale);
+        negatives = count_negative(scale);
         record.status = 8'h01;
         record.flips = negatives;
-        record.iterations = (negatives != 0) ? 8'd2 : 8'd1;
+        record.iterations = 0;
+        record.reserved = 48'd0;
+        record.exact = 1'b0;
+        expected_records.push_back(record);
+        expect_copy(scale);
+    endtask
+
+    // A sector decoded with OFFSET 31: every message is 0, so no posterior
+    // changes and the record follows from the channel LLRs alone.
+    task automatic expect_held(input [47:0] lba, input integer scale, input integer limit,
+                               input [20:0] thresholds);
+        record_t record;
+        integer negatives;
+        record.lba = lba;
+        negatives = count_negative(scale);
+        record.status = (negatives != 0) ? 8'h02 : 8'h01;
+        record.flips = 0;
+        record.iterations = (negatives != 0) ? limit : 1;
         record.reserved = 48'd0;
         if (revision == 1) begin
-            record.reserved[47:32] = lane_count(1, thresholds[6:0], scale);
-            record.reserved[31:16] = lane_count(1, thresholds[13:7], scale);
-            record.reserved[15:0] = lane_count(1, thresholds[20:14], scale);
-            if (thresholds[6:0] == 0)
-                record.reserved[47:32] = 0;
-            if (thresholds[13:7] == 0)
-                record.reserved[31:16] = 0;
-            if (thresholds[20:14] == 0)
-                record.reserved[15:0] = 0;
+            record.reserved[47:32] = count_below(thresholds[6:0], scale);
+            record.reserved[31:16] = count_below(thresholds[13:7], scale);
+            record.reserved[15:0] = count_below(thresholds[20:14], scale);
         end
-        record.exact = exact && EXACT;
+        record.exact = 1'b1;
         expected_records.push_back(record);
+        expect_copy(scale);
     endtask
 
     task automatic expect_framing(input [47:0] lba);
@@ -262,18 +304,24 @@ module groyne_smoke_tb;
                 if (grd_data[127:80] !== expected.lba)
                     fail($sformatf("record lba %h, expected %h", grd_data[127:80], expected.lba));
                 if (grd_data[55:48] !== expected.status)
-                    fail($sformatf("record status %h, expected %h", grd_data[55:48], expected.status));
+                    fail($sformatf("record %h status %h, expected %h", expected.lba, grd_data[55:48],
+                                   expected.status));
                 if (grd_data[71:56] !== expected.flips)
-                    fail($sformatf("record flips %0d, expected %0d", grd_data[71:56], expected.flips));
+                    fail($sformatf("record %h flips %0d, expected %0d", expected.lba, grd_data[71:56],
+                                   expected.flips));
                 if (expected.exact && grd_data[79:72] !== expected.iterations)
-                    fail($sformatf("record iterations %0d, expected %0d", grd_data[79:72], expected.iterations));
-                if (expected.exact && grd_data[47:0] !== expected.reserved)
-                    fail($sformatf("record reserved %h, expected %h", grd_data[47:0], expected.reserved));
+                    fail($sformatf("record %h iterations %0d, expected %0d", expected.lba, grd_data[79:72],
+                                   expected.iterations));
+                if (!expected.exact && (grd_data[79:72] == 0 || grd_data[79:72] > 16))
+                    fail($sformatf("record %h iterations %0d", expected.lba, grd_data[79:72]));
+                if ((expected.exact || revision == 0) && grd_data[47:0] !== expected.reserved)
+                    fail($sformatf("record %h reserved %h, expected %h", expected.lba, grd_data[47:0],
+                                   expected.reserved));
             end
         end
     end
 
-    // Checks on the grade stream rules
+    // grade stream rules
     reg         held_valid = 1'b0;
     reg [127:0] held_data;
 
@@ -286,35 +334,55 @@ module groyne_smoke_tb;
         held_data <= grd_data;
     end
 
-`ifdef STANDIN
-    // The stand-in keeps the copied posterior, so the copy can be checked bit by bit.
+    // copy port
+    // Every bank word of a copied sector, in order: column by column, bank 0
+    // first, lane m holding {decision, floor(llr x k / 2)} of bit 3m + bank.
+    integer copy_step = 0;
+    integer copy_cycles = 0;
+
     always @(posedge core_clk) begin
-        if (dut.u_dec.decode_start) begin
+        if (started && !dut.core_rst && dut.copy_write) begin
             integer column;
             integer bank;
             integer lane;
             integer index;
-            reg [7:0] word;
+            integer slot;
             reg [7:0] expected;
-            for (column = 0; column < 192; column = column + 1)
-                for (bank = 0; bank < 3; bank = bank + 1)
-                    for (lane = 0; lane < 64; lane = lane + 1) begin
-                        index = 192 * column + 3 * lane + bank;
-                        word = dut.u_dec.post[column][512 * bank + 8 * lane +: 8];
-                        expected = {sector_llr[index][3],
-                                    7'(($signed(sector_llr[index]) * scale_for_copy) >>> 1)};
-                        if (word !== expected) begin
-                            fail($sformatf("copy column %0d bank %0d lane %0d: %h, expected %h", column, bank,
-                                           lane, word, expected));
-                            column = 192;
-                            bank = 3;
-                            lane = 64;
-                        end
+            column = copy_step / 3;
+            bank = copy_step % 3;
+            slot = copy_head % 4;
+            if (copy_head == copy_tail) begin
+                fail("copy of an unexpected sector");
+            end else if (dut.copy_column !== column || dut.copy_bank !== bank) begin
+                fail($sformatf("copy wrote column %0d bank %0d, expected column %0d bank %0d",
+                               dut.copy_column, dut.copy_bank, column, bank));
+            end else begin
+                for (lane = 0; lane < 64; lane = lane + 1) begin
+                    index = 192 * column + 3 * lane + bank;
+                    expected = {copy_llr[slot][index][3],
+                                7'(($signed(copy_llr[slot][index]) * copy_scale[slot]) >>> 1)};
+                    if (dut.copy_data[8 * lane +: 8] !== expected) begin
+                        fail($sformatf("copy column %0d bank %0d lane %0d: %h, expected %h", column, bank,
+                                       lane, dut.copy_data[8 * lane +: 8], expected));
+                        lane = 64;
                     end
-            copy_checks = copy_checks + 1;
+                end
+            end
+            if (copy_step == 575) begin
+                if (copy_cycles > 601)
+                    fail($sformatf("copy took %0d cycles", copy_cycles));
+                copy_step = 0;
+                copy_head = copy_head + 1;
+                copies_checked = copies_checked + 1;
+            end else begin
+                copy_step = copy_step + 1;
+            end
         end
+        if (copy_step == 0)
+            copy_cycles = 1;
+        else
+            copy_cycles = copy_cycles + 1;
     end
-`endif
 
     // code description: every column in three layers, at entries n, n + 192 and n + 384
     task automatic load_code();
@@ -335,7 +403,7 @@ module groyne_smoke_tb;
         apb_read(12'h800 + 8 * 224, rdata, 1'b1);
     endtask
 
-    task automatic enable_and_wait();
+    task automatic enable_and_wait(input bit expect_ok = 1'b1);
         reg [31:0] status;
         integer tries;
         apb_write(12'h004, 32'd1);
@@ -344,8 +412,9 @@ module groyne_smoke_tb;
             apb_read(12'h008, status);
             tries = tries + 1;
         end while (status[2] && tries < 100);
-        if (status[1:0] != 2'b01)
+        if (status[1:0] != (expect_ok ? 2'b01 : 2'b10))
             fail($sformatf("enable ends with STATUS %h", status));
+        apb_expect(12'h004, expect_ok ? 32'd1 : 32'd0);
     endtask
 
     task automatic wait_records(input integer timeout_cycles);
@@ -359,24 +428,33 @@ module groyne_smoke_tb;
             fail($sformatf("%0d records missing", expected_records.size()));
     endtask
 
+    task automatic set_sector(input integer offset, input integer limit, input integer scale,
+                              input [20:0] thresholds);
+        apb_write(12'h00c, offset);
+        apb_write(12'h010, limit);
+        apb_write(12'h014, scale);
+        apb_write(12'h020, {9'd0, thresholds[20:14], 1'b0, thresholds[13:7], 1'b0, thresholds[6:0]});
+    endtask
+
     reg [31:0] value;
-    reg [31:0] stall_before;
     integer    index;
-    integer    good_sectors = 0;
+    integer    records_before;
 
     initial begin
         // reset, then the register defaults
-        repeat (8) @(posedge pclk);
+        repeat (8) @(negedge pclk);
         started = 1'b1;
         core_rst_n = 1'b1;
         presetn = 1'b1;
-        repeat (4) @(posedge pclk);
+        repeat (4) @(negedge pclk);
 
         apb_read(12'h000, value);
         revision = value[7:0];
         if (value[31:8] != 24'h6c6440 || revision > 1)
             fail($sformatf("ID %h", value));
         $display("revision %0d", revision);
+        if (access_cycles != 5)
+            fail($sformatf("register read took %0d cycles", access_cycles));
         apb_expect(12'h004, 0);
         apb_expect(12'h008, 0);
         apb_expect(12'h00c, 1);
@@ -397,6 +475,8 @@ module groyne_smoke_tb;
         apb_read(12'hf00, value, 1'b1);
         apb_write(12'h200, 32'd5, 1'b1);
         apb_write(12'h000, 32'd5);
+        if (access_cycles != 5)
+            fail($sformatf("register write took %0d cycles", access_cycles));
         apb_expect(12'h000, 32'h6c644000 | revision);
         apb_write(12'h010, 32'd40, 1'b0, 4'b1110);
         apb_expect(12'h010, 16);
@@ -407,8 +487,14 @@ module groyne_smoke_tb;
         apb_write(12'h020, 32'h0018_1008);
         apb_write(12'h010, 32'd16);
 
-        // code, then enable
+        // a refused code: CTRL reads 0 after the failed validation
+        $display("%0t: %s", $time, "refused code");
         load_code();
+        apb_write(12'h040 + 4 * 7, 33);
+        enable_and_wait(1'b0);
+        apb_write(12'h040 + 4 * 7, 28);
+
+        // code, then enable
         enable_and_wait();
         apb_write(12'h800, 32'd0, 1'b1);
         apb_read(12'h804, value, 1'b1);
@@ -416,92 +502,110 @@ module groyne_smoke_tb;
         apb_expect(12'h040, 28);
         apb_expect(12'h004, 1);
 
-        // one good sector, scale 2
-        make_sector(EXACT ? 37 : 9, 1);
-        expect_good(48'h0000_1234_5678, 2, 1'b1, {7'd24, 7'd16, 7'd8});
+        // one decoded sector, scale 2
+        $display("%0t: %s", $time, "decoded sector");
+        make_sector(9, 1);
+        expect_decoded(48'h0000_1234_5678, 2);
         stream_sector(48'h0000_1234_5678, BEATS, BEATS - 1, 1'b0);
         wait_records(200000);
-        good_sectors = good_sectors + 1;
 
-        // scale 5 and new thresholds, with detector pauses and a slow grade stream
-        apb_write(12'h014, 32'd5);
-        apb_write(12'h020, {9'd0, 7'd70, 1'b0, 7'd0, 1'b0, 7'd3});
-        scale_for_copy = 5;
-        make_sector(EXACT ? 500 : 12, 7);
-        expect_good(48'hab_cdef_0011, 5, 1'b1, {7'd70, 7'd0, 7'd3});
+        // posteriors held: scale 5 and new thresholds, with detector pauses and
+        $display("%0t: %s", $time, "held sector");
+        // a slow grade stream; the record waits with BUSY low
+        set_sector(31, 3, 5, {7'd70, 7'd0, 7'd12});
+        make_noise(7);
+        expect_held(48'hab_cdef_0011, 5, 3, {7'd70, 7'd0, 7'd12});
+        @(negedge core_clk);
         grd_ready = 1'b0;
         stream_sector(48'hab_cdef_0011, BEATS, BEATS - 1, 1'b1);
         index = 0;
         while (!grd_valid && index < 100000) begin
-            @(posedge core_clk);
+            @(negedge core_clk);
             index = index + 1;
         end
-        repeat (500) @(posedge core_clk);
+        repeat (500) @(negedge core_clk);
         if (!grd_valid)
             fail("no record waiting");
+        apb_expect(12'h008, 32'h11);
+        @(negedge core_clk);
         grd_ready = 1'b1;
         wait_records(200000);
-        good_sectors = good_sectors + 1;
 
         // framing: early det_last, late det_last, then a good sector
-        apb_read(12'h018, stall_before);
+        $display("%0t: %s", $time, "framing");
         expect_framing(48'h11);
         stream_sector(48'h11, 100, 99, 1'b0);
         expect_framing(48'h22);
         stream_sector(48'h22, BEATS + 50, BEATS + 49, 1'b0);
+        set_sector(31, 3, 3, {7'd5, 7'd9, 7'd10});
         make_sector(0, 3);
-        expect_good(48'h33, 5, 1'b1, {7'd70, 7'd0, 7'd3});
+        expect_held(48'h33, 3, 3, {7'd5, 7'd9, 7'd10});
         stream_sector(48'h33, BEATS, BEATS - 1, 1'b0);
         wait_records(200000);
-        good_sectors = good_sectors + 1;
 
-        // counters and table
+        // counters and table; entry 3 is not valid and reads zero
+        $display("%0t: %s", $time, "counters and table");
         apb_expect(12'h01c, 5);
-        apb_read(12'h100, value);
-        if (value != 32'hcdef_0011)
-            fail($sformatf("WORST[0] word 0 %h", value));
-        apb_expect(12'h104, {EXACT ? 16'd500 : 16'd12, 16'h00ab});
-        apb_expect(12'h108, 32'h8000_0102, EXACT ? 32'hffffffff : 32'hffffff00);
-        apb_read(12'h110, value);
-        apb_expect(12'h118, 32'h8000_0102, EXACT ? 32'hffffffff : 32'hffffff00);
-        apb_read(12'h130, value);
+        apb_expect(12'h100, 32'hcdef_0011);
+        apb_expect(12'h104, {16'd0, 16'h00ab});
+        apb_expect(12'h108, 32'h8000_0203);
+        apb_expect(12'h110, 32'h1234_5678);
+        apb_expect(12'h114, {16'd9, 16'h0000});
+        apb_expect(12'h118, 32'h8000_0100, 32'hffffff00);
+        apb_expect(12'h120, 32'h0000_0033);
+        apb_expect(12'h128, 32'h8000_0101);
+        apb_expect(12'h130, 32'h0000_0000);
+        apb_expect(12'h134, 32'h0000_0000);
         apb_expect(12'h138, 32'h0000_0000);
         apb_write(12'h024, 32'd0);
-        apb_read(12'h100, value);
+        apb_expect(12'h100, 32'h0000_0000);
         apb_expect(12'h108, 32'h0000_0000);
         apb_write(12'h018, 32'd0);
         apb_expect(12'h018, 0);
 
+        // Three sectors back to back: each streams in while the one before is
+        $display("%0t: %s", $time, "back to back");
+        // copied, so the copy must stay ahead of the stream.
+        set_sector(1, 16, 2, {7'd24, 7'd16, 7'd8});
+        make_sector(6, 21);
+        expect_decoded(48'h1001, 2);
+        stream_sector(48'h1001, BEATS, BEATS - 1, 1'b0);
+        make_sector(4, 22);
+        expect_decoded(48'h1002, 2);
+        stream_sector(48'h1002, BEATS, BEATS - 1, 1'b0);
+        make_sector(7, 23);
+        expect_decoded(48'h1003, 2);
+        stream_sector(48'h1003, BEATS, BEATS - 1, 1'b0);
+        wait_records(200000);
+
         // disable while decoding: the sector completes, nothing more is taken
-        scale_for_copy = 2;
-        apb_write(12'h014, 32'd2);
+        $display("%0t: %s", $time, "disable");
         make_sector(5, 9);
-        expect_good(48'h44, 2, 1'b1, {7'd70, 7'd0, 7'd3});
+        expect_decoded(48'h44, 2);
         stream_sector(48'h44, BEATS, BEATS - 1, 1'b0);
-        repeat (100) @(posedge core_clk);
+        repeat (100) @(negedge core_clk);
         apb_write(12'h004, 32'd0);
+        apb_expect(12'h004, 0);
         apb_write(12'h004, 32'd1, 1'b1);
         wait_records(200000);
         apb_expect(12'h008, 32'h0);
-        good_sectors = good_sectors + 1;
-        expect_good(48'h55, 2, 1'b1, {7'd70, 7'd0, 7'd3});
+        records_before = records_seen;
+        make_sector(2, 10);
+        expect_decoded(48'h55, 2);
         stream_sector(48'h55, BEATS, BEATS - 1, 1'b0);
-        repeat (3000) @(posedge core_clk);
-        if (records_seen != 6)
+        repeat (3000) @(negedge core_clk);
+        if (records_seen != records_before)
             fail("a sector was taken while disabled");
         apb_expect(12'h008, 32'h8);
         enable_and_wait();
         wait_records(200000);
-        good_sectors = good_sectors + 1;
-`ifdef STANDIN
-        apb_expect(12'h018, 10);
-`endif
 
         // core reset in mid-sector, then an access right after it
+        $display("%0t: %s", $time, "core reset");
         fork
             stream_sector(48'h66, 2000, BEATS - 1, 1'b0);
             begin
-                repeat (1000) @(posedge core_clk);
+                repeat (1000) @(negedge core_clk);
                 core_rst_n = 1'b0;
                 #50000;
                 core_rst_n = 1'b1;
@@ -511,17 +615,19 @@ module groyne_smoke_tb;
         apb_expect(12'h040, 0);
         apb_expect(12'h01c, 0);
         apb_expect(12'h008, 0);
+        apb_expect(12'h00c, 1);
         load_code();
         enable_and_wait();
         // the rest of the interrupted sector ends as a framing error
         expect_framing(48'h66);
         stream_sector(48'h77, 300, 299, 1'b0);
         make_sector(11, 13);
-        expect_good(48'h88, 2, 1'b1, {7'd24, 7'd16, 7'd8});
+        expect_decoded(48'h88, 2);
         stream_sector(48'h88, BEATS, BEATS - 1, 1'b0);
         wait_records(200000);
 
         // APB reset in the middle of a transfer, then an access at once
+        $display("%0t: %s", $time, "APB reset");
         fork
             begin
                 reg [31:0] ignored;
@@ -529,11 +635,11 @@ module groyne_smoke_tb;
                 apb_access(1'b0, 12'h00c, 32'd0, 4'hf, ignored, error);
             end
             begin
-                @(posedge pclk);
-                @(posedge pclk);
+                @(negedge pclk);
+                @(negedge pclk);
                 #1000;
                 presetn = 1'b0;
-                repeat (3) @(posedge pclk);
+                repeat (3) @(negedge pclk);
                 #1000;
                 presetn = 1'b1;
             end
@@ -541,11 +647,10 @@ module groyne_smoke_tb;
         apb_expect(12'h00c, 1);
         apb_expect(12'h01c, 2);
 
-        repeat (20) @(posedge core_clk);
-`ifdef STANDIN
-        if (copy_checks != 6)
-            fail($sformatf("%0d copies checked", copy_checks));
-`endif
+        repeat (20) @(negedge core_clk);
+        if (copies_checked != 9)
+            fail($sformatf("%0d copies checked", copies_checked));
+        $display("%0d records, %0d copies checked", records_seen, copies_checked);
         if (failures == 0)
             $display("SMOKE PASS");
         else
@@ -554,8 +659,9 @@ module groyne_smoke_tb;
     end
 
     initial begin
-        #200_000_000;
-        $display("SMOKE FAIL (watchdog)");
+        #400_000_000;
+        $display("SMOKE FAIL (watchdog) state %0d ready %0d full %0d enabled %0d records %0d pending %0d",
+                 dut.u_seq.state, det_ready, dut.buffer_full, dut.enabled, records_seen, expected_records.size());
         $finish;
     end
 
