@@ -16,8 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from code_compiler import compile_code, steady_stalls, write_description
 from code_gen import CodewordSolver, channel, clean, family_code, weight3_code
-from groyne_model import (DEFAULT_SETTINGS, SECTOR_BITS, STATUS_CONVERGED, STATUS_LIMIT, Code, beats, decode,
-                          grade, schedule, unpack_record)
+from groyne_model import DEFAULT_SETTINGS, SECTOR_BITS, Code, beats, decode, grade, schedule, unpack_record
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 CASES = os.path.join(ROOT, "tests", "cases")

@@ -23,6 +23,7 @@ CODE_WORDS = 224
 MAX_DEGREE = 32
 MIN_DEGREE = 2
 PASS2_START = 8
+STALL_RULES = (1, 2, 3, 4)
 
 STATUS_CONVERGED = 1
 STATUS_LIMIT = 2
@@ -390,6 +391,7 @@ def schedule(code, iterations, program=None, record_issues=False, ghosts=()):
                 if edge == 0 and rowgroup >= 2:
                     if not (u_first[rowgroup - 2] < t and u_last[rowgroup - 2] - t + 1 <= 4):
                         reasons.append(4)
+                reasons = [reason for reason in reasons if reason in STALL_RULES]
                 if not reasons:
                     break
                 if decision is not None and t > decision:
