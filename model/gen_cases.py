@@ -118,7 +118,7 @@ def limit(code, solver):
     lbas = lba_stream(200)
     rng = np.random.default_rng(2000)
     codeword = solver.codeword(rng)
-    hopeless = channel(codeword, 0.55, rng)
+    hopeless = channel(codeword, 0.42, rng)
     for iter_limit in (3, 6):
         result = decode(code, hopeless, dict(DEFAULT_SETTINGS, iter_limit=iter_limit))
         assert not result.converged
