@@ -98,8 +98,6 @@ module groyne (
     wire [4:0]    offset;
     wire [7:0]    iter_limit;
     wire [3:0]    scale;
-    wire [20:0]   bounds;
-    wire [2:0]    bound_zero;
     wire          copy_write;
     wire [1:0]    copy_bank;
     wire [7:0]    copy_column;
@@ -258,12 +256,9 @@ module groyne (
         .offset_setting    (offset_setting),
         .limit_setting     (limit_setting),
         .scale_setting     (scale_setting),
-        .threshold_setting (threshold_setting),
         .offset            (offset),
         .iter_limit        (iter_limit),
         .scale             (scale),
-        .bounds            (bounds),
-        .bound_zero        (bound_zero),
         .read_next         (read_next),
         .read_column       (read_column),
         .read_bank         (read_bank),
@@ -333,11 +328,10 @@ module groyne (
         .rst          (core_rst),
         .scan_en      (scan_en),
         .clear        (take),
+        .thresholds   (threshold_setting),
         .read         (readout_read),
         .read_last    (readout_last),
         .readout_data (readout_data),
-        .bounds       (bounds),
-        .bound_zero   (bound_zero),
         .flips        (flips),
         .low_counts   (low_counts),
         .done         (readout_done)

@@ -1,8 +1,9 @@
 // Readout counts. Each readout cycle brings the 192 posterior words of one
-// column; we count the bits whose sign differs from their channel decision
-// (flips) and, in the bins revision, the bits with |L| below each threshold.
-// The counts pass a three-stage tree: sums of 12 bits, the column sum, and
-// the sector accumulator, each stage behind its own clock gate.
+// column, and we count the bits whose sign differs from their channel decision
+// (flips). The bins revision reads the sector three times, comparing every bit
+// with one threshold per pass, and counts flips in the first pass only. Each
+// count passes a three-stage tree: sums of 12 bits, the column sum, and the
+// sector total, each stage behind its own clock gate.
 module readout_count #(
     parameter BINS = 0
 ) (
@@ -11,18 +12,17 @@ module readout_count #(
     input  wire          scan_en,
 
     input  wire          clear,
+    input  wire [20:0]   thresholds,
     input  wire          read,
     input  wire          read_last,
     input  wire [1535:0] readout_data,
-    input  wire [20:0]   bounds,
-    input  wire [2:0]    bound_zero,
 
     output wire [15:0]   flips,
     output wire [47:0]   low_counts,
     output wire          done
 );
 
-    localparam KINDS = (BINS != 0) ? 4 : 1;
+    localparam KINDS = (BINS != 0) ? 2 : 1;
 
     // |L| < T as a carry chain: with U = T - 1 and the one's complement
     // magnitude m, |L| = m + sign(L), and m + sign(L) <= U exactly when
@@ -46,6 +46,12 @@ module readout_count #(
     wire stage_a_clk;
     wire stage_b_clk;
     wire total_clk;
+    wire pass_end;
+    wire final_end;
+    wire first_pass;
+
+    wire [6:0] bound;
+    wire       zero_a;
 
     reg read_d1;
     reg data_valid;
@@ -78,9 +84,11 @@ module readout_count #(
             data_last <= last_d1;
             stage_a_last <= data_last;
             stage_b_last <= stage_a_last;
-            done_q <= stage_b_last;
+            done_q <= final_end;
         end
     end
+
+    assign pass_end = stage_b_valid & stage_b_last;
 
     clock_gate u_stage_a_gate (
         .clk         (clk),
@@ -98,7 +106,7 @@ module readout_count #(
 
     clock_gate u_total_gate (
         .clk         (clk),
-        .enable      (clear | stage_b_valid),
+        .enable      (clear | (stage_b_valid & first_pass)),
         .test_enable (scan_en),
         .gated_clk   (total_clk)
     );
@@ -107,15 +115,9 @@ module readout_count #(
     genvar group;
     generate
         for (kind = 0; kind < KINDS; kind = kind + 1) begin : g_kind
-            localparam BIN = (kind == 0) ? 0 : kind - 1;
-
-            wire [6:0]  bound;
             wire [63:0] group_sums;
             reg  [7:0]  column_sum;
             reg  [7:0]  column_q;
-            reg  [15:0] total_q;
-
-            assign bound = bounds[7 * BIN + 6:7 * BIN];
 
             // stage A: twelve bits per group
             for (group = 0; group < 16; group = group + 1) begin : g_group
@@ -141,6 +143,8 @@ module readout_count #(
             end
 
             // stage B: column sum
+            // A threshold of 0 admits no bit, which the chain alone cannot
+            // express, so its column sums are forced to 0.
             integer part;
 
             always @(*) begin
@@ -150,27 +154,143 @@ module readout_count #(
             end
 
             always @(posedge stage_b_clk) begin
-                column_q <= column_sum;
-            end
-
-            // sector total
-            // A threshold of 0 admits no bit, which the chain alone cannot
-            // express, so its total is held at 0.
-            always @(posedge total_clk) begin
-                if (clear)
-                    total_q <= 16'd0;
-                else if ((kind == 0) || ~bound_zero[BIN])
-                    total_q <= total_q + {8'd0, column_q};
+                if (kind == 0)
+                    column_q <= column_sum;
+                else
+                    column_q <= column_sum & {8{~zero_a}};
             end
 
             if (kind == 0) begin : g_flips
+                reg [15:0] total_q;
+
+                always @(posedge total_clk) begin
+                    if (clear)
+                        total_q <= 16'd0;
+                    else
+                        total_q <= total_q + {8'd0, column_q};
+                end
+
                 assign flips = total_q;
             end else begin : g_low
-                assign low_counts[16 * (3 - kind) + 15:16 * (3 - kind)] = total_q;
+                // One adder serves the three passes: at the end of the first
+                // two passes the running count moves on to the next register.
+                wire        low_clk;
+                wire        shift_clk;
+                wire        shift;
+                wire [15:0] running;
+                reg  [15:0] first_q;
+                reg  [15:0] second_q;
+                reg  [15:0] running_q;
+
+                assign shift = pass_end & ~final_end;
+                assign running = running_q + {8'd0, column_q};
+
+                clock_gate u_low_gate (
+                    .clk         (clk),
+                    .enable      (clear | stage_b_valid),
+                    .test_enable (scan_en),
+                    .gated_clk   (low_clk)
+                );
+
+                clock_gate u_shift_gate (
+                    .clk         (clk),
+                    .enable      (clear | shift),
+                    .test_enable (scan_en),
+                    .gated_clk   (shift_clk)
+                );
+
+                always @(posedge low_clk) begin
+                    if (clear | shift)
+                        running_q <= 16'd0;
+                    else
+                        running_q <= running;
+                end
+
+                always @(posedge shift_clk) begin
+                    if (clear) begin
+                        first_q <= 16'd0;
+                        second_q <= 16'd0;
+                    end else begin
+                        first_q <= second_q;
+                        second_q <= running;
+                    end
+                end
+
+                assign low_counts = {first_q, second_q, running_q};
             end
         end
+    endgenerate
 
-        if (BINS == 0) begin : g_no_bins
+    // passes and thresholds
+    // The thresholds are latched at the sector's take and move forward by one
+    // at each pass end seen at the comparators, so the front register always
+    // holds the bound of the pass being compared.
+    generate
+        if (BINS != 0) begin : g_passes
+            wire       bound_clk;
+            wire       take_clk;
+            wire       pass_clk;
+            wire [6:0] front;
+            reg  [6:0] bound_q;
+            reg        zero_q;
+            reg        zero_a_q;
+            reg  [6:0] second_q;
+            reg  [6:0] third_q;
+            reg  [1:0] passes_done;
+
+            assign front = clear ? thresholds[6:0] : second_q;
+
+            clock_gate u_bound_gate (
+                .clk         (clk),
+                .enable      (clear | (data_valid & data_last)),
+                .test_enable (scan_en),
+                .gated_clk   (bound_clk)
+            );
+
+            always @(posedge bound_clk) begin
+                bound_q <= ~(front - 7'd1);
+                zero_q <= (front == 7'd0);
+                second_q <= clear ? thresholds[13:7] : third_q;
+            end
+
+            clock_gate u_take_gate (
+                .clk         (clk),
+                .enable      (clear),
+                .test_enable (scan_en),
+                .gated_clk   (take_clk)
+            );
+
+            always @(posedge take_clk) begin
+                third_q <= thresholds[20:14];
+            end
+
+            always @(posedge stage_a_clk) begin
+                zero_a_q <= zero_q;
+            end
+
+            clock_gate u_pass_gate (
+                .clk         (clk),
+                .enable      (clear | pass_end),
+                .test_enable (scan_en),
+                .gated_clk   (pass_clk)
+            );
+
+            always @(posedge pass_clk) begin
+                if (clear)
+                    passes_done <= 2'd0;
+                else
+                    passes_done <= passes_done + 2'd1;
+            end
+
+            assign bound = bound_q;
+            assign zero_a = zero_a_q;
+            assign first_pass = (passes_done == 2'd0);
+            assign final_end = pass_end & (passes_done == 2'd2);
+        end else begin : g_one_pass
+            assign bound = 7'd0;
+            assign zero_a = 1'b0;
+            assign first_pass = 1'b1;
+            assign final_end = pass_end;
             assign low_counts = 48'd0;
         end
     endgenerate

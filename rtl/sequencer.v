@@ -22,12 +22,9 @@ module sequencer #(
     input  wire [4:0]   offset_setting,
     input  wire [7:0]   limit_setting,
     input  wire [3:0]   scale_setting,
-    input  wire [20:0]  threshold_setting,
     output wire [4:0]   offset,
     output wire [7:0]   iter_limit,
     output wire [3:0]   scale,
-    output wire [20:0]  bounds,
-    output wire [2:0]   bound_zero,
 
     output wire         read_next,
     output wire [7:0]   read_column,
@@ -58,6 +55,7 @@ module sequencer #(
     localparam DECODE = 3'd2;
     localparam READOUT = 3'd3;
     localparam RECORD = 3'd4;
+    localparam [1:0] LAST_PASS = (BINS != 0) ? 2'd2 : 2'd0;
 
     wire lba_clk;
 
@@ -122,7 +120,7 @@ module sequencer #(
                     end
                 end
                 READOUT: begin
-                    if (readout_issuing & (issue_column == 8'd191))
+                    if (readout_issuing & (issue_column == 8'd191) & (issue_bank == LAST_PASS))
                         readout_issuing <= 1'b0;
                     if (readout_done)
                         state <= RECORD;
@@ -135,9 +133,10 @@ module sequencer #(
     end
 
     // column and bank counters
-    // The issue column serves the copy's buffer reads and then the readout.
+    // The issue counters serve the copy's buffer reads and then the readout,
+    // where the bank counter counts the passes of the bins revision.
     always @(posedge clk) begin
-        if (take | decode_done)
+        if (take | decode_done | (readout_read & (issue_column == 8'd191)))
             issue_column <= 8'd0;
         else if ((read_grant & (issue_bank == 2'd2)) | readout_read)
             issue_column <= issue_column + 8'd1;
@@ -146,7 +145,7 @@ module sequencer #(
     always @(posedge clk) begin
         if (take | (read_grant & (issue_bank == 2'd2)))
             issue_bank <= 2'd0;
-        else if (read_grant)
+        else if (read_grant | (readout_read & (issue_column == 8'd191)))
             issue_bank <= issue_bank + 2'd1;
     end
 
@@ -176,34 +175,6 @@ module sequencer #(
             scale_q <= scale_setting;
         end
     end
-
-    // Each threshold is kept as ~(T - 1) for the readout's carry chain,
-    // with a flag for T = 0.
-    genvar bin;
-    generate
-        if (BINS != 0) begin : g_bounds
-            for (bin = 0; bin < 3; bin = bin + 1) begin : g_bin
-                reg [6:0] bound_q;
-                reg       zero_q;
-
-                always @(posedge clk) begin
-                    if (rst) begin
-                        bound_q <= 7'd0;
-                        zero_q <= 1'b0;
-                    end else if (take) begin
-                        bound_q <= ~(threshold_setting[7 * bin + 6:7 * bin] - 7'd1);
-                        zero_q <= (threshold_setting[7 * bin + 6:7 * bin] == 7'd0);
-                    end
-                end
-
-                assign bounds[7 * bin + 6:7 * bin] = bound_q;
-                assign bound_zero[bin] = zero_q;
-            end
-        end else begin : g_no_bounds
-            assign bounds = 21'd0;
-            assign bound_zero = 3'd0;
-        end
-    endgenerate
 
     // sector address
     clock_gate u_lba_gate (

@@ -290,13 +290,20 @@ module groyne_smoke_tb;
 
     // grade stream
     // Outputs count only once the first reset has acted, since the design
-    // may start from any state.
-    bit started = 1'b0;
+    // may start from any state. The readout of a decoded sector is one pass
+    // over the columns, three in bins.
+    bit     started = 1'b0;
+    integer readout_reads = 0;
 
     always @(posedge core_clk) begin
+        if (started && dut.readout_read)
+            readout_reads = readout_reads + 1;
         if (started && grd_valid && grd_ready) begin
             record_t expected;
             records_seen = records_seen + 1;
+            if (readout_reads != (grd_data[50] ? 0 : (revision == 1) ? 576 : 192))
+                fail($sformatf("record %h after %0d readout cycles", grd_data[127:80], readout_reads));
+            readout_reads = 0;
             if (expected_records.size() == 0) begin
                 fail($sformatf("unexpected record %h", grd_data));
             end else begin
