@@ -99,8 +99,9 @@ the two-minimum recurrence. Pass 1 also notes whether any lane's sign(Q) differs
 Pass 2, in rotated order ``e = (8 + j) mod d`` for ``j`` = 0 to d-1: read Q back, rebuild the new message from the
 row's final state, form L', rotate it back into memory order and write the whole posterior word
 {channel decision, L'} to the bank and address that pass 1 read. Pass 2 accumulates each row's parity (the XOR of
-sign(L') over the row's edges) and notes whether any lane's sign(L') differs from sign(Q). The rotated order makes
-each write land on the column that the next row group, one bank higher, is reading in that cycle.
+sign(L') over the row's edges) and notes whether any lane's sign(L') differs from sign(Q). In a layer of degree above 8, the rotated order
+makes the write of edges 8 and up land on the column that the next row group, one bank higher, is reading in that
+cycle, and the writes of edges 0 to 7 on the column that the row group after it, two banks higher, is reading.
 
 A row group *passes* when all 64 parities are even and no sign changed in either pass. An iteration passes when
 all its row groups pass. If no hard decision changed during the whole iteration and every row's parity was even
