@@ -137,12 +137,15 @@ module groyne_tb;
     int errors = 0;
     string test_name = "workload";
 
+    // A failing run also ends in $fatal, so that simulators that judge by exit code see it.
     task automatic finish_bench();
-        if (errors == 0)
+        if (errors == 0) begin
             $display("BENCH PASS");
-        else
+            $finish;
+        end else begin
             $display("BENCH FAIL (%0d errors in %s)", errors, test_name);
-        $finish;
+            $fatal(1, "%0d errors", errors);
+        end
     endtask
 
     task automatic fail(input string message);
@@ -352,6 +355,8 @@ module groyne_tb;
                     end
                     if (apb_pslverr === 1'b1 && apb_pready !== 1'b1)
                         fail("PSLVERR without PREADY");
+                    if (apb_pready !== 1'b0 && apb_pready !== 1'b1)
+                        fail("PREADY unknown");
                     if (apb_pready === 1'b1) begin
                         response_data = apb_prdata;
                         response_error = apb_pslverr === 1'b1;
@@ -717,6 +722,8 @@ module groyne_tb;
                 beat_taken();
             if (inside_sector && core_rst_n && det_ready !== 1'b1)
                 fail("det_ready is low inside a sector");
+            if (core_rst_n && core_release_edges > 8 && det_ready !== 1'b0 && det_ready !== 1'b1)
+                fail("det_ready unknown");
             if (detector_abort) begin
                 job_queue.delete();
                 job_active = 1'b0;
