@@ -381,6 +381,10 @@ module groyne_tb;
             end
             apb_psel = 1'b0;
             apb_penable = 1'b0;
+            apb_paddr = 12'(random32());
+            apb_pwrite = random32() % 2 == 0;
+            apb_pwdata = random32();
+            apb_pstrb = 4'(random32());
             apb_last_cycles = cycles;
             request_valid = 1'b0;
         end
@@ -696,13 +700,16 @@ module groyne_tb;
             job_active = 1'b1;
             job_beat = 0;
         end
+        // between beats every other input is noise, and det_lba counts only with the first beat
         if (!job_active || (current_job.pause > 0 && random_below(100) < current_job.pause)) begin
             det_valid = 1'b0;
-            det_last = 1'b0;
+            det_last = random32() % 2 == 0;
+            det_llr = random32();
+            det_lba = {random32(), random32()};
             return;
         end
         det_valid = 1'b1;
-        det_lba = current_job.lba;
+        det_lba = job_beat == 0 ? current_job.lba : {random32(), random32()};
         if (current_job.slot >= 0 && job_beat < BEATS)
             det_llr = sector_llr[current_job.slot * BEATS + job_beat];
         else
@@ -729,7 +736,6 @@ module groyne_tb;
                 job_active = 1'b0;
                 detector_abort = 1'b0;
                 det_valid = 1'b0;
-                det_last = 1'b0;
             end else if (!det_valid || taken) begin
                 present_next();
             end
@@ -792,6 +798,7 @@ module groyne_tb;
 
     bit worst_busy = 1'b0;
     bit table_reader_on = 1'b0;
+    int snapshots_kept = 0;
 
     // Words 1 and 2 must come from the snapshot of word 0, whatever enters the table in between.
     task automatic read_worst_entry(input int k, input bit wait_for_record, input bit exact);
@@ -826,6 +833,8 @@ module groyne_tb;
         for (int v = low; v <= high; v++)
             if (entry_matches(v, k, word0, word1, word2))
                 found = 1'b1;
+        if (!exact && found && !entry_matches(table_version, k, word0, word1, word2))
+            snapshots_kept++;
         if (!found)
             fail($sformatf("WORST[%0d] reads %h %h %h, matching no table state from %0d to %0d (now %0d entries)",
                            k, word0, word1, word2, low, high, table_count));
@@ -1264,7 +1273,7 @@ module groyne_tb;
     initial begin : table_reader
         forever begin
             wait (table_reader_on);
-            read_worst_entry(random_below(8), random_below(3) != 0, 1'b0);
+            read_worst_entry(random_below(table_count < 8 ? table_count + 1 : 8), random_below(3) != 0, 1'b0);
             wait_pclk(random_below(60));
         end
     end
@@ -1329,6 +1338,9 @@ module groyne_tb;
         grade_mode = GRADE_READY;
         wait (!apb_busy);
         final_checks();
+        $display("%0d entry reads came from a snapshot that the table had since changed", snapshots_kept);
+        if (snapshots_kept == 0)
+            fail("no entry read met a table update between its words");
     endtask
 
     task automatic check_field(input logic [11:0] address, input logic [31:0] mask, input string name);
@@ -1607,17 +1619,25 @@ module groyne_tb;
         logic [31:0] data;
         bit error;
         bit abandoned;
+        realtime released;
         core_rst_n = 1'b0;
         #(length_ns);
         @(posedge pclk);
         #0.5;
         core_rst_n = 1'b1;
+        released = $realtime;
         apb_transfer(1'b0, ID_ADDRESS, '0, 4'h0, 1'b1, data, error, abandoned);
         if (!error)
             fail("an APB access in the first pclk cycle after core reset ends without PSLVERR");
         if (data !== 32'h0)
             fail("PRDATA not 0 in the first pclk cycle after core reset");
-        wait_pclk(5);
+
+        // three core and three pclk cycles after the rise the core is seen active
+        if ($realtime < released + 30.0 + 3.0 * core_period_ns)
+            #(released + 30.0 + 3.0 * core_period_ns - $realtime);
+        apb_transfer(1'b0, ID_ADDRESS, '0, 4'h0, 1'b1, data, error, abandoned);
+        if (error || data[31:16] !== 16'h6C64)
+            fail("an APB access three core and three pclk cycles after core reset is refused");
     endtask
 
     task automatic test_core_reset();
