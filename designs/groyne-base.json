@@ -69,7 +69,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=early_stop",
+      "+test=steps",
+      "+test=backpressure +seed=3",
+      "+test=apb",
+      "+test=framing",
+      "+test=core_reset +seed=5",
+      "+test=apb_reset +seed=7",
+      "+test=both_resets +seed=11"
     ]
   },
   "spec": "doc/spec.rst",
