@@ -1467,8 +1467,16 @@ module groyne_tb;
             dut_code_known[223] = 1'b0;
         end
 
-        // enabled: code and degrees locked
+        // enabled: code and degrees locked. The spec does not say how ENABLE = 1 while enabled ends, only that the
+        // decoder stays enabled.
         enable_decoder(1'b1);
+        begin
+            logic [31:0] unused;
+            bit error;
+            bit abandoned;
+            apb_transfer(1'b1, CTRL_ADDRESS, 32'h1, 4'hF, 1'b0, unused, error, abandoned);
+        end
+        expect_register(STATUS_ADDRESS, ENABLED | CODE_ERROR | BUSY, ENABLED, "STATUS after ENABLE = 1 while enabled");
         expect_write_error(LAYER_DEGREE_ADDRESS + 12'd12, 32'd5, "LAYER_DEGREE while enabled");
         expect_register(LAYER_DEGREE_ADDRESS + 12'd12, '1, {24'd0, dut_degree[3]}, "LAYER_DEGREE after a refused write");
         expect_write_error(CODE_ADDRESS + 12'd16, 32'h0, "CODE low while enabled");
