@@ -1,0 +1,147 @@
+# groyne: synthesis and the layout flow through global placement.
+#
+#   make synth REV=base|bins     netlist of one revision
+#   make place                   floorplan to the repaired placement, with its DEF
+#   make route                   global route with congestion report
+#   make image                   picture of the placed layout
+#   make check-floorplan         placed design against the floorplan and scan targets
+#   make equivalence             placed netlist against the RTL
+#   make early                   signoff's early check of the placed DEF
+#   make ci-flow                 all of the above that CI runs
+#   make candidates              both macro stack candidates to global route
+#   make ci                      the landing check
+
+include tools/tools.mk
+
+REV ?= base
+FLOORPLAN ?= a
+THREADS ?= 8
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/flow-$(REV)/synth
+FLOW_DIR := $(BUILD)/flow-$(REV)$(if $(filter-out a,$(FLOORPLAN)),-$(FLOORPLAN))
+NETLIST := $(SYNTH_DIR)/groyne.v
+PLACED_DEF := $(FLOW_DIR)/07_repair.def
+
+FILES_F := rtl/files.f
+RTL_FILES = $(shell grep -v '^[[:space:]]*\(#\|//\|+\|$$\)' $(FILES_F))
+SDC_FUNC := constraints/groyne_func.sdc
+SDC_SHIFT := constraints/groyne_scan_shift.sdc
+
+# ASAP7: LVT is the base flavour, SLVT is allowed, SRAM-flavour cells are not.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLAVOURS := LVT SLVT
+LIB_SS := $(foreach vt,$(FLAVOURS),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACROS := fakeram7_256x256 fakeram7_64x256 fakeram7_2048x39 fakeram_256x64
+LIB_SS += $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEF := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Only flops with a scan twin, no latches, no x1p and xp sizes, which crowd
+# the pins of M1.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+
+export REV FLOORPLAN THREADS FLOW_DIR SYNTH_DIR NETLIST FILES_F SDC_FUNC SDC_SHIFT
+export PLATFORM_DIR LIB_SS TECH_LEF SC_LEF MACRO_LEF DONT_USE
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+.PHONY: synth floorplan tapcell pdn scan-swap global-place scan-stitch place route image \
+        check-floorplan check-modes equivalence early ci-flow candidates ci clean-flow FORCE
+.DELETE_ON_ERROR:
+
+# Content hashes of each step's inputs. A hash file is rewritten only when its
+# content changes, so a step runs again only when an input really differs.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(REV) $(FLOORPLAN) $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: $(FILES_F) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) FORCE
+	$(hash_inputs)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+# layout stages
+STAGES := 01_floorplan 02_tapcell 03_pdn 04_scan_swap 05_global_place 06_scan_stitch 07_repair 08_global_route
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
+
+$(FLOW_DIR)/01_floorplan.sha256: $(NETLIST) flow/stacks_$(FLOORPLAN).tcl
+$(FLOW_DIR)/02_tapcell.sha256: $(FLOW_DIR)/01_floorplan.odb
+$(FLOW_DIR)/03_pdn.sha256: $(FLOW_DIR)/02_tapcell.odb
+$(FLOW_DIR)/04_scan_swap.sha256: $(FLOW_DIR)/03_pdn.odb
+$(FLOW_DIR)/05_global_place.sha256: $(FLOW_DIR)/04_scan_swap.odb
+$(FLOW_DIR)/06_scan_stitch.sha256: $(FLOW_DIR)/05_global_place.odb
+$(FLOW_DIR)/07_repair.sha256: $(FLOW_DIR)/06_scan_stitch.odb
+$(FLOW_DIR)/08_global_route.sha256: $(FLOW_DIR)/07_repair.odb
+
+$(FLOW_DIR)/%.sha256: flow/%.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha256
+	$(call run_stage,flow/$*.tcl,$(FLOW_DIR)/logs/$*.log)
+
+$(PLACED_DEF) $(FLOW_DIR)/07_repair.v: $(FLOW_DIR)/07_repair.odb
+
+floorplan: $(FLOW_DIR)/01_floorplan.odb
+tapcell: $(FLOW_DIR)/02_tapcell.odb
+pdn: $(FLOW_DIR)/03_pdn.odb
+scan-swap: $(FLOW_DIR)/04_scan_swap.odb
+global-place: $(FLOW_DIR)/05_global_place.odb
+scan-stitch: $(FLOW_DIR)/06_scan_stitch.odb
+place: $(FLOW_DIR)/07_repair.odb
+route: $(FLOW_DIR)/08_global_route.odb
+
+# pictures
+image: $(FLOW_DIR)/placed.png
+
+$(FLOW_DIR)/placed.png: $(PLACED_DEF) flow/image.tcl
+	$(call draw,$(PLACED_DEF),$@)
+
+# checks
+check-floorplan: $(FLOW_DIR)/07_repair.odb
+	$(call run_stage,scripts/check_floorplan.tcl,$(FLOW_DIR)/logs/check_floorplan.log)
+	@tail -4 $(FLOW_DIR)/logs/check_floorplan.log
+
+check-modes: $(FLOW_DIR)/07_repair.odb
+	$(call run_stage,flow/check_modes.tcl,$(FLOW_DIR)/logs/check_func.log,MODE_SDC=$(SDC_FUNC))
+	$(call run_stage,flow/check_modes.tcl,$(FLOW_DIR)/logs/check_scan_shift.log,MODE_SDC=$(SDC_SHIFT))
+	@grep -h "^mode" $(FLOW_DIR)/logs/check_func.log $(FLOW_DIR)/logs/check_scan_shift.log
+
+equivalence: $(FLOW_DIR)/07_repair.odb
+	$(run_equivalence)
+
+early: $(PLACED_DEF)
+	$(call run_early,$(PLACED_DEF))
+
+ci-flow:
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-modes
+	$(MAKE) equivalence
+	$(MAKE) early
+
+# Both candidates route one netlist, even while the RTL moves on.
+candidates: $(NETLIST)
+	$(MAKE) -o $(NETLIST) -o $(SYNTH_DIR)/inputs.sha256 route image FLOORPLAN=a
+	$(MAKE) -o $(NETLIST) -o $(SYNTH_DIR)/inputs.sha256 route image FLOORPLAN=b
+
+ci:
+	$(run_signoff_ci)
+	$(MAKE) ci-flow
+
+clean-flow:
+	rm -rf $(BUILD)/flow-*
+
+FORCE:

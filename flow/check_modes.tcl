@@ -1,0 +1,17 @@
+# One mode's constraints on the placed design: every constraint names
+# something, and no endpoint is left unconstrained.
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_db [file join $flow_dir 07_repair.odb]
+read_constraints $env(MODE_SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+tee -variable unconstrained -quiet {check_setup -verbose -unconstrained_endpoints}
+if {[string trim $unconstrained] ne ""} {
+    puts $unconstrained
+    stop_flow "[file tail $env(MODE_SDC)]: unconstrained endpoints"
+}
+puts "mode [file rootname [file tail $env(MODE_SDC)]]: constraints match, every endpoint constrained, worst setup slack [format %.1f [sta::worst_slack_cmd max]]"

@@ -1,0 +1,67 @@
+# Flow settings of groyne, by stage. Lengths in um.
+
+# cells
+# Placement and repair keep to the cells that synthesis may use, with the scan
+# flops added, so that no repair brings in x1p or xp sizes or a flop without
+# a scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# floorplan
+# The core is 7.5 sites wide for every row, which makes it exactly 3:2.
+# 866 rows give the 233.8 um that the tallest macro column needs with its
+# halo and keep the base netlist near 44% of the free area.
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set core_rows 890
+set core_sites [expr {$core_rows * 15 / 2}]
+set core_margin_x 3.24
+set core_margin_y 2.16
+
+# Macros sit on the M4 track pitch so that their pins line up with tracks.
+set macro_grid 0.048
+
+# Keep-out round every macro. Rows stop 4 um from its sides, which leaves the
+# pin edge room to fan out on M4, and 1.5 um from its top and bottom.
+set halo_x 4.0
+set halo_y 1.5
+
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# tap cells
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
+set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set strap_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 5.4}
+set strap_m8 {width 1.6 spacing 1.0 pitch 43.2 offset 10.8}
+set strap_m9 {width 1.6 spacing 1.0 pitch 43.2 offset 10.8}
+
+# scan
+set scan_chains 16
+set scan_clock_chains {core_clk 15 pclk 1}
+set asynchronous_inputs {core_rst_n presetn}
+set scan_masters {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+# placement
+set port_buffer BUFx4_ASAP7_75t_L
+set place_density 0.60
+set utilization_target 44.0
+set utilization_tolerance 2.0
+
+# global route
+set route_adjustment 0.25

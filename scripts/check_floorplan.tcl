@@ -1,0 +1,387 @@
+# Holds the placed design to the floorplan and scan targets of the flow's
+# settings. Run by the router: FLOW_DIR names the flow folder, and
+# CHECK_FLOORPLAN_EDIT may name a script that changes the design first.
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source [file join $root flow settings.tcl]
+
+set results {}
+proc record {name failures} {
+    global results
+    if {[llength $failures] == 0} {
+        lappend results [list PASS $name ""]
+    } else {
+        lappend results [list FAIL $name [lrange $failures 0 4]]
+    }
+}
+
+# A check that stops with an error fails.
+proc check {name body} {
+    if {[catch {uplevel 1 $body} failures]} {
+        set failures [list "could not run: $failures"]
+    }
+    record $name $failures
+}
+
+read_db [file join $env(FLOW_DIR) 07_repair.odb]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+if {[info exists env(CHECK_FLOORPLAN_EDIT)] && $env(CHECK_FLOORPLAN_EDIT) ne ""} {
+    source $env(CHECK_FLOORPLAN_EDIT)
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+    return [expr {double($value) / $::units}]
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+        lappend cells $inst
+    }
+}
+
+# outline and utilization
+check "outline 3:2" {
+    set ratio [expr {double([$core dx]) / [$core dy]}]
+    set die_ratio [expr {double([$die dx]) / [$die dy]}]
+    set failures {}
+    foreach {what value} [list core $ratio die $die_ratio] {
+        if {abs($value - 1.5) > 0.005} {
+            lappend failures [format "%s is %.4f:1" $what $value]
+        }
+    }
+    set failures
+}
+
+check "utilization [format %.0f%% $utilization_target]" {
+    set free 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set free [expr {$free + [um [$box dx]] * [um [$box dy]]}]
+    }
+    set used 0.0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set used [expr {$used + [um [$box dx]] * [um [$box dy]]}]
+    }
+    set percent [expr {100.0 * $used / $free}]
+    puts [format "utilization %.1f%%: %.0f um2 of cells in %.0f um2 of rows" $percent $used $free]
+    if {abs($percent - $utilization_target) > $utilization_tolerance} {
+        list [format "%.1f%% is not %.1f%% +- %.1f" $percent $utilization_target $utilization_tolerance]
+    }
+}
+
+# macros
+check "macro orientation R0 or MY" {
+    set failures {}
+    foreach inst $macros {
+        if {[$inst getOrient] ni {R0 MY}} {
+            lappend failures "[$inst getName] is [$inst getOrient]"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend failures "[$inst getName] is [$inst getPlacementStatus]"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend failures "[$inst getName] leaves the core"
+        }
+    }
+    if {[llength $macros] != 22} {
+        lappend failures "[llength $macros] macros, not 22"
+    }
+    set failures
+}
+
+check "macro keep-outs" {
+    set failures {}
+    set halo_dx [expr {round($halo_x * $units) - 1}]
+    set halo_dy [expr {round($halo_y * $units) - 1}]
+    set zones {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        lappend zones [list [$inst getName] [expr {[$box xMin] - $halo_dx}] [expr {[$box yMin] - $halo_dy}] \
+            [expr {[$box xMax] + $halo_dx}] [expr {[$box yMax] + $halo_dy}]]
+    }
+    foreach zone $zones {
+        lassign $zone name x1 y1 x2 y2
+        foreach inst $cells {
+            set box [$inst getBBox]
+            if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                lappend failures "[$inst getName] inside the keep-out of $name"
+            }
+        }
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                lappend failures "row [$row getName] inside the keep-out of $name"
+            }
+        }
+    }
+    foreach first $macros {
+        foreach second $macros {
+            if {[string compare [$first getName] [$second getName]] >= 0} {
+                continue
+            }
+            set a [$first getBBox]
+            set b [$second getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                lappend failures "[$first getName] overlaps [$second getName]"
+            }
+        }
+    }
+    set failures
+}
+
+# pins
+proc pin_side {term} {
+    global die
+    set pins [$term getBPins]
+    if {[llength $pins] == 0} {
+        return none
+    }
+    set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+
+proc pin_center {term} {
+    set box [[lindex [[lindex [$term getBPins] 0] getBoxes] 0] getBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+check "pin sides" {
+    set failures {}
+    set half_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set half_y [expr {([$die yMin] + [$die yMax]) / 2}]
+    set corner [expr {round(10 * $units)}]
+    foreach term [$block getBTerms] {
+        set name [$term getName]
+        if {[$term getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set side [pin_side $term]
+        lassign [pin_center $term] x y
+        switch -glob $name {
+            det_* { set wanted west; set place [expr {$y < $half_y}]; set where "lower half" }
+            grd_* { set wanted north; set place [expr {$x < $half_x}]; set where "west half" }
+            apb_* - pclk - presetn { set wanted north; set place [expr {$x > $half_x}]; set where "east half" }
+            core_clk - core_rst_n { set wanted west; set place [expr {$y - [$die yMin] < $corner}]; set where "south-west corner" }
+            scan_* { set wanted south; set place 1; set where "" }
+            default { set wanted "a side of the pin table"; set place 0; set where "" }
+        }
+        if {$side ne $wanted || !$place} {
+            lappend failures "$name is on the $side edge at [format {%.1f %.1f} [um $x] [um $y]], not $wanted $where"
+        }
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                set layer [[$box getTechLayer] getRoutingLevel]
+                if {$layer > 7} {
+                    lappend failures "$name has a pin on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+    }
+    set failures
+}
+
+# scan chains
+proc clock_of {inst} {
+    set term [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$term getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set term [$driver findITerm CLK]
+        if {$term eq "NULL"} {
+            set term [$driver findITerm A]
+        }
+        if {$term eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# The flop or port that drives a net, through buffers and inverters.
+proc source_of {net} {
+    for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                return [list port [$port getName]]
+            }
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [list none ""]
+        }
+        if {[[$driver getMaster] isSequential]} {
+            return [list flop $driver]
+        }
+        set inputs [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+        if {[llength $inputs] != 1} {
+            return [list logic $driver]
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return [list none ""]
+}
+
+check "scan chains: $scan_chains, one clock each" {
+    set failures {}
+    set flops {}
+    foreach inst $cells {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            dict set flops [$inst getName] 0
+        }
+    }
+    set seen 0
+    for {set index 0} {$index < $scan_chains} {incr index} {
+        set port [$block findBTerm "scan_out\[$index\]"]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            lappend failures "scan_out\[$index\] is not connected"
+            continue
+        }
+        lassign [source_of [$port getNet]] kind object
+        set clocks {}
+        set length 0
+        while {$kind eq "flop"} {
+            if {![string match SDFH* [[$object getMaster] getName]]} {
+                lappend failures "chain $index passes [$object getName], which is no scan flop"
+                break
+            }
+            if {[dict get $flops [$object getName]]} {
+                lappend failures "chain $index meets [$object getName] a second time"
+                break
+            }
+            dict set flops [$object getName] 1
+            dict set clocks [clock_of $object] 1
+            incr length
+            lassign [source_of [[$object findITerm SI] getNet]] kind object
+        }
+        if {$kind ne "port" || $object ne "scan_in\[$index\]"} {
+            lappend failures "chain $index starts at $kind $object, not scan_in\[$index\]"
+        }
+        if {[dict size $clocks] != 1} {
+            lappend failures "chain $index holds flops of [join [dict keys $clocks] { and }]"
+        }
+        puts [format "chain %2d: %5d flops on %s" $index $length [join [dict keys $clocks] ,]]
+        incr seen $length
+    }
+    dict for {name used} $flops {
+        if {!$used} {
+            lappend failures "$name is in no chain"
+        }
+    }
+    if {$seen == 0} {
+        lappend failures "no scan flops"
+    }
+    set failures
+}
+
+check "scan enable on every scan flop" {
+    set failures {}
+    foreach inst $cells {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lassign [source_of [[$inst findITerm SE] getNet]] kind object
+            if {$kind ne "port" || $object ne "scan_en"} {
+                lappend failures "[$inst getName]/SE comes from $kind $object"
+            }
+        }
+    }
+    set failures
+}
+
+# routing layers
+check "signals on [join $signal_layers -], supply alone above M7" {
+    set failures {}
+    set tech [ord::get_db_tech]
+    foreach {setting layers} [list signal $signal_layers clock $clock_layers] {
+        foreach name $layers {
+            set layer [$tech findLayer $name]
+            if {$layer eq "NULL" || [$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > 7} {
+                lappend failures "$setting layer $name is outside M1-M7"
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getSWires]] > 0} {
+            lappend failures "signal net [$net getName] has special wires"
+        }
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] > 7} {
+                lappend failures "signal net [$net getName] is routed on [[$guide getLayer] getName]"
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        set supply [$block findNet $net]
+        if {$supply eq "NULL"} {
+            lappend failures "no net $net"
+            continue
+        }
+        set top_pins 0
+        foreach term [$supply getBTerms] {
+            foreach pin [$term getBPins] {
+                foreach box [$pin getBoxes] {
+                    if {[[$box getTechLayer] getName] eq "M9"} {
+                        incr top_pins
+                    }
+                }
+            }
+        }
+        if {$top_pins == 0} {
+            lappend failures "$net has no pins on M9"
+        }
+    }
+    set failures
+}
+
+# summary
+set failed 0
+puts ""
+foreach result $results {
+    lassign $result verdict name failures
+    puts [format "%-4s %s" $verdict $name]
+    foreach failure $failures {
+        puts "       $failure"
+    }
+    if {$verdict ne "PASS"} {
+        incr failed
+    }
+}
+if {[llength $results] == 0 || $failed > 0} {
+    puts "check_floorplan: $failed of [llength $results] checks failed"
+    exit 1
+}
+puts "check_floorplan: all [llength $results] checks passed"
