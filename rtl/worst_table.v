@@ -49,9 +49,8 @@ module worst_table (
         for (index = 0; index < 8; index = index + 1) begin : g_entry
             wire        entry_clk;
             wire [72:0] entry_next;
-            reg  [72:0] entry_q;
 
-            assign ranks_above[index] = valid[index] & (entry_q[72:48] >= key);
+            assign ranks_above[index] = valid[index] & (entry[index][72:48] >= key);
 
             if (index == 0) begin : g_head
                 assign entry_next = record;
@@ -66,11 +65,26 @@ module worst_table (
                 .gated_clk   (entry_clk)
             );
 
-            always @(posedge entry_clk) begin
-                entry_q <= entry_next;
-            end
+            // Even entries are held as the complement. The kit's flops have an
+            // inverted output only, so each entry's flops then drive the next
+            // entry's select in the polarity it needs, without an inverter.
+            if (index % 2 == 0) begin : g_complement
+                reg [72:0] entry_inverted;
 
-            assign entry[index] = entry_q;
+                always @(posedge entry_clk) begin
+                    entry_inverted <= ~entry_next;
+                end
+
+                assign entry[index] = ~entry_inverted;
+            end else begin : g_plain
+                reg [72:0] entry_q;
+
+                always @(posedge entry_clk) begin
+                    entry_q <= entry_next;
+                end
+
+                assign entry[index] = entry_q;
+            end
         end
     endgenerate
 
@@ -101,13 +115,19 @@ module worst_table (
         .gated_clk   (snapshot_clk)
     );
 
+    // The even and the odd entries are selected apart, each in the polarity
+    // that its flops give, and meet in one final select.
+    wire [72:0] even_selected = entry[{snapshot_entry[2:1], 1'b0}];
+    wire [72:0] odd_complement = ~entry[{snapshot_entry[2:1], 1'b1}];
+    wire [72:0] selected = snapshot_entry[0] ? ~odd_complement : even_selected;
+
     always @(posedge snapshot_clk) begin
         if (rst) begin
             snapshot_valid_q <= 1'b0;
             snapshot_q <= 73'd0;
         end else begin
             snapshot_valid_q <= valid[snapshot_entry];
-            snapshot_q <= valid[snapshot_entry] ? entry[snapshot_entry] : 73'd0;
+            snapshot_q <= valid[snapshot_entry] ? selected : 73'd0;
         end
     end
 
