@@ -4,7 +4,9 @@
 // taking the core's held read data and error. While the core is seen in reset
 // an access ends at once with PSLVERR, and a request that is up is withdrawn.
 // A new request goes up only while ack is seen low, also after our own reset.
-module apb_port (
+module apb_port #(
+    parameter STROBES = 1
+) (
     input  wire        clk,
     input  wire        rst,
     input  wire        scan_en,
@@ -22,7 +24,7 @@ module apb_port (
     output wire [9:0]  req_address,
     output wire        req_write,
     output wire [31:0] req_wdata,
-    output wire [3:0]  req_strobe,
+    output wire [STROBES - 1:0] req_strobe,
     input  wire        ack,
     input  wire [31:0] ack_rdata,
     input  wire        ack_error,
@@ -34,15 +36,17 @@ module apb_port (
     wire start;
     wire load;
     wire held_clk;
+    wire rdata_load;
+    wire rdata_clk;
 
     reg        req_q;
     reg        ready_q;
     reg        error_q;
-    reg [31:0] rdata_q;
+    reg [31:0] rdata_inverted;
     reg [9:0]  address_q;
     reg        write_q;
     reg [31:0] wdata_q;
-    reg [3:0]  strobe_q;
+    reg [STROBES - 1:0] strobe_q;
 
     // synchronizers
     // They have no reset, so after either reset they already show the
@@ -72,26 +76,38 @@ module apb_port (
             req_q <= 1'b0;
             ready_q <= 1'b0;
             error_q <= 1'b0;
-            rdata_q <= 32'd0;
         end else if (req_q & ~active_seen) begin
             req_q <= 1'b0;
             ready_q <= 1'b1;
             error_q <= 1'b1;
-            rdata_q <= 32'd0;
         end else if (req_q & ack_seen) begin
             req_q <= 1'b0;
             ready_q <= 1'b1;
             error_q <= ack_error;
-            rdata_q <= ack_rdata;
         end else if (start & ~active_seen) begin
             ready_q <= 1'b1;
             error_q <= 1'b1;
-            rdata_q <= 32'd0;
         end else begin
             req_q <= req_q | load;
             ready_q <= 1'b0;
             error_q <= 1'b0;
         end
+    end
+
+    // read data
+    // PRDATA is held as the complement, so that the flops' inverted outputs
+    // drive the port; it is 0 after reset and on an error.
+    assign rdata_load = rst | (req_q & (ack_seen | ~active_seen)) | (start & ~active_seen);
+
+    clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (rdata_load),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge rdata_clk) begin
+        rdata_inverted <= (rst | ~active_seen) ? 32'hffff_ffff : ~ack_rdata;
     end
 
     // held request
@@ -106,10 +122,10 @@ module apb_port (
         address_q <= paddr[11:2];
         write_q <= pwrite;
         wdata_q <= pwdata;
-        strobe_q <= pstrb;
+        strobe_q <= pstrb[STROBES - 1:0];
     end
 
-    assign prdata = rdata_q;
+    assign prdata = ~rdata_inverted;
     assign pready = ready_q;
     assign pslverr = error_q;
     assign req = req_q;

@@ -38,6 +38,7 @@ module groyne (
 `else
     localparam BINS = 0;
 `endif
+    localparam STROBES = (BINS != 0) ? 3 : 1;
 
     wire          core_rst;
     wire          apb_rst;
@@ -46,7 +47,7 @@ module groyne (
     wire [9:0]    req_address;
     wire          req_write;
     wire [31:0]   req_wdata;
-    wire [3:0]    req_strobe;
+    wire [STROBES - 1:0] req_strobe;
     wire          ack;
     wire [31:0]   ack_rdata;
     wire          ack_error;
@@ -137,7 +138,9 @@ module groyne (
     // APB and registers
     // The access phase needs no separate look at PENABLE, because every
     // transfer takes at least one wait state; PPROT is not used.
-    apb_port u_apb (
+    apb_port #(
+        .STROBES (STROBES)
+    ) u_apb (
         .clk         (pclk),
         .rst         (apb_rst),
         .scan_en     (scan_en),

@@ -4,7 +4,8 @@
 // next cycle, and answered with held read data, error and ack. Code window
 // accesses go through the decoder's code port and wait for its ack.
 module reg_file #(
-    parameter BINS = 0
+    parameter BINS = 0,
+    parameter STROBES = (BINS != 0) ? 3 : 1
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -14,7 +15,7 @@ module reg_file #(
     input  wire [9:0]   req_address,
     input  wire         req_write,
     input  wire [31:0]  req_wdata,
-    input  wire [3:0]   req_strobe,
+    input  wire [STROBES - 1:0] req_strobe,
     output wire         ack,
     output wire [31:0]  ack_rdata,
     output wire         ack_error,
@@ -68,6 +69,15 @@ module reg_file #(
     wire        busy;
     wire        restricted;
     wire        in_access;
+    wire        rdata_load;
+    wire        rdata_clk;
+    wire        offset_clk;
+    wire        limit_clk;
+    wire        scale_clk;
+    wire        stall_clear;
+    wire        stall_clk;
+    wire        sector_clk;
+    wire        staging_clk;
 
     reg [2:0]   state;
     reg         active_q;
@@ -75,10 +85,14 @@ module reg_file #(
     reg [31:0]  rdata_q;
     reg         error_q;
 
-    reg [9:0]   address_q;
-    reg         write_q;
-    reg [31:0]  wdata_q;
-    reg [3:0]   strobe_q;
+    reg [9:0]   address_inverted;
+    reg         write_inverted;
+    reg [31:0]  wdata_inverted;
+    reg [STROBES - 1:0] strobe_inverted;
+    wire [9:0]  address_q;
+    wire        write_q;
+    wire [31:0] wdata_q;
+    wire [STROBES - 1:0] strobe_q;
 
     reg         enabled_q;
     reg         validating;
@@ -88,7 +102,6 @@ module reg_file #(
     reg [4:0]   offset_q;
     reg [7:0]   limit_q;
     reg [3:0]   scale_q;
-    reg [5:0]   degree_q [0:20];
     reg [31:0]  stall_count;
     reg [31:0]  sector_count;
     reg [31:0]  staging;
@@ -179,18 +192,28 @@ module reg_file #(
             error_q <= error_now;
     end
 
-    always @(posedge clk) begin
+    assign rdata_load = (state == RESPOND) | ((state == CODE_WAIT) & code_ack);
+
+    clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (rdata_load),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge rdata_clk) begin
         if (state == RESPOND)
             rdata_q <= read_value;
-        else if ((state == CODE_WAIT) & code_ack & ~write_q)
+        else if (~write_q)
             rdata_q <= code_high ? {16'd0, code_rdata[47:32]} : code_rdata[31:0];
-        else if ((state == CODE_WAIT) & code_ack)
+        else
             rdata_q <= 32'd0;
     end
 
     // captured request
     // The held words are stable while req is up, and the gate opens only two
-    // cycles after req is seen, so they are safe to take.
+    // cycles after req is seen, so they are safe to take. They are captured
+    // as the complement, which the pclk side's flops give without inverters.
     clock_gate u_capture_gate (
         .clk         (clk),
         .enable      (capture),
@@ -199,11 +222,16 @@ module reg_file #(
     );
 
     always @(posedge capture_clk) begin
-        address_q <= req_address;
-        write_q <= req_write;
-        wdata_q <= req_wdata;
-        strobe_q <= req_strobe;
+        address_inverted <= ~req_address;
+        write_inverted <= ~req_write;
+        wdata_inverted <= ~req_wdata;
+        strobe_inverted <= ~req_strobe;
     end
+
+    assign address_q = ~address_inverted;
+    assign write_q = ~write_inverted;
+    assign wdata_q = ~wdata_inverted;
+    assign strobe_q = ~strobe_inverted;
 
     // decode
     assign is_id = (address_q == 10'd0);
@@ -260,48 +288,83 @@ module reg_file #(
     end
 
     // settings
-    always @(posedge clk) begin
-        if (rst) begin
-            offset_q <= 5'd1;
-            limit_q <= 8'd16;
-            scale_q <= 4'd2;
-        end else begin
-            if (write_now & is_offset & strobe_q[0])
-                offset_q <= wdata_q[4:0];
-            if (write_now & is_limit & strobe_q[0])
-                limit_q <= wdata_q[7:0];
-            if (write_now & is_scale & strobe_q[0])
-                scale_q <= wdata_q[3:0];
-        end
+    // Every register loads behind its own clock gate, which costs one cell
+    // against a hold multiplexer per bit.
+    clock_gate u_offset_gate (
+        .clk         (clk),
+        .enable      (rst | (write_now & is_offset & strobe_q[0])),
+        .test_enable (scan_en),
+        .gated_clk   (offset_clk)
+    );
+
+    always @(posedge offset_clk) begin
+        offset_q <= rst ? 5'd1 : wdata_q[4:0];
+    end
+
+    clock_gate u_limit_gate (
+        .clk         (clk),
+        .enable      (rst | (write_now & is_limit & strobe_q[0])),
+        .test_enable (scan_en),
+        .gated_clk   (limit_clk)
+    );
+
+    always @(posedge limit_clk) begin
+        limit_q <= rst ? 8'd16 : wdata_q[7:0];
+    end
+
+    clock_gate u_scale_gate (
+        .clk         (clk),
+        .enable      (rst | (write_now & is_scale & strobe_q[0])),
+        .test_enable (scan_en),
+        .gated_clk   (scale_clk)
+    );
+
+    always @(posedge scale_clk) begin
+        scale_q <= rst ? 4'd2 : wdata_q[3:0];
     end
 
     // layer degrees
     genvar layer;
     generate
         for (layer = 0; layer < 21; layer = layer + 1) begin : g_degree
-            always @(posedge clk) begin
-                if (rst)
-                    degree_q[layer] <= 6'd0;
-                else if (write_now & is_degree & strobe_q[0] & (degree_index == layer))
-                    degree_q[layer] <= wdata_q[5:0];
+            wire      degree_clk;
+            reg [5:0] degree_q;
+
+            clock_gate u_degree_gate (
+                .clk         (clk),
+                .enable      (rst | (write_now & is_degree & strobe_q[0] & (degree_index == layer))),
+                .test_enable (scan_en),
+                .gated_clk   (degree_clk)
+            );
+
+            always @(posedge degree_clk) begin
+                degree_q <= rst ? 6'd0 : wdata_q[5:0];
             end
-            assign layer_degree[6 * layer + 5:6 * layer] = degree_q[layer];
+
+            assign layer_degree[6 * layer + 5:6 * layer] = degree_q;
         end
     endgenerate
 
     // bin thresholds
     generate
         if (BINS != 0) begin : g_thresholds
-            reg [6:0] threshold_q [0:2];
             genvar bin;
             for (bin = 0; bin < 3; bin = bin + 1) begin : g_bin
-                always @(posedge clk) begin
-                    if (rst)
-                        threshold_q[bin] <= THRESHOLD_RESET[7 * bin + 6:7 * bin];
-                    else if (write_now & is_thresh & strobe_q[bin])
-                        threshold_q[bin] <= wdata_q[8 * bin + 6:8 * bin];
+                wire      threshold_clk;
+                reg [6:0] threshold_q;
+
+                clock_gate u_threshold_gate (
+                    .clk         (clk),
+                    .enable      (rst | (write_now & is_thresh & strobe_q[bin])),
+                    .test_enable (scan_en),
+                    .gated_clk   (threshold_clk)
+                );
+
+                always @(posedge threshold_clk) begin
+                    threshold_q <= rst ? THRESHOLD_RESET[7 * bin + 6:7 * bin] : wdata_q[8 * bin + 6:8 * bin];
                 end
-                assign thresholds[7 * bin + 6:7 * bin] = threshold_q[bin];
+
+                assign thresholds[7 * bin + 6:7 * bin] = threshold_q;
             end
         end else begin : g_no_thresholds
             assign thresholds = 21'd0;
@@ -310,26 +373,40 @@ module reg_file #(
 
     // counters
     // A write to STALL_COUNT wins over a stall in the same cycle.
-    always @(posedge clk) begin
-        if (rst)
-            stall_count <= 32'd0;
-        else if (write_now & is_stall)
-            stall_count <= 32'd0;
-        else if (stall)
-            stall_count <= stall_count + 32'd1;
+    assign stall_clear = rst | (write_now & is_stall);
+
+    clock_gate u_stall_gate (
+        .clk         (clk),
+        .enable      (stall_clear | stall),
+        .test_enable (scan_en),
+        .gated_clk   (stall_clk)
+    );
+
+    always @(posedge stall_clk) begin
+        stall_count <= stall_clear ? 32'd0 : stall_count + 32'd1;
     end
 
-    always @(posedge clk) begin
-        if (rst)
-            sector_count <= 32'd0;
-        else if (record_sent)
-            sector_count <= sector_count + 32'd1;
+    clock_gate u_sector_gate (
+        .clk         (clk),
+        .enable      (rst | record_sent),
+        .test_enable (scan_en),
+        .gated_clk   (sector_clk)
+    );
+
+    always @(posedge sector_clk) begin
+        sector_count <= rst ? 32'd0 : sector_count + 32'd1;
     end
 
     // code window
-    always @(posedge clk) begin
-        if (write_now & is_code & ~code_high)
-            staging <= wdata_q;
+    clock_gate u_staging_gate (
+        .clk         (clk),
+        .enable      (write_now & is_code & ~code_high),
+        .test_enable (scan_en),
+        .gated_clk   (staging_clk)
+    );
+
+    always @(posedge staging_clk) begin
+        staging <= wdata_q;
     end
 
     always @(posedge clk) begin
@@ -363,7 +440,7 @@ module reg_file #(
                 read_value = {9'd0, thresholds[20:14], 1'b0, thresholds[13:7], 1'b0, thresholds[6:0]};
             for (entry = 0; entry < 21; entry = entry + 1) begin
                 if (is_degree & ({27'd0, degree_index} == entry))
-                    read_value = {26'd0, degree_q[entry]};
+                    read_value = {26'd0, layer_degree[6 * entry +: 6]};
             end
             if (is_worst & (worst_word == 2'd0))
                 read_value = snapshot_lba[31:0];

@@ -58,6 +58,14 @@ module sequencer #(
     localparam [1:0] LAST_PASS = (BINS != 0) ? 2'd2 : 2'd0;
 
     wire lba_clk;
+    wire setting_clk;
+    wire result_load;
+    wire result_clk;
+    wire issue_restart;
+    wire issue_step;
+    wire issue_clk;
+    wire deliver_step;
+    wire deliver_clk;
 
     reg [2:0]  state;
     reg        copy_issuing;
@@ -85,10 +93,6 @@ module sequencer #(
             copy_issuing <= 1'b0;
             readout_issuing <= 1'b0;
             decode_start_q <= 1'b0;
-            framing_q <= 1'b0;
-            converged_q <= 1'b0;
-            limit_hit_q <= 1'b0;
-            iterations_q <= 8'd0;
         end else begin
             decode_start_q <= 1'b0;
             case (state)
@@ -96,10 +100,6 @@ module sequencer #(
                     if (take) begin
                         state <= sector_framing ? RECORD : COPY;
                         copy_issuing <= ~sector_framing;
-                        framing_q <= sector_framing;
-                        converged_q <= 1'b0;
-                        limit_hit_q <= 1'b0;
-                        iterations_q <= 8'd0;
                     end
                 end
                 COPY: begin
@@ -114,9 +114,6 @@ module sequencer #(
                     if (decode_done) begin
                         state <= READOUT;
                         readout_issuing <= 1'b1;
-                        converged_q <= converged;
-                        limit_hit_q <= ~converged;
-                        iterations_q <= iterations;
                     end
                 end
                 READOUT: begin
@@ -132,14 +129,44 @@ module sequencer #(
         end
     end
 
+    // decode results for the record
+    // A take clears them, so that a framing-error record carries zeros.
+    assign result_load = rst | take | ((state == DECODE) & decode_done);
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_load),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        if (rst | take) begin
+            converged_q <= 1'b0;
+            limit_hit_q <= 1'b0;
+            iterations_q <= 8'd0;
+        end else begin
+            converged_q <= converged;
+            limit_hit_q <= ~converged;
+            iterations_q <= iterations;
+        end
+    end
+
     // column and bank counters
     // The issue counters serve the copy's buffer reads and then the readout,
     // where the bank counter counts the passes of the bins revision.
-    always @(posedge clk) begin
-        if (take | decode_done | (readout_read & (issue_column == 8'd191)))
-            issue_column <= 8'd0;
-        else if ((read_grant & (issue_bank == 2'd2)) | readout_read)
-            issue_column <= issue_column + 8'd1;
+    assign issue_restart = take | decode_done | (readout_read & (issue_column == 8'd191));
+    assign issue_step = (read_grant & (issue_bank == 2'd2)) | readout_read;
+
+    clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (issue_restart | issue_step),
+        .test_enable (scan_en),
+        .gated_clk   (issue_clk)
+    );
+
+    always @(posedge issue_clk) begin
+        issue_column <= issue_restart ? 8'd0 : issue_column + 8'd1;
     end
 
     always @(posedge clk) begin
@@ -149,11 +176,17 @@ module sequencer #(
             issue_bank <= issue_bank + 2'd1;
     end
 
-    always @(posedge clk) begin
-        if (take)
-            deliver_column <= 8'd0;
-        else if (read_valid & (deliver_bank == 2'd2))
-            deliver_column <= deliver_column + 8'd1;
+    assign deliver_step = read_valid & (deliver_bank == 2'd2);
+
+    clock_gate u_deliver_gate (
+        .clk         (clk),
+        .enable      (take | deliver_step),
+        .test_enable (scan_en),
+        .gated_clk   (deliver_clk)
+    );
+
+    always @(posedge deliver_clk) begin
+        deliver_column <= take ? 8'd0 : deliver_column + 8'd1;
     end
 
     always @(posedge clk) begin
@@ -164,15 +197,24 @@ module sequencer #(
     end
 
     // settings for the sector
-    always @(posedge clk) begin
+    clock_gate u_setting_gate (
+        .clk         (clk),
+        .enable      (rst | take),
+        .test_enable (scan_en),
+        .gated_clk   (setting_clk)
+    );
+
+    always @(posedge setting_clk) begin
         if (rst) begin
             offset_q <= 5'd0;
             limit_q <= 8'd1;
             scale_q <= 4'd0;
-        end else if (take) begin
+            framing_q <= 1'b0;
+        end else begin
             offset_q <= offset_setting;
             limit_q <= (limit_setting == 8'd0) ? 8'd1 : limit_setting;
             scale_q <= scale_setting;
+            framing_q <= sector_framing;
         end
     end
 
