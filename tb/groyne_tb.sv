@@ -1525,8 +1525,27 @@ module groyne_tb;
         enable_decoder(1'b1);
         wait_drained();
 
-        // counters and the table
+        // counters and the table; a write to word 0 is ignored and takes no snapshot
         check_table();
+        begin
+            int other;
+            logic [31:0] word0;
+            logic [31:0] word1;
+            logic [31:0] word2;
+            other = -1;
+            for (int k = 1; k < table_count; k++)
+                if (other < 0 && table_entries[k][79:48] != table_entries[0][79:48])
+                    other = k;
+            if (other < 0)
+                fail("bench: no table entry differs from entry 0 in words 1 and 2");
+            read_register(WORST_ADDRESS, word0);
+            write_register(WORST_ADDRESS + 12'(16 * other), 32'hFFFF_FFFF);
+            read_register(WORST_ADDRESS + 12'd4, word1);
+            read_register(WORST_ADDRESS + 12'd8, word2);
+            if (!entry_matches(table_version, 0, word0, word1, word2))
+                fail($sformatf("WORST[0] reads %h %h %h after a write to word 0 of entry %0d", word0, word1, word2,
+                               other));
+        end
         expect_register(SECTOR_COUNT_ADDRESS, '1, 32'(records_done), "SECTOR_COUNT");
         expect_register(STALL_COUNT_ADDRESS, '1, stall_expected, "STALL_COUNT");
         write_register(STALL_COUNT_ADDRESS, 32'h0000_0001);
