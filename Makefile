@@ -5,6 +5,7 @@
 #   make route                   global route with congestion report
 #   make image                   picture of the placed layout
 #   make check-floorplan         placed design against the floorplan and scan targets
+#   make check-floorplan-test    the same check on a broken layout, which must fail
 #   make equivalence             placed netlist against the RTL
 #   make early                   signoff's early check of the placed DEF
 #   make ci-flow                 all of the above that CI runs
@@ -53,7 +54,7 @@ export PLATFORM_DIR LIB_SS TECH_LEF SC_LEF MACRO_LEF DONT_USE
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 .PHONY: synth floorplan tapcell pdn scan-swap global-place scan-stitch place route image \
-        check-floorplan check-modes equivalence early ci-flow candidates ci clean-flow FORCE
+        check-floorplan check-floorplan-test check-modes equivalence early ci-flow candidates ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # Content hashes of each step's inputs. A hash file is rewritten only when its
@@ -114,6 +115,17 @@ check-floorplan: $(FLOW_DIR)/07_repair.odb
 	$(call run_stage,scripts/check_floorplan.tcl,$(FLOW_DIR)/logs/check_floorplan.log)
 	@tail -4 $(FLOW_DIR)/logs/check_floorplan.log
 
+# The broken layout of tests/cases must fail the check, on each of its faults.
+check-floorplan-test: $(FLOW_DIR)/07_repair.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	@if CHECK_FLOORPLAN_EDIT=tests/cases/check_floorplan/broken_layout.tcl $(ROUTER) -threads $(THREADS) \
+	    -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_test.log 2>&1; then \
+	    echo "check_floorplan passed a broken layout"; exit 1; fi
+	@for check in "macro orientation" "macro keep-outs" "pin sides" "scan chains"; do \
+	    grep -q "^FAIL $$check" $(FLOW_DIR)/logs/check_floorplan_test.log \
+	        || { echo "check_floorplan missed the broken $$check"; exit 1; }; done
+	@echo "check_floorplan fails the broken layout on all four faults"
+
 check-modes: $(FLOW_DIR)/07_repair.odb
 	$(call run_stage,flow/check_modes.tcl,$(FLOW_DIR)/logs/check_func.log,MODE_SDC=$(SDC_FUNC))
 	$(call run_stage,flow/check_modes.tcl,$(FLOW_DIR)/logs/check_scan_shift.log,MODE_SDC=$(SDC_SHIFT))
@@ -128,6 +140,7 @@ early: $(PLACED_DEF)
 ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-test
 	$(MAKE) check-modes
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -39,6 +39,7 @@ foreach line [split $route_log "\n"] {
 }
 close $handle
 
+report_to route_wire.txt {report_wire_length -net * -global_route -summary}
 report_to route_worst_slack.txt {report_worst_slack -max}
 report_to route_tns.txt {report_tns}
 report_to route_paths.txt {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1}

@@ -14,4 +14,4 @@ if {[string trim $unconstrained] ne ""} {
     puts $unconstrained
     stop_flow "[file tail $env(MODE_SDC)]: unconstrained endpoints"
 }
-puts "mode [file rootname [file tail $env(MODE_SDC)]]: constraints match, every endpoint constrained, worst setup slack [format %.1f [sta::worst_slack_cmd max]]"
+puts "mode [file rootname [file tail $env(MODE_SDC)]]: constraints match, every endpoint constrained, worst setup slack [format "%.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]"

@@ -7,13 +7,13 @@
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # floorplan
-# The core is 7.5 sites wide for every row, which makes it exactly 3:2.
-# 866 rows give the 233.8 um that the tallest macro column needs with its
-# halo and keep the base netlist near 44% of the free area.
+# The core is 7.5 sites wide for every row, which makes it exactly 3:2. Its
+# 876 rows (236.5 um) hold the base netlist at 44% of the rows left beside the
+# macros; the tallest stack with its keep-out needs 223 um.
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
-set core_rows 890
+set core_rows 876
 set core_sites [expr {$core_rows * 15 / 2}]
 set core_margin_x 3.24
 set core_margin_y 2.16
@@ -60,7 +60,9 @@ set scan_masters {
 # placement
 set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.60
-set utilization_target 44.0
+# Rows taken by cells: 44% for the base netlist, which sets the outline, and
+# about 48% for the bins drop in the same outline.
+set utilization_target {base 44.0 bins 48.0}
 set utilization_tolerance 2.0
 
 # global route

@@ -60,7 +60,9 @@ check "outline 3:2" {
     set failures
 }
 
-check "utilization [format %.0f%% $utilization_target]" {
+set revision [expr {[info exists env(REV)] ? $env(REV) : "base"}]
+set target [dict get $utilization_target $revision]
+check "utilization [format %.0f%% $target] ($revision)" {
     set free 0.0
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -73,8 +75,8 @@ check "utilization [format %.0f%% $utilization_target]" {
     }
     set percent [expr {100.0 * $used / $free}]
     puts [format "utilization %.1f%%: %.0f um2 of cells in %.0f um2 of rows" $percent $used $free]
-    if {abs($percent - $utilization_target) > $utilization_tolerance} {
-        list [format "%.1f%% is not %.1f%% +- %.1f" $percent $utilization_target $utilization_tolerance]
+    if {abs($percent - $target) > $utilization_tolerance} {
+        list [format "%.1f%% is not %.1f%% +- %.1f" $percent $target $utilization_tolerance]
     }
 }
 
@@ -287,7 +289,8 @@ check "scan chains: $scan_chains, one clock each" {
             lassign [source_of [[$object findITerm SI] getNet]] kind object
         }
         if {$kind ne "port" || $object ne "scan_in\[$index\]"} {
-            lappend failures "chain $index starts at $kind $object, not scan_in\[$index\]"
+            set start [expr {$kind in {flop logic} ? [$object getName] : $object}]
+            lappend failures "chain $index starts at $kind $start, not scan_in\[$index\]"
         }
         if {[dict size $clocks] != 1} {
             lappend failures "chain $index holds flops of [join [dict keys $clocks] { and }]"
