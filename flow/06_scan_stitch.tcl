@@ -61,13 +61,15 @@ dict for {clock members} $flops {
     puts "scan flops on $clock: [llength $members]"
 }
 
-# A first synchronizer stage samples, through a gate or two, a flop of another
-# clock or an asynchronous input.
+# A first synchronizer stage samples, through buffers and a gate or two, a flop
+# of another clock or an asynchronous input. Buffers and inverters that
+# placement put in do not count as gates.
 proc first_stage {inst clock} {
-    set pins [list [$inst findITerm D]]
-    for {set depth 0} {$depth < 3} {incr depth} {
+    set pins [list [list [$inst findITerm D] 0]]
+    for {set step 0} {$step < 64 && [llength $pins] > 0} {incr step} {
         set next {}
-        foreach pin $pins {
+        foreach entry $pins {
+            lassign $entry pin gates
             set net [$pin getNet]
             if {$net eq "NULL"} {
                 continue
@@ -89,9 +91,11 @@ proc first_stage {inst clock} {
                     }
                     continue
                 }
-                foreach input [$source getITerms] {
-                    if {[$input isInputSignal]} {
-                        lappend next $input
+                set inputs [lmap input [$source getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }]
+                set cost [expr {$gates + ([llength $inputs] > 1)}]
+                if {$cost <= 2} {
+                    foreach input $inputs {
+                        lappend next [list $input $cost]
                     }
                 }
             }
