@@ -71,6 +71,14 @@ set_keep_registers
 set_thread_count $env(THREADS)
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SDC_FUNC)
 
+# Every clock gate of the wrappers stays, also one that a revision holds open.
+set gates [get_cells -hierarchical -filter {ref_name =~ ICG*} *]
+if {![llength $gates]} {
+    error "no clock gates found"
+}
+set_dont_touch $gates
+puts "clock gates kept: [llength $gates]"
+
 synthesize -stages $out/stages
 
 write_netlist $out/groyne.v
