@@ -138,6 +138,7 @@ early: $(PLACED_DEF)
 	$(call run_early,$(PLACED_DEF))
 
 ci-flow:
+	$(MAKE) synth REV=bins
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-test
