@@ -121,10 +121,10 @@ check-floorplan-test: $(FLOW_DIR)/07_repair.odb
 	@if CHECK_FLOORPLAN_EDIT=tests/cases/check_floorplan/broken_layout.tcl $(ROUTER) -threads $(THREADS) \
 	    -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_test.log 2>&1; then \
 	    echo "check_floorplan passed a broken layout"; exit 1; fi
-	@for check in "macro orientation" "macro keep-outs" "pin sides" "scan chains"; do \
+	@for check in utilization "macro orientation" "macro keep-outs" "pin sides" "scan chains" signals; do \
 	    grep -q "^FAIL $$check" $(FLOW_DIR)/logs/check_floorplan_test.log \
 	        || { echo "check_floorplan missed the broken $$check"; exit 1; }; done
-	@echo "check_floorplan fails the broken layout on all four faults"
+	@echo "check_floorplan fails the broken layout on each of its six faults"
 
 check-modes: $(FLOW_DIR)/07_repair.odb
 	$(call run_stage,flow/check_modes.tcl,$(FLOW_DIR)/logs/check_func.log,MODE_SDC=$(SDC_FUNC))

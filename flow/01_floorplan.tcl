@@ -22,6 +22,7 @@ initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_layers
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 # macro columns

@@ -334,6 +334,11 @@ check "signals on [join $signal_layers -], supply alone above M7" {
             }
         }
     }
+    set lowest [$block getMinRoutingLayer]
+    set highest [$block getMaxRoutingLayer]
+    if {$highest < 1 || $highest > 7 || $lowest < 1 || $lowest > $highest} {
+        lappend failures "the design routes signals on levels $lowest to $highest"
+    }
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue

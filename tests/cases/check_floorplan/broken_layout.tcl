@@ -1,6 +1,7 @@
-# A placed design with four faults, one for each kind of target the floorplan
-# check holds: a macro upside down, a detector pin on the east edge, a cell in
-# a macro keep-out and a pclk chain that runs on into core flops.
+# A placed design with a fault for each kind of target that the floorplan
+# check holds: rows lost over the top fifth of the core, a macro upside down, a
+# detector pin on the east edge, a cell in a macro keep-out, a pclk chain that
+# runs on into core flops, and signals allowed up to M9.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -48,3 +49,13 @@ set core_net [[$block findBTerm "scan_out\[0\]"] getNet]
 set scan_input [$driver findITerm SI]
 $scan_input disconnect
 $scan_input connect $core_net
+
+set core [$block getCoreArea]
+set limit [expr {[$core yMax] - [$core dy] / 5}]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] > $limit} {
+        odb::dbRow_destroy $row
+    }
+}
+
+$block setMaxRoutingLayer 9
