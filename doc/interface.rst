@@ -49,8 +49,12 @@ Registers
 =========
 
 Every register lives in the core clock domain, so every access crosses the handshake and takes five pclk cycles
-from its setup phase. PSLVERR is 1 only together with PREADY. A WORST entry that is not valid reads as zero. Reads of an address with no register, and writes to one, end with PSLVERR. Writes to read-only fields are
-ignored without an error. Byte strobes apply to the registers. Reset values are those after a core reset.
+from its setup phase. PSLVERR is 1 only together with PREADY. PRDATA changes only in the cycle in which a transfer
+completes, to the read data, or to 0 for a write or an error, and holds that value until the next transfer
+completes. Reads of an address with no register, and writes to one, end with PSLVERR. Writes to read-only fields
+are ignored without an error, and unused bits read 0. A WORST entry that is not valid reads as zero. Byte strobes
+apply to the registers. Reset values are those after a core reset. Writing CTRL.ENABLE = 1 while enabled changes
+nothing.
 
 =========  ===============  ======  =========  ============================================================
 address    name             access  reset      fields

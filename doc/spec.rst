@@ -297,8 +297,9 @@ Eight-worst table
 Each decoded record (not a framing error) is offered to the eight-worst table when it enters the output register.
 A record's key is {status bit 1, iterations, flips}, a 25-bit unsigned number, and a larger key is worse. The table
 is kept in order, entry 0 worst. A record enters when fewer than eight entries are valid, or when its key is greater
-than the smallest key in a full table, which it then displaces. It is placed after every entry whose key is equal
-or greater, so among equals the older record ranks first. The table holds lba, iterations, flips and status.
+than the smallest key in a full table. It then displaces the last entry, which among several entries with the
+smallest key is the youngest. It is placed after every entry whose key is equal or greater, so among equals the
+older record ranks first. The table holds lba, iterations, flips and status.
 
 Software reads an entry as three words. Reading word 0 of entry ``k`` copies the whole entry into a snapshot and
 returns its first word; words 1 and 2 return the snapshot. An update of the table between the reads does not
