@@ -36,7 +36,7 @@ plusargs (``test=NAME``).
        write-back destroyed the decisions and the flip counts.
      - high
      - Q saturated to 7 bits and stored beside the channel decision in the Q word.
-     - ``test=workload`` and ``test=early``: flip counts bit-exact, one sector with a known number of flips.
+     - ``test=workload`` and ``test=early_stop``: flip counts bit-exact, one sector with a known number of flips.
    * - 4
      - A core reset of the planned length while an APB request was up left the old request to be performed after
        reset; a toggle handshake cannot be cleared by one side's reset.
@@ -77,7 +77,7 @@ plusargs (``test=NAME``).
        waited forever.
      - medium
      - Pending table and in-flight edge groups cleared at the stop.
-     - ``test=early``: sectors converging in iteration 1, back to back.
+     - ``test=early_stop``: sectors converging in iteration 1, back to back.
    * - 11
      - The plan's own register rules give about 15,500 flops, not 12,000.
      - medium
@@ -94,7 +94,7 @@ plusargs (``test=NAME``).
      - high
      - A row group passes only if its parities are even and no sign changed between L and Q in pass 1 or between Q
        and L' in pass 2.
-     - ``test=early``: the ``parity_trap`` case, decoded correctly.
+     - ``test=early_stop``: the ``parity_trap`` case, decoded correctly.
    * - 14
      - Grade outputs on the east half of the north edge cannot meet 490 ps behind a 300 to 345 ps insertion delay.
      - high
