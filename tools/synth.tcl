@@ -1,5 +1,4 @@
-# Synthesis of groyne for one revision, run as: gatesyn tools/synth.tcl
-# Inputs come from the environment that tools/tools.mk sets.
+# Synthesis of groyne for one revision, in the environment that tools.mk sets.
 
 set out $env(SYNTH_DIR)
 set rev $env(REV)

@@ -1,5 +1,4 @@
-# Tools of the groyne flow and the recipes that call them. The top-level
-# Makefile names no tool; it calls the recipes below.
+# Tools of the groyne flow and the recipes that call them.
 
 SYNTHESIS   := gatesyn
 ROUTER      := laypnr
