@@ -1,16 +1,4 @@
-# groyne: synthesis and the layout flow through global placement.
-#
-#   make synth REV=base|bins     netlist of one revision
-#   make place                   floorplan to the repaired placement, with its DEF
-#   make route                   global route with congestion report
-#   make image                   picture of the placed layout
-#   make check-floorplan         placed design against the floorplan and scan targets
-#   make check-floorplan-test    the same check on a broken layout, which must fail
-#   make equivalence             placed netlist against the RTL
-#   make early                   signoff's early check of the placed DEF
-#   make ci-flow                 all of the above that CI runs
-#   make candidates              both macro stack candidates to global route
-#   make ci                      the landing check
+# groyne: synthesis and the layout flow through global placement
 
 include tools/tools.mk
 

@@ -1,5 +1,4 @@
-# Power grid: M1 and M2 rails, straps on M5 to M7, and the M8 and M9 mesh
-# whose M9 straps are the block's supply pins.
+# Power grid from the M1 and M2 rails up to the M9 straps, the block's supply pins.
 
 source [file join [file dirname [info script]] common.tcl]
 open_stage 02_tapcell

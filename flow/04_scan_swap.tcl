@@ -1,5 +1,4 @@
-# Scan flop swap: every DFFHQN becomes the SDFH of its size and flavour, with
-# its scan enable on scan_en. The scan inputs are wired after placement.
+# Scan flop swap: each DFFHQN becomes the SDFH of its size, with SE on scan_en.
 
 source [file join [file dirname [info script]] common.tcl]
 open_stage 03_pdn

@@ -1,6 +1,4 @@
-# Scan stitching by location: each clock gets its share of the 16 chains, a
-# chain holds the flops of one clock only, and no chain ends on the first
-# stage of a synchronizer.
+# Scan stitching by location: 16 chains, each of one clock.
 
 source [file join [file dirname [info script]] common.tcl]
 open_stage 05_global_place

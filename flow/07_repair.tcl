@@ -1,5 +1,4 @@
-# Placement repair: port buffers, slew, load and fanout, then setup timing and
-# legal placement.
+# Placement repair: port buffers, design rules, setup timing, legal placement.
 
 source [file join [file dirname [info script]] common.tcl]
 open_stage 06_scan_stitch

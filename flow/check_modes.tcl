@@ -1,5 +1,4 @@
-# One mode's constraints on the placed design: every constraint names
-# something, and no endpoint is left unconstrained.
+# One mode's constraints on the placed design, matched and complete.
 
 source [file join [file dirname [info script]] common.tcl]
 

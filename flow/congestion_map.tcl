@@ -1,6 +1,4 @@
-# Congestion map of a global route as a PNG: macros in grey with their pin
-# edge in yellow, standard cells in green, and the routing overflow of the
-# global router's congestion report summed over 4 um tiles, from yellow to red.
+# Congestion map of a global route as a PNG.
 
 proc png_chunk {type data} {
     set body $type$data
@@ -85,6 +83,8 @@ proc draw_congestion {report file} {
         set worst [expr {max($worst, $value)}]
     }
     set heat [lrepeat $height {}]
+    # Macros are grey with their pin edge in yellow, cells green, and the
+    # overflow of each tile runs from yellow to red.
     set colours {{0 0 0} {28 28 32} {40 110 50} {110 110 125} {230 210 40}}
     set rows {}
     for {set row 0} {$row < $height} {incr row} {

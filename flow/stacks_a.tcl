@@ -1,11 +1,9 @@
-# Macro stacks, candidate A: posterior banks round the main channel, input
-# buffer and minima to the west, Q and edge signs to the east.
-#
+# Macro stacks, candidate A: posterior banks round the main channel.
+
 # Columns run west to east. Each gives its orientation, the edge that its
 # macros line up on (pin or back), and its macros from the bottom up as master
 # and instance pattern. A wider macro above a narrow one overhangs on the other
 # side.
-
 set stacks {
     {R0 pin {fakeram7_256x256 *u_inbuf*inbuf2*} {fakeram7_64x256 *u_min*min0*} {fakeram7_64x256 *u_min*min1*} {fakeram_256x64 *u_code*}}
     {MY pin {fakeram7_256x256 *u_inbuf*inbuf0*} {fakeram7_256x256 *u_inbuf*inbuf1*} {fakeram7_64x256 *u_min*min2*}}

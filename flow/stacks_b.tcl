@@ -1,9 +1,6 @@
-# Macro stacks, candidate B: all three posterior banks and both Q banks east
-# of centre round the main channel, edge signs and minima between them and
-# the input buffer.
-#
-# Columns run west to east, as in candidate A.
+# Macro stacks, candidate B: posterior and Q banks east of the centre.
 
+# Columns run west to east, as in candidate A.
 set stacks {
     {R0 pin {fakeram7_256x256 *u_inbuf*inbuf2*} {fakeram7_64x256 *u_min*min0*} {fakeram7_64x256 *u_min*min1*} {fakeram_256x64 *u_code*}}
     {MY pin {fakeram7_256x256 *u_inbuf*inbuf0*} {fakeram7_256x256 *u_inbuf*inbuf1*} {fakeram7_64x256 *u_min*min2*}}

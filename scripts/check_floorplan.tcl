@@ -1,6 +1,4 @@
-# Holds the placed design to the floorplan and scan targets of the flow's
-# settings. Run by the router: FLOW_DIR names the flow folder, and
-# CHECK_FLOORPLAN_EDIT may name a script that changes the design first.
+# Placed design against the floorplan and scan targets of the flow's settings.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source [file join $root flow settings.tcl]
@@ -23,6 +21,7 @@ proc check {name body} {
     record $name $failures
 }
 
+# A script named by CHECK_FLOORPLAN_EDIT may change the design before the checks.
 read_db [file join $env(FLOW_DIR) 07_repair.odb]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
