@@ -41,3 +41,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Ports beyond the specification's budgets. grd_ready takes the grade stream's
+# 490 ps; scan ports are idle in func and timed at 100 MHz in scan_shift.
+[[timing.port]]
+name = "grd_ready"
+modes = ["func"]
+input_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "det_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "grd_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.49]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
