@@ -374,11 +374,29 @@ fixed so that the base netlist's placed standard-cell area is 44% of the core le
 
 The macros total 51,800 um2, about two thirds of the core. The fakerams have their pins on one vertical edge on
 M4 and block M1 to M4 only, so they stand in columns, R0 or MY, mirrored in pairs so that two pin edges share a
-channel, and M5 to M7 above them carry the long buses. The posterior banks face the main channel, where the
-rotators and the row processor array sit with the scheduler in the middle; the minima and Q stores face it from
-the east, and the input buffer and code description lie west of it, next to the stream input at the west edge.
-The APB port, register file and grader sit along the north edge under their pins. The flow scripts place the
-macros by query; the run records compare the two candidate stack assignments.
+channel, and M5 to M7 above them carry the long buses. A column of about 234 um holds two 256x256 macros but not
+three, and one 2048x39 but not two, so the stores are stacked mixed in nine columns, west to east:
+
+======  ======  ==============================================================
+column  turned  macros, bottom to top
+======  ======  ==============================================================
+1       R0      input buffer 2, minima 0 and 1, code description
+2       MY      input buffer 0 and 1, minima 2
+3       R0      posterior bank 0 (both halves), minima 3
+4       MY      posterior bank 1, Q bank 0 low half
+5       R0      posterior bank 2, Q bank 0 high half
+6       MY      edge signs bank 0 low half
+7       R0      edge signs bank 0 high half, Q bank 1 low half
+8       MY      edge signs bank 1 low half
+9       R0      edge signs bank 1 high half, Q bank 1 high half
+======  ======  ==============================================================
+
+Columns 4 and 5 face the main channel, where the rotators and the row processor array sit with the scheduler in the
+middle, so posterior banks 1 and 2 and Q bank 0 open onto it directly, and bank 0 and the minima reach it over one
+column on M5 to M7. The stream input sits in the west edge channel beside the input buffer. The APB port, register
+file and grader sit along the north edge under their pins. The flow places the macros by query from this table;
+the run records compare it (candidate A) with an assignment that puts all posterior and Q banks east of the centre
+(candidate B), which overflowed two to three times as much at global route.
 
 Pins: detector stream on the west edge near the clock; grade stream on the west half of the north edge, APB and
 ``pclk`` on its east half; ``core_clk`` and ``core_rst_n`` at the south-west corner; scan on the south edge. The
