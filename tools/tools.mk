@@ -6,6 +6,17 @@ EQUIVALENCE := eqcheck
 VIEWER      := openroad
 SCALER      := convert
 SIGNOFF     := signoff
+STREAM      := klayout
+
+# Hooks hold the steps that only laypnr offers; the layout scripts source them by name.
+FLOW_HOOKS := tools/hooks
+
+# laypnr's own options. The tree builder spends skew on timing unless
+# -max_skew bounds it. Copies of clock gates let each gate sit at its leaves,
+# which took three levels off the gated branches, and a sink slew of 45 ps
+# took the insertion delay at SS from 374 to 352 ps before the trunk.
+CTS_ARGS := -max_skew 40 -clone_clock_gates -max_slew 45
+ROUTE_ARGS :=
 
 # Synthesis of $(REV) into $(SYNTH_DIR). The RTL is copied first, so that the
 # netlist and the reference for the equivalence check come from one text.
@@ -27,10 +38,12 @@ define run_stage
 	    || { grep -h "FLOW-ERROR\|ERROR" $(2) | tail -5; tail -5 $(2); exit 1; }
 endef
 
-# A picture of a DEF: $(call draw,def,png). Cells show only at a fine
-# resolution, so the picture is drawn large and then scaled down.
+# A picture of a DEF: $(call draw,def,png[,1 to show signal wires]). Cells
+# show only at a fine resolution, so the picture is drawn large and then
+# scaled down.
 define draw
-	IMAGE_DEF=$(1) IMAGE_PNG=$(basename $(2))_full.png QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/image.tcl \
+	IMAGE_DEF=$(1) IMAGE_PNG=$(basename $(2))_full.png IMAGE_WIRES=$(if $(3),1,0) QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER) -exit flow/image.tcl \
 	    > $(basename $(2)).log 2>&1 || { tail -5 $(basename $(2)).log; exit 1; }
 	$(SCALER) $(basename $(2))_full.png -resize 640x -colors 64 $(2)
 endef
@@ -66,6 +79,14 @@ define run_equivalence
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
 	    || { tail -20 run.log; exit 1; }
 	@tail -3 $(EQUIVALENCE_DIR)/run.log
+endef
+
+# GDS of a routed DEF with the kit's cell layouts; the fakerams have none.
+define stream_gds
+	GDS_TOP=groyne GDS_TECH=$(LAYER_MAP) GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" GDS_CELLS="$(CELL_GDS)" \
+	    GDS_ALLOW_EMPTY='^fakeram' GDS_DEF=$(1) GDS_OUT=$(2) $(STREAM) -zz -r flow/stream_gds.py \
+	    > $(basename $(2))_gds.log 2>&1 || { tail -5 $(basename $(2))_gds.log; exit 1; }
+	@tail -1 $(basename $(2))_gds.log
 endef
 
 # signoff's early check of the placed DEF
