@@ -1,4 +1,4 @@
-# groyne: synthesis and the layout flow through global placement
+# groyne: synthesis, the layout flow to GDS, and sign-off
 
 include tools/tools.mk
 
@@ -29,19 +29,24 @@ LIB_SS := $(foreach vt,$(FLAVOURS),\
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACROS := fakeram7_256x256 fakeram7_64x256 fakeram7_2048x39 fakeram_256x64
 LIB_SS += $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LIB_FF := $(subst _SS_,_FF_,$(LIB_SS))
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEF := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Only flops with a scan twin, no latches, no x1p and xp sizes, which crowd
 # the pins of M1.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
 
 export REV FLOORPLAN THREADS FLOW_DIR SYNTH_DIR NETLIST FILES_F SDC_FUNC SDC_SHIFT
-export PLATFORM_DIR LIB_SS TECH_LEF SC_LEF MACRO_LEF DONT_USE
+export PLATFORM_DIR LIB_SS LIB_FF TECH_LEF SC_LEF MACRO_LEF DONT_USE
+export FLOW_HOOKS CTS_ARGS ROUTE_ARGS
 export SIGNOFF_SDC_DIR := /opt/signoff
 
-.PHONY: synth floorplan tapcell pdn scan-swap global-place scan-stitch place route image \
+.PHONY: synth floorplan tapcell pdn scan-swap global-place scan-stitch place congestion image \
+        cts cts-repair global-route route finish final gds layout-image timing-reports signoff \
         check-floorplan check-floorplan-test check-modes equivalence early ci-flow candidates ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -63,7 +68,8 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
 
 # layout stages
-STAGES := 01_floorplan 02_tapcell 03_pdn 04_scan_swap 05_global_place 06_scan_stitch 07_repair 08_global_route
+STAGES := 01_floorplan 02_tapcell 03_pdn 04_scan_swap 05_global_place 06_scan_stitch 07_repair \
+          08_cts 09_cts_repair 10_global_route 11_detailed_route 12_finish
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
 
 $(FLOW_DIR)/01_floorplan.sha256: $(NETLIST) flow/stacks_$(FLOORPLAN).tcl
@@ -73,7 +79,11 @@ $(FLOW_DIR)/04_scan_swap.sha256: $(FLOW_DIR)/03_pdn.odb
 $(FLOW_DIR)/05_global_place.sha256: $(FLOW_DIR)/04_scan_swap.odb
 $(FLOW_DIR)/06_scan_stitch.sha256: $(FLOW_DIR)/05_global_place.odb
 $(FLOW_DIR)/07_repair.sha256: $(FLOW_DIR)/06_scan_stitch.odb
-$(FLOW_DIR)/08_global_route.sha256: $(FLOW_DIR)/07_repair.odb
+$(FLOW_DIR)/08_cts.sha256: $(FLOW_DIR)/07_repair.odb $(FLOW_HOOKS)/trunk_layers.tcl tools/tools.mk
+$(FLOW_DIR)/09_cts_repair.sha256: $(FLOW_DIR)/08_cts.odb
+$(FLOW_DIR)/10_global_route.sha256: $(FLOW_DIR)/09_cts_repair.odb flow/congestion_map.tcl
+$(FLOW_DIR)/11_detailed_route.sha256: $(FLOW_DIR)/10_global_route.odb $(FLOW_HOOKS)/finish_route.tcl tools/tools.mk
+$(FLOW_DIR)/12_finish.sha256: $(FLOW_DIR)/11_detailed_route.odb
 
 $(FLOW_DIR)/%.sha256: flow/%.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
@@ -83,6 +93,14 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha256
 
 $(PLACED_DEF) $(FLOW_DIR)/07_repair.v: $(FLOW_DIR)/07_repair.odb
 
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/groyne.def
+FINAL_GDS := $(FINAL_DIR)/groyne.gds
+$(FINAL_DEF) $(FINAL_DIR)/groyne.v $(FINAL_DIR)/groyne.spef: $(FLOW_DIR)/12_finish.odb
+
+$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
+	$(call stream_gds,$(FINAL_DEF),$@)
+
 floorplan: $(FLOW_DIR)/01_floorplan.odb
 tapcell: $(FLOW_DIR)/02_tapcell.odb
 pdn: $(FLOW_DIR)/03_pdn.odb
@@ -90,13 +108,35 @@ scan-swap: $(FLOW_DIR)/04_scan_swap.odb
 global-place: $(FLOW_DIR)/05_global_place.odb
 scan-stitch: $(FLOW_DIR)/06_scan_stitch.odb
 place: $(FLOW_DIR)/07_repair.odb
-route: $(FLOW_DIR)/08_global_route.odb
+cts: $(FLOW_DIR)/08_cts.odb
+cts-repair: $(FLOW_DIR)/09_cts_repair.odb
+global-route: $(FLOW_DIR)/10_global_route.odb
+route: $(FLOW_DIR)/11_detailed_route.odb
+finish final: $(FLOW_DIR)/12_finish.odb
+gds: $(FINAL_GDS)
+
+# congestion probe of the placement, before the clock tree
+congestion: $(FLOW_DIR)/07_repair.odb
+	$(call run_stage,flow/congestion.tcl,$(FLOW_DIR)/logs/congestion.log)
+	@cat $(FLOW_DIR)/reports/congestion.txt
 
 # pictures
 image: $(FLOW_DIR)/placed.png
 
 $(FLOW_DIR)/placed.png: $(PLACED_DEF) flow/image.tcl
 	$(call draw,$(PLACED_DEF),$@)
+
+layout-image: $(FLOW_DIR)/routed.png
+
+$(FLOW_DIR)/routed.png: $(FINAL_DEF) flow/image.tcl
+	$(call draw,$(FINAL_DEF),$@,1)
+
+# timing of the routed design, one corner and mode a session
+timing-reports: $(FLOW_DIR)/12_finish.odb
+	$(foreach corner,SS FF,$(foreach sdc,$(SDC_FUNC) $(SDC_SHIFT),\
+	    $(call run_stage,flow/corner_report.tcl,$(FLOW_DIR)/logs/corner_$(corner)_$(notdir $(sdc)).log,CORNER=$(corner) MODE_SDC=$(sdc))
+	))
+	@grep -H "worst slack\|tns" $(FLOW_DIR)/reports/timing_*.txt
 
 # checks
 check-floorplan: $(FLOW_DIR)/07_repair.odb
@@ -136,12 +176,17 @@ ci-flow:
 
 # Both candidates route one netlist, even while the RTL moves on.
 candidates: $(NETLIST)
-	$(MAKE) -o $(NETLIST) -o $(SYNTH_DIR)/inputs.sha256 route image FLOORPLAN=a
-	$(MAKE) -o $(NETLIST) -o $(SYNTH_DIR)/inputs.sha256 route image FLOORPLAN=b
+	$(MAKE) -o $(NETLIST) -o $(SYNTH_DIR)/inputs.sha256 congestion image FLOORPLAN=a
+	$(MAKE) -o $(NETLIST) -o $(SYNTH_DIR)/inputs.sha256 congestion image FLOORPLAN=b
 
 ci:
 	$(run_signoff_ci)
 	$(MAKE) ci-flow
+
+# The whole sign-off of one revision, on a layout built to GDS from this
+# checkout: the command first, then the project's own scripts.
+signoff: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_DIR)/groyne.spef
+	$(run_signoff)
 
 clean-flow:
 	rm -rf $(BUILD)/flow-*

@@ -93,7 +93,7 @@ foreach column $stacks {
         $inst setPlacementStatus FIRM
         lappend placed $inst
         puts [format "%-40s %-17s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $orientation $left $y]
-        set y [snap_up [expr {$y + $macro_height}] $macro_grid]
+        set y [snap_up [expr {$y + $macro_height + $macro_gap}] $macro_grid]
     }
     set x [expr {$x + $width}]
 }

@@ -12,6 +12,18 @@ proc read_libraries {} {
     set_dont_use $::dont_use
 }
 
+# SS times setup and FF hold. The fakerams have one view, which serves both.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach lib $::env(LIB_SS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(LIB_FF) {
+        read_liberty -corner fast $lib
+    }
+    set_dont_use $::dont_use
+}
+
 proc read_layouts {} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF)] {
@@ -32,11 +44,35 @@ proc read_constraints {file} {
 }
 
 # Open the database of an earlier stage with its timing views and constraints.
-proc open_stage {name} {
-    read_libraries
+# Behind the clock tree the constraints are read with clock_tree_built set, so
+# that the port budgets count from the mean clock arrival, and the clocks are
+# propagated.
+proc open_stage {name {corners single}} {
+    if {$corners eq "both"} {
+        read_corner_libraries
+    } else {
+        read_libraries
+    }
     read_db [file join $::flow_dir $name.odb]
-    read_constraints $::env(SDC_FUNC)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_wire_rc -clock -layer $::clock_estimate_layer
+        estimate_parasitics -placement
+    }
+    read_constraints $::env(SDC_FUNC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Steps that only the router offers are kept with the tools, as hooks that a
+# stage sources by name.
+proc run_hook {name} {
+    set file [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {![file exists $file]} {
+        stop_flow "no hook $name in $::env(FLOW_HOOKS)"
+    }
+    uplevel #0 [list source $file]
 }
 
 proc save_stage {name} {

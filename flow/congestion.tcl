@@ -1,4 +1,4 @@
-# Global route of the placed design, for congestion and wire-aware timing.
+# Congestion probe: global route of the placed design, before the clock tree.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] congestion_map.tcl]
@@ -45,4 +45,3 @@ report_to route_tns.txt {report_tns}
 report_to route_paths.txt {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1}
 report_to route_ends.txt {report_failing_registers 40}
 
-save_stage 08_global_route

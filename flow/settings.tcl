@@ -67,3 +67,35 @@ set utilization_tolerance 2.0
 
 # global route
 set route_adjustment 0.25
+
+# clock tree
+# Clock wires are estimated on M5 until they are routed; the platform's
+# default is a far more resistive average. Times in ps.
+set clock_estimate_layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_layers {M6 M7}
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set sram_branch_buffer BUFx12f_ASAP7_75t_SL
+set sram_delay_buffer BUFx4f_ASAP7_75t_SL
+set sram_clock_offset 50
+set sram_offset_tolerance 6
+
+# repair behind the tree
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing
+# Global route counts real capacity before detailed routing, with no
+# adjustment, so that its overflow is the router's own.
+set final_route_adjustment 0.0
+set route_iterations 30
+
+# fill
+# Each flavour fills the gaps beside its own cells.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

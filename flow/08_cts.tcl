@@ -1,0 +1,195 @@
+# Clock trees: the core_clk trunk, the register tree, the SRAM branch and pclk.
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 07_repair
+set_layers
+set_wire_rc -clock -layer $clock_estimate_layer
+estimate_parasitics -placement
+
+proc center_of {box} {
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc new_buffer {master name x y input} {
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create [block] $name]
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# channels
+# The gaps between the macro columns, west to east. The widest is the main
+# channel, where the tree starts.
+set core [[block] getCoreArea]
+set columns {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend columns [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+}
+set merged {}
+foreach column [lsort -real -index 0 $columns] {
+    lassign $column left right
+    if {[llength $merged] > 0 && $left <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max($right, [lindex $merged end 1])}]
+    } else {
+        lappend merged [list $left $right]
+    }
+}
+set channels {}
+set edge [microns [$core xMin]]
+foreach column $merged {
+    lappend channels [list $edge [lindex $column 0]]
+    set edge [lindex $column 1]
+}
+lappend channels [list $edge [microns [$core xMax]]]
+set main 0
+for {set i 1} {$i < [llength $channels]} {incr i} {
+    lassign [lindex $channels $i] left right
+    lassign [lindex $channels $main] main_left main_right
+    if {$right - $left > $main_right - $main_left} {
+        set main $i
+    }
+}
+lassign [lindex $channels $main] main_left main_right
+set root_x [expr {($main_left + $main_right) / 2}]
+set root_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2}]
+puts [format "main channel %d: %.2f to %.2f um, tree root at %.2f %.2f" $main $main_left $main_right $root_x $root_y]
+
+# trunk
+# core_clk enters at the south-west corner. One buffer beside the pin, one in
+# the channel halfway and one at the root carry it on double-width M6 and M7
+# wires, which cross the macros, to the middle of the main channel.
+set clock_net [[block] findNet core_clk]
+set port [[block] findBTerm core_clk]
+lassign [center_of [[lindex [$port getBPins] 0] getBBox]] pin_x pin_y
+set halfway_x [expr {($pin_x + $root_x) / 2}]
+set halfway 0
+foreach channel $channels {
+    set center [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+    set best [expr {([lindex $channels $halfway 0] + [lindex $channels $halfway 1]) / 2}]
+    if {abs($center - $halfway_x) < abs($best - $halfway_x)} {
+        set halfway [lsearch -exact $channels $channel]
+    }
+}
+set points [list \
+    [list [expr {[microns [$core xMin]] + 2.0}] [expr {$pin_y + 1.0}]] \
+    [list [expr {([lindex $channels $halfway 0] + [lindex $channels $halfway 1]) / 2}] [expr {($pin_y + $root_y) / 2}]] \
+    [list $root_x $root_y]]
+
+set sinks [$clock_net getITerms]
+set sram_pins {}
+foreach term $sinks {
+    if {[[[$term getInst] getMaster] isBlock]} {
+        lappend sram_pins $term
+    }
+}
+if {[llength $sram_pins] != 22} {
+    stop_flow "core_clk reaches [llength $sram_pins] macro clock pins, not 22"
+}
+
+set net $clock_net
+set trunk_nets [list core_clk]
+set index 0
+foreach point $points {
+    set net [new_buffer $trunk_buffer clock_trunk_$index {*}$point $net]
+    lappend trunk_nets [$net getName]
+    incr index
+}
+set root_net $net
+foreach term $sinks {
+    $term disconnect
+    if {$term ni $sram_pins} {
+        $term connect $root_net
+    }
+}
+
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+run_hook trunk_layers
+detailed_placement
+set_dont_touch [get_cells clock_trunk_*]
+set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
+estimate_parasitics -placement
+
+# register tree
+# The SRAM clock pins are off the net while the tree is built, so that it
+# balances the registers alone.
+clock_tree_synthesis -buf_list $clock_buffers {*}$env(CTS_ARGS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM branch
+# Every fakeram input needs 50 ps of hold, so the SRAM clock pins hang on a
+# branch of their own from the root, balanced among themselves, and arrive
+# sram_clock_offset before the mean of the registers at SS. Delay buffers in
+# front of the branch set that offset.
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc arrivals {pins} {
+    return [lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+
+set register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {![[$inst getMaster] isBlock]} {
+        lappend register_pins $pin
+    }
+}
+
+# The branch taps the trunk ahead of its last buffer, so that the delay
+# buffers have something to set.
+set tap_net [[[[block] findInst clock_trunk_[expr {[llength $points] - 1}]] findITerm A] getNet]
+unset_dont_touch [get_nets [$tap_net getName]]
+set branch_net [new_buffer $sram_branch_buffer sram_clock_root $root_x [expr {$root_y + 1.0}] $tap_net]
+foreach term $sram_pins {
+    $term connect $branch_net
+}
+set sram_clock_pins [lmap term $sram_pins { get_pins [[$term getInst] getName]/[[$term getMTerm] getName] }]
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets sram_clock_root -buf_list $clock_buffers {*}$env(CTS_ARGS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set target [expr {[mean [arrivals $register_pins]] - $sram_clock_offset}]
+set root [[block] findInst sram_clock_root]
+set delays 0
+while {[mean [arrivals $sram_clock_pins]] < $target - $sram_offset_tolerance && $delays < 16} {
+    set input [[$root findITerm A] getNet]
+    [$root findITerm A] disconnect
+    set net [new_buffer $sram_delay_buffer sram_delay_$delays $root_x [expr {$root_y + 1.27 + 0.27 * $delays}] $input]
+    [$root findITerm A] connect $net
+    incr delays
+    detailed_placement
+    estimate_parasitics -placement
+}
+set_dont_touch [get_cells {clock_trunk_* sram_clock_root sram_delay_*}]
+set_dont_touch [get_nets [$tap_net getName]]
+
+# reports
+set registers [arrivals $register_pins]
+set srams [arrivals $sram_clock_pins]
+set register_mean [mean $registers]
+set report [list \
+    [format "registers %6d  %6.1f to %6.1f ps, mean %6.1f" [llength $registers] \
+        [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $register_mean] \
+    [format "SRAMs     %6d  %6.1f to %6.1f ps, mean %6.1f, %.1f ps early, %d delay buffers" [llength $srams] \
+        [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams] [mean $srams] [expr {$register_mean - [mean $srams]}] $delays]]
+puts [join $report "\n"]
+report_to clock_tree.txt [list puts [join $report "\n"]]
+report_to clock_skew.txt {report_clock_skew}
+report_to clock_latency.txt {report_clock_latency}
+
+check_placement -verbose
+check_supplies
+save_stage 08_cts

@@ -1,0 +1,16 @@
+# Detailed route on M2 to M7, with pins reached on M1.
+
+set clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+open_stage 10_global_route both
+set_layers
+set_global_routing_layer_adjustment [join $signal_layers -] $final_route_adjustment
+
+# The guides are not kept in the database, so the global route is made again.
+global_route -allow_congestion
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -droute_end_iter $route_iterations -output_drc [file join $flow_dir reports route_drc.rpt] \
+    {*}$env(ROUTE_ARGS)
+run_hook finish_route
+
+save_stage 11_detailed_route

@@ -1,0 +1,28 @@
+# Final checks and views: DEF, netlist and parasitics of the routed design.
+
+set clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+open_stage 11_detailed_route both
+
+report_to antennas.txt {check_antennas}
+report_to placement.txt {check_placement -verbose}
+check_supplies
+report_to final_area.txt {report_design_area}
+report_to final_cells.txt {report_cell_usage}
+report_to final_flavours.txt {report_flavours}
+
+# The DEF is written ahead of extraction, which drops the router's patches.
+set final_dir [file join $flow_dir final]
+file mkdir $final_dir
+save_stage 12_finish
+write_def [file join $final_dir groyne.def]
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $final_dir groyne.v]
+
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file join $final_dir groyne.spef]
+report_to final_worst_slack.txt {report_worst_slack -max}
+report_to final_tns.txt {report_tns}
+report_to final_worst_hold.txt {report_worst_slack -min}
+report_to final_hold_tns.txt {report_tns -min}
+report_to final_ends.txt {report_failing_registers 40}
+report_to final_paths.txt {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1}

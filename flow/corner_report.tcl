@@ -1,0 +1,29 @@
+# Timing of the routed design at one corner, on its extracted parasitics.
+
+set clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+
+set corner $env(CORNER)
+foreach lib $env(LIB_$corner) {
+    read_liberty $lib
+}
+read_db [file join $flow_dir 12_finish.odb]
+source $env(PLATFORM_DIR)/setRC.tcl
+read_spef [file join $flow_dir final groyne.spef]
+read_constraints $env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+set mode [file rootname [file tail $env(MODE_SDC)]]
+set name [string tolower $corner]_[string map {groyne_ ""} $mode]
+report_to timing_$name.txt {
+    puts "corner $corner, mode $mode"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+    report_clock_latency -clock core_clk
+    report_clock_skew -clock core_clk
+    report_clock_skew -hold -clock core_clk
+    report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+    report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+}
