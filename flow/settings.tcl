@@ -19,7 +19,10 @@ set core_margin_x 3.24
 set core_margin_y 2.16
 
 # Macros sit on the M4 track pitch so that their pins line up with tracks.
+# Stacked macros keep a gap, because wires into the pins at a macro's lower
+# corner otherwise touch the supply pins and obstructions of the one below.
 set macro_grid 0.048
+set macro_gap 1.0
 
 # Keep-out round every macro. Rows stop 4 um from its sides, which leaves the
 # pin edge room to fan out on M4, and 1.5 um from its top and bottom.
