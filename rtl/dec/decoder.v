@@ -113,8 +113,7 @@ module decoder #(
     wire [2:0]   read_coarse;
     wire [2:0]   read_fine;
     wire         write_load;
-    wire [2:0]   write_fine;
-    wire [2:0]   write_coarse;
+    wire [47:0]  write_shift;
     wire         sign_read;
     wire [10:0]  sign_read_position;
     wire         sign_write;
@@ -141,11 +140,10 @@ module decoder #(
     wire [4:0]   edge_t4;
     wire         slot_t5;
     wire         valid_u1;
-    wire [4:0]   edge_u1;
-    wire         slot_u1;
+    wire [39:0]  edge_u1;
+    wire [7:0]   slot_u1;
     wire         valid_u2;
     wire         first_u2;
-    wire [7:0]   slot_u2;
     wire         pass1_changed;
     wire         pass2_failed;
 
@@ -188,8 +186,7 @@ module decoder #(
         .read_coarse         (read_coarse),
         .read_fine           (read_fine),
         .write_load          (write_load),
-        .write_fine          (write_fine),
-        .write_coarse        (write_coarse),
+        .write_shift         (write_shift),
         .sign_read           (sign_read),
         .sign_read_position  (sign_read_position),
         .sign_write          (sign_write),
@@ -220,7 +217,6 @@ module decoder #(
         .slot_u1             (slot_u1),
         .valid_u2            (valid_u2),
         .first_u2            (first_u2),
-        .slot_u2             (slot_u2),
         .pass1_changed       (pass1_changed),
         .pass2_failed        (pass2_failed)
     );
@@ -272,8 +268,7 @@ module decoder #(
         .scan_en (scan_en),
         .load    (write_load),
         .lanes   (new_posterior),
-        .fine    (write_fine),
-        .coarse  (write_coarse),
+        .shift   (write_shift),
         .word    (write_word)
     );
 
@@ -361,7 +356,6 @@ module decoder #(
         .slot_u1         (slot_u1),
         .valid_u2        (valid_u2),
         .first_u2        (first_u2),
-        .slot_u2         (slot_u2),
         .q_read0         (q_data[511:0]),
         .q_read1         (q_data[1023:512]),
         .q_words         (q_words),

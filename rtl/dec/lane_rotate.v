@@ -1,30 +1,34 @@
-// Rotation of 64 lanes of 8 bits by 0 to 7 steps of STRIDE lanes
+// Rotation of 64 lanes of 8 bits, by some of the six power-of-two steps
 module lane_rotate #(
-    parameter STRIDE = 1,
+    parameter FIRST = 0,
+    parameter LEVELS = 3,
     parameter INVERSE = 0
 ) (
-    input  wire [511:0] lanes_in,
-    input  wire [2:0]   amount,
-    output wire [511:0] lanes_out
+    input  wire [511:0]            lanes_in,
+    input  wire [8 * LEVELS - 1:0] amounts,
+    output wire [511:0]            lanes_out
 );
 
-    // Lane i takes lane i + shift, or i - shift for the inverse direction.
-    wire [511:0] level [0:3];
+    // Level j moves lanes by 2^(FIRST + j). Lane i takes lane i + shift, or
+    // i - shift for the inverse direction. Each group of eight output lanes
+    // has its own copy of the amount, at amounts[LEVELS * group +: LEVELS].
+    wire [511:0] level [0:LEVELS];
 
     assign level[0] = lanes_in;
 
     genvar step;
     genvar lane;
     generate
-        for (step = 0; step < 3; step = step + 1) begin : g_step
+        for (step = 0; step < LEVELS; step = step + 1) begin : g_step
             for (lane = 0; lane < 64; lane = lane + 1) begin : g_lane
-                localparam integer SHIFT = (STRIDE << step) % 64;
+                localparam integer SHIFT = 1 << (FIRST + step);
                 localparam integer SOURCE = INVERSE ? (lane + 64 - SHIFT) % 64 : (lane + SHIFT) % 64;
-                assign level[step + 1][8 * lane +: 8] = amount[step] ? level[step][8 * SOURCE +: 8] : level[step][8 * lane +: 8];
+                wire select = amounts[LEVELS * (lane / 8) + step];
+                assign level[step + 1][8 * lane +: 8] = select ? level[step][8 * SOURCE +: 8] : level[step][8 * lane +: 8];
             end
         end
     endgenerate
 
-    assign lanes_out = level[3];
+    assign lanes_out = level[LEVELS];
 
 endmodule

@@ -22,9 +22,9 @@ module read_rotator (
     // stage A
     wire [511:0] coarse_rotated;
 
-    lane_rotate #(.STRIDE(8), .INVERSE(0)) u_coarse (
+    lane_rotate #(.FIRST(3), .LEVELS(3), .INVERSE(0)) u_coarse (
         .lanes_in  (selected),
-        .amount    (coarse),
+        .amounts   ({8{coarse}}),
         .lanes_out (coarse_rotated)
     );
 
@@ -53,9 +53,9 @@ module read_rotator (
     endgenerate
 
     // stage B
-    lane_rotate #(.STRIDE(1), .INVERSE(0)) u_fine (
+    lane_rotate #(.FIRST(0), .LEVELS(3), .INVERSE(0)) u_fine (
         .lanes_in  (stage_a),
-        .amount    (fine),
+        .amounts   ({8{fine}}),
         .lanes_out (lanes)
     );
 

@@ -28,11 +28,10 @@ module row_array (
 
     // pass 2 stages
     input  wire          valid_u1,
-    input  wire [4:0]    edge_u1,
-    input  wire          slot_u1,
+    input  wire [39:0]   edge_u1,
+    input  wire [7:0]    slot_u1,
     input  wire          valid_u2,
     input  wire          first_u2,
-    input  wire [7:0]    slot_u2,
     input  wire [511:0]  q_read0,
     input  wire [511:0]  q_read1,
 
@@ -99,9 +98,15 @@ module row_array (
                 slot1 <= final_slot;
             end
 
-            wire [4:0]  slot_index = slot_u1 ? slot1[14:10] : slot0[14:10];
-            wire        slot_select = slot_u2[lane / 8];
-            wire [10:0] slot_now = slot_select ? {slot1[15], slot1[9:0]} : {slot0[15], slot0[9:0]};
+            // Each lane keeps its own Q bank select for u+2, so that the
+            // select reaches only this lane's muxes.
+            reg slot_select;
+
+            always @(posedge gated[5][lane / 8]) begin
+                slot_select <= slot_u1[lane / 8];
+            end
+
+            wire [15:0] slot_now = slot_u1[lane / 8] ? slot1 : slot0;
             wire [7:0]  q_read = slot_select ? q_read1[8 * lane +: 8] : q_read0[8 * lane +: 8];
 
             row_lane u_lane (
@@ -119,13 +124,13 @@ module row_array (
                 .posterior       (posterior[8 * lane +: 8]),
                 .first_t4        (first_t4),
                 .edge_t4         (edge_t4),
-                .edge_u1         (edge_u1),
-                .slot_index      (slot_index),
-                .first_u2        (first_u2),
-                .q_read          (q_read),
-                .slot_product    (slot_now[10]),
+                .edge_u1         (edge_u1[5 * (lane / 8) +: 5]),
+                .slot_index      (slot_now[14:10]),
+                .slot_product    (slot_now[15]),
                 .slot_magnitude1 (slot_now[4:0]),
                 .slot_magnitude2 (slot_now[9:5]),
+                .first_u2        (first_u2),
+                .q_read          (q_read),
                 .q_word          (q_words[8 * lane +: 8]),
                 .state           (states[16 * lane +: 16]),
                 .changed_pass1   (changed_pass1[lane]),

@@ -27,13 +27,13 @@ module row_lane (
     // pass 2, cycle u+1
     input  wire [4:0] edge_u1,
     input  wire [4:0] slot_index,
+    input  wire       slot_product,
+    input  wire [4:0] slot_magnitude1,
+    input  wire [4:0] slot_magnitude2,
 
     // pass 2, cycle u+2
     input  wire       first_u2,
     input  wire [7:0] q_read,
-    input  wire       slot_product,
-    input  wire [4:0] slot_magnitude1,
-    input  wire [4:0] slot_magnitude2,
 
     output wire [7:0] q_word,
     output wire [15:0] state,
@@ -49,7 +49,8 @@ module row_lane (
     reg  [4:0] min2;
     reg  [4:0] index;
     reg        product;
-    reg        min_edge;
+    reg        new_product;
+    reg  [4:0] new_magnitude;
 
     // old message R' from {P, index, min2, min1}
     wire       old_min_edge = (old_state[14:10] == edge_t2);
@@ -100,14 +101,17 @@ module row_lane (
 
     assign state = {product, index, min2, min1};
 
-    // pass 2: is this edge the row's minimum edge
+    // pass 2: the row's sign product and the edge's |R|, chosen a cycle
+    // ahead, so that only Q arrives in cycle u+2
+    wire min_edge = (slot_index == edge_u1);
+
     always @(posedge clk_select) begin
-        min_edge <= (slot_index == edge_u1);
+        new_product <= slot_product;
+        new_magnitude <= min_edge ? slot_magnitude2 : slot_magnitude1;
     end
 
     // new message R and L' = sat7(Q + R), one adder as for Q
-    wire [4:0] new_magnitude = min_edge ? slot_magnitude2 : slot_magnitude1;
-    wire       new_sign = slot_product ^ q_read[6];
+    wire       new_sign = new_product ^ q_read[6];
     wire [7:0] l_sum = {q_read[6], q_read[6:0]} + ({3'd0, new_magnitude} ^ {8{new_sign}}) + {7'd0, new_sign};
     wire       l_overflow = l_sum[7] ^ l_sum[6];
     wire [6:0] l_value = l_overflow ? {l_sum[7], {6{~l_sum[7]}}} : l_sum[6:0];

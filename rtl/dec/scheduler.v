@@ -53,8 +53,7 @@ module scheduler (
     output wire [2:0]   read_coarse,
     output wire [2:0]   read_fine,
     output wire         write_load,
-    output wire [2:0]   write_fine,
-    output wire [2:0]   write_coarse,
+    output wire [47:0]  write_shift,
 
     // edge-sign store
     output wire         sign_read,
@@ -89,11 +88,10 @@ module scheduler (
     output wire [4:0]   edge_t4,
     output wire         slot_t5,
     output wire         valid_u1,
-    output wire [4:0]   edge_u1,
-    output wire         slot_u1,
+    output wire [39:0]  edge_u1,
+    output wire [7:0]   slot_u1,
     output wire         valid_u2,
     output wire         first_u2,
-    output wire [7:0]   slot_u2,
     input  wire         pass1_changed,
     input  wire         pass2_failed
 );
@@ -481,28 +479,28 @@ module scheduler (
         end
     end
 
-    // bank and rotation of row group g from those of row group 0
-    wire [7:0] entry_column = column_entry[15:8];
-    wire [2:0] bank_sum = {1'b0, column_entry[7:6]} + {1'b0, u0_group};
+    // pass 2 pipeline, stages u+1 to u+4
+    reg        u1_valid;
+    reg        u1_first;
+    reg        u1_last;
+    reg [15:0] u1_entry;
+    reg [1:0]  u1_group;
+    reg [1:0]  u1_count;
+    reg        u1_last_group;
+    reg        u1_own;
+
+    // The edge and slot select of stage u+1 and the write rotator's steps
+    // fan out over the whole array, so each is held once per eight lanes.
+    (* keep *) reg [39:0] u1_edges;
+    (* keep *) reg [7:0]  u1_slot;
+    (* keep *) reg [47:0] u3_shift;
+
+    // bank and rotation of row group g from those of row group 0, worked out
+    // after the column buffer's read has been registered
+    wire [2:0] bank_sum = {1'b0, u1_entry[7:6]} + {1'b0, u1_group};
     wire       bank_wrap = (bank_sum > 3'd2);
     wire [1:0] entry_bank = bank_wrap ? bank_sum[1:0] + 2'd1 : bank_sum[1:0];
-    wire [5:0] entry_rotation = column_entry[5:0] + {5'd0, bank_wrap};
-
-    // pass 2 pipeline, stages u+1 to u+4
-    reg       u1_valid;
-    reg       u1_first;
-    reg       u1_last;
-    reg [4:0] u1_edge;
-    reg [7:0] u1_column;
-    reg [1:0] u1_bank;
-    reg [5:0] u1_rotation;
-    reg [1:0] u1_count;
-    reg       u1_last_group;
-    reg       u1_own;
-
-    // The slot and Q bank select of stage u+2 fans out to every lane, so it is
-    // held once per eight lanes.
-    (* keep *) reg [7:0] u2_slot;
+    wire [5:0] entry_rotation = u1_entry[5:0] + {5'd0, bank_wrap};
 
     reg       u2_valid;
     reg       u2_first;
@@ -517,7 +515,6 @@ module scheduler (
     reg       u3_first;
     reg       u3_last;
     reg [7:0] u3_column;
-    reg [2:0] u3_coarse;
     reg [1:0] u3_count;
     reg       u3_last_group;
     reg       u3_own;
@@ -543,20 +540,19 @@ module scheduler (
     always @(posedge clk) begin
         u1_first <= u0_first;
         u1_last <= u0_last;
-        u1_edge <= u0_edge;
-        u1_column <= entry_column;
-        u1_bank <= entry_bank;
-        u1_rotation <= entry_rotation;
+        u1_entry <= column_entry;
+        u1_group <= u0_group;
         u1_count <= u0_count;
+        u1_edges <= {8{u0_edge}};
+        u1_slot <= {8{u0_count[0]}};
         u1_last_group <= u0_last_group;
         u1_own <= u0_own;
 
         u2_first <= u1_first;
-        u2_slot <= {8{u1_count[0]}};
         u2_last <= u1_last;
-        u2_column <= u1_column;
-        u2_bank <= u1_bank;
-        u2_rotation <= u1_rotation;
+        u2_column <= u1_entry[15:8];
+        u2_bank <= entry_bank;
+        u2_rotation <= entry_rotation;
         u2_count <= u1_count;
         u2_last_group <= u1_last_group;
         u2_own <= u1_own;
@@ -565,7 +561,7 @@ module scheduler (
         u3_last <= u2_last;
         u3_column <= u2_column;
         u3_bank <= u2_bank;
-        u3_coarse <= u2_rotation[5:3];
+        u3_shift <= {8{u2_rotation}};
         u3_count <= u2_count;
         u3_last_group <= u2_last_group;
         u3_own <= u2_own;
@@ -718,8 +714,7 @@ module scheduler (
     assign read_coarse = t2_rotation[5:3];
     assign read_fine = t3_fine;
     assign write_load = u2_valid;
-    assign write_fine = u2_rotation[2:0];
-    assign write_coarse = u3_coarse;
+    assign write_shift = u3_shift;
 
     assign sign_read = issue;
     assign sign_read_position = position;
@@ -743,11 +738,10 @@ module scheduler (
     assign edge_t4 = t4_edge;
     assign slot_t5 = t5_slot;
     assign valid_u1 = u1_valid;
-    assign edge_u1 = u1_edge;
-    assign slot_u1 = u1_count[0];
+    assign edge_u1 = u1_edges;
+    assign slot_u1 = u1_slot;
     assign valid_u2 = u2_valid;
     assign first_u2 = u2_first;
-    assign slot_u2 = u2_slot;
 
     // A row group whose pass 2 starts on its own condition writes back
     // exactly 9 cycles after its last posterior read.

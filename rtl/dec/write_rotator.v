@@ -1,25 +1,17 @@
-// Write rotator: the fine inverse rotation follows the lanes' L' adders (stage
-// A, registered at u+2) and the coarse one (stage B, u+3) feeds the posterior
-// write registers. Memory lane m takes array lane (m - k) mod 64.
+// Write rotator: stage A registers the lanes' new posteriors as they leave
+// the L' adders (u+2), and stage B rotates them in six steps (u+3) into the
+// posterior write registers. Memory lane m takes array lane (m - k) mod 64.
+// The adders fill cycle u+2, so the whole rotation falls in cycle u+3.
 module write_rotator (
     input  wire         clk,
     input  wire         scan_en,
     input  wire         load,
     input  wire [511:0] lanes,
-    input  wire [2:0]   fine,
-    input  wire [2:0]   coarse,
+    input  wire [47:0]  shift,
     output wire [511:0] word
 );
 
     // stage A
-    wire [511:0] fine_rotated;
-
-    lane_rotate #(.STRIDE(1), .INVERSE(1)) u_fine (
-        .lanes_in  (lanes),
-        .amount    (fine),
-        .lanes_out (fine_rotated)
-    );
-
     wire [511:0] stage_a;
 
     genvar group;
@@ -39,7 +31,7 @@ module write_rotator (
             reg [63:0] part_inverted;
 
             always @(posedge gated_clk) begin
-                part_inverted <= ~fine_rotated[64 * group +: 64];
+                part_inverted <= ~lanes[64 * group +: 64];
             end
 
             assign stage_a[64 * group +: 64] = ~part_inverted;
@@ -47,9 +39,9 @@ module write_rotator (
     endgenerate
 
     // stage B
-    lane_rotate #(.STRIDE(8), .INVERSE(1)) u_coarse (
+    lane_rotate #(.FIRST(0), .LEVELS(6), .INVERSE(1)) u_rotate (
         .lanes_in  (stage_a),
-        .amount    (coarse),
+        .amounts   (shift),
         .lanes_out (word)
     );
 
