@@ -2,8 +2,11 @@
 // column, and we count the bits whose sign differs from their channel decision
 // (flips). The bins revision reads the sector three times, comparing every bit
 // with one threshold per pass, and counts flips in the first pass only. Each
-// count passes a three-stage tree: sums of 12 bits, the column sum, and the
-// sector total, each stage behind its own clock gate.
+// count passes a four-stage tree, each stage behind its own clock gate: sums
+// of 8 bits (4 for the thresholds, whose comparators take part of the
+// cycle), a sum per posterior bank, the column sum, and the sector total.
+// The banks lie far apart, so only the small bank sums travel to the column
+// adder.
 module readout_count #(
     parameter BINS = 0
 ) (
@@ -45,22 +48,25 @@ module readout_count #(
 
     wire stage_a_clk;
     wire stage_b_clk;
+    wire stage_c_clk;
     wire total_clk;
     wire pass_end;
     wire final_end;
     wire first_pass;
 
-    wire [6:0] bound;
-    wire       zero_a;
+    wire [41:0] bound;
+    wire        zero_a;
 
     reg read_d1;
     reg data_valid;
     reg stage_a_valid;
     reg stage_b_valid;
+    reg stage_c_valid;
     reg last_d1;
     reg data_last;
     reg stage_a_last;
     reg stage_b_last;
+    reg stage_c_last;
     reg done_q;
 
     // pipeline control
@@ -70,25 +76,29 @@ module readout_count #(
             data_valid <= 1'b0;
             stage_a_valid <= 1'b0;
             stage_b_valid <= 1'b0;
+            stage_c_valid <= 1'b0;
             last_d1 <= 1'b0;
             data_last <= 1'b0;
             stage_a_last <= 1'b0;
             stage_b_last <= 1'b0;
+            stage_c_last <= 1'b0;
             done_q <= 1'b0;
         end else begin
             read_d1 <= read;
             data_valid <= read_d1;
             stage_a_valid <= data_valid;
             stage_b_valid <= stage_a_valid;
+            stage_c_valid <= stage_b_valid;
             last_d1 <= read & read_last;
             data_last <= last_d1;
             stage_a_last <= data_last;
             stage_b_last <= stage_a_last;
+            stage_c_last <= stage_b_last;
             done_q <= final_end;
         end
     end
 
-    assign pass_end = stage_b_valid & stage_b_last;
+    assign pass_end = stage_c_valid & stage_c_last;
 
     clock_gate u_stage_a_gate (
         .clk         (clk),
@@ -104,60 +114,87 @@ module readout_count #(
         .gated_clk   (stage_b_clk)
     );
 
+    clock_gate u_stage_c_gate (
+        .clk         (clk),
+        .enable      (stage_b_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage_c_clk)
+    );
+
     clock_gate u_total_gate (
         .clk         (clk),
-        .enable      (clear | (stage_b_valid & first_pass)),
+        .enable      (clear | (stage_c_valid & first_pass)),
         .test_enable (scan_en),
         .gated_clk   (total_clk)
     );
 
     genvar kind;
+    genvar bank;
     genvar group;
     generate
         for (kind = 0; kind < KINDS; kind = kind + 1) begin : g_kind
-            wire [63:0] group_sums;
-            reg  [7:0]  column_sum;
+            localparam WIDTH = (kind == 0) ? 8 : 4;
+            localparam GROUPS = 64 / WIDTH;
+            localparam SUM_BITS = (kind == 0) ? 4 : 3;
+
+            wire [20:0] bank_sums;
+            wire [7:0]  column_sum;
             reg  [7:0]  column_q;
 
-            // stage A: twelve bits per group
-            for (group = 0; group < 16; group = group + 1) begin : g_group
-                reg [3:0] sum;
-                reg [3:0] sum_q;
-                integer   lane;
+            for (bank = 0; bank < 3; bank = bank + 1) begin : g_bank
+                wire [SUM_BITS * GROUPS - 1:0] group_sums;
+                reg  [6:0]                     bank_sum;
+                reg  [6:0]                     bank_q;
+
+                // stage A: one count per group of lanes
+                for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+                    reg [SUM_BITS - 1:0] sum;
+                    reg [SUM_BITS - 1:0] sum_q;
+                    integer              lane;
+
+                    always @(*) begin
+                        sum = {SUM_BITS{1'b0}};
+                        for (lane = 64 * bank + WIDTH * group; lane < 64 * bank + WIDTH * (group + 1); lane = lane + 1) begin
+                            if (kind == 0)
+                                sum = sum + {{(SUM_BITS - 1){1'b0}}, readout_data[8 * lane + 7] ^ readout_data[8 * lane + 6]};
+                            else
+                                sum = sum + {{(SUM_BITS - 1){1'b0}}, below(readout_data[8 * lane + 6 -: 7], bound[7 * (lane / 32) +: 7])};
+                        end
+                    end
+
+                    always @(posedge stage_a_clk) begin
+                        sum_q <= sum;
+                    end
+
+                    assign group_sums[SUM_BITS * group +: SUM_BITS] = sum_q;
+                end
+
+                // stage B: bank sum
+                // A threshold of 0 admits no bit, which the chain alone
+                // cannot express, so its bank sums are forced to 0.
+                integer part;
 
                 always @(*) begin
-                    sum = 4'd0;
-                    for (lane = 12 * group; lane < 12 * group + 12; lane = lane + 1) begin
-                        if (kind == 0)
-                            sum = sum + {3'd0, readout_data[8 * lane + 7] ^ readout_data[8 * lane + 6]};
-                        else
-                            sum = sum + {3'd0, below(readout_data[8 * lane + 6 -: 7], bound)};
-                    end
+                    bank_sum = 7'd0;
+                    for (part = 0; part < GROUPS; part = part + 1)
+                        bank_sum = bank_sum + {{(7 - SUM_BITS){1'b0}}, group_sums[SUM_BITS * part +: SUM_BITS]};
                 end
 
-                always @(posedge stage_a_clk) begin
-                    sum_q <= sum;
+                always @(posedge stage_b_clk) begin
+                    if (kind == 0)
+                        bank_q <= bank_sum;
+                    else
+                        bank_q <= bank_sum & {7{~zero_a}};
                 end
 
-                assign group_sums[4 * group + 3:4 * group] = sum_q;
+                assign bank_sums[7 * bank +: 7] = bank_q;
             end
 
-            // stage B: column sum
-            // A threshold of 0 admits no bit, which the chain alone cannot
-            // express, so its column sums are forced to 0.
-            integer part;
+            // stage C: column sum
+            assign column_sum = {1'b0, bank_sums[6:0]} + {1'b0, bank_sums[13:7]} + {1'b0, bank_sums[20:14]};
 
-            always @(*) begin
-                column_sum = 8'd0;
-                for (part = 0; part < 16; part = part + 1)
-                    column_sum = column_sum + {4'd0, group_sums[4 * part + 3 -: 4]};
-            end
-
-            always @(posedge stage_b_clk) begin
-                if (kind == 0)
-                    column_q <= column_sum;
-                else
-                    column_q <= column_sum & {8{~zero_a}};
+            always @(posedge stage_c_clk) begin
+                column_q <= column_sum;
             end
 
             if (kind == 0) begin : g_flips
@@ -187,7 +224,7 @@ module readout_count #(
 
                 clock_gate u_low_gate (
                     .clk         (clk),
-                    .enable      (clear | stage_b_valid),
+                    .enable      (clear | stage_c_valid),
                     .test_enable (scan_en),
                     .gated_clk   (low_clk)
                 );
@@ -224,14 +261,15 @@ module readout_count #(
     // passes and thresholds
     // The thresholds are latched at the sector's take and move forward by one
     // at each pass end seen at the comparators, so the front register always
-    // holds the bound of the pass being compared.
+    // holds the bound of the pass being compared. The bound is held once per
+    // 32 lanes, beside their comparators.
     generate
         if (BINS != 0) begin : g_passes
             wire       bound_clk;
             wire       take_clk;
             wire       pass_clk;
             wire [6:0] front;
-            reg  [6:0] bound_q;
+            (* keep *) reg [41:0] bound_q;
             reg        zero_q;
             reg        zero_a_q;
             reg  [6:0] second_q;
@@ -248,7 +286,7 @@ module readout_count #(
             );
 
             always @(posedge bound_clk) begin
-                bound_q <= ~(front - 7'd1);
+                bound_q <= {6{~(front - 7'd1)}};
                 zero_q <= (front == 7'd0);
                 second_q <= clear ? thresholds[13:7] : third_q;
             end
@@ -287,7 +325,7 @@ module readout_count #(
             assign first_pass = (passes_done == 2'd0);
             assign final_end = pass_end & (passes_done == 2'd2);
         end else begin : g_one_pass
-            assign bound = 7'd0;
+            assign bound = 42'd0;
             assign zero_a = 1'b0;
             assign first_pass = 1'b1;
             assign final_end = pass_end;
