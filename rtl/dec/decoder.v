@@ -109,9 +109,9 @@ module decoder #(
     wire [1:0]   post_write_bank;
     wire [7:0]   post_write_column;
     wire         read_load;
-    wire [1:0]   read_bank;
-    wire [2:0]   read_coarse;
-    wire [2:0]   read_fine;
+    wire [23:0]  read_bank;
+    wire [31:0]  read_shift_a;
+    wire [15:0]  read_shift_b;
     wire         write_load;
     wire [47:0]  write_shift;
     wire         sign_read;
@@ -130,18 +130,19 @@ module decoder #(
     wire [5:0]   min_write_address;
     wire         capture;
     wire         valid_t2;
-    wire         first_iteration_t2;
-    wire [4:0]   edge_t2;
+    wire [7:0]   first_iteration_t2;
+    wire [39:0]  edge_t2;
     wire         sign_bank_t2;
     wire         valid_t3;
     wire         first_t3;
     wire         valid_t4;
-    wire         first_t4;
+    wire [7:0]   first_t4;
     wire [4:0]   edge_t4;
     wire         slot_t5;
+    wire         valid_u0;
+    wire         slot_u0;
     wire         valid_u1;
     wire [39:0]  edge_u1;
-    wire [7:0]   slot_u1;
     wire         valid_u2;
     wire         first_u2;
     wire         pass1_changed;
@@ -183,8 +184,8 @@ module decoder #(
         .post_write_column   (post_write_column),
         .read_load           (read_load),
         .read_bank           (read_bank),
-        .read_coarse         (read_coarse),
-        .read_fine           (read_fine),
+        .read_shift_a        (read_shift_a),
+        .read_shift_b        (read_shift_b),
         .write_load          (write_load),
         .write_shift         (write_shift),
         .sign_read           (sign_read),
@@ -212,9 +213,10 @@ module decoder #(
         .first_t4            (first_t4),
         .edge_t4             (edge_t4),
         .slot_t5             (slot_t5),
+        .valid_u0            (valid_u0),
+        .slot_u0             (slot_u0),
         .valid_u1            (valid_u1),
         .edge_u1             (edge_u1),
-        .slot_u1             (slot_u1),
         .valid_u2            (valid_u2),
         .first_u2            (first_u2),
         .pass1_changed       (pass1_changed),
@@ -258,8 +260,8 @@ module decoder #(
         .bank1       (post_data[1023:512]),
         .bank2       (post_data[1535:1024]),
         .bank_select (read_bank),
-        .coarse      (read_coarse),
-        .fine        (read_fine),
+        .shift_a     (read_shift_a),
+        .shift_b     (read_shift_b),
         .lanes       (read_lanes)
     );
 
@@ -351,9 +353,10 @@ module decoder #(
         .edge_t4         (edge_t4),
         .capture         (capture),
         .slot_t5         (slot_t5),
+        .valid_u0        (valid_u0),
+        .slot_u0         (slot_u0),
         .valid_u1        (valid_u1),
         .edge_u1         (edge_u1),
-        .slot_u1         (slot_u1),
         .valid_u2        (valid_u2),
         .first_u2        (first_u2),
         .q_read0         (q_data[511:0]),

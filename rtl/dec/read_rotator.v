@@ -1,6 +1,7 @@
-// Read rotator: bank select and coarse rotation (stage A, registered at t+2),
-// then the fine rotation (stage B, t+3) that feeds the lanes' Q adders. Array
-// lane i takes memory lane (i + k) mod 64.
+// Read rotator: bank select and the steps of 4 to 32 lanes (stage A,
+// registered at t+2), then the steps of 1 and 2 lanes (stage B, t+3) that
+// feed the lanes' Q adders. Array lane i takes memory lane (i + k) mod 64.
+// Every group of eight lanes has its own copy of the controls.
 module read_rotator (
     input  wire         clk,
     input  wire         scan_en,
@@ -8,29 +9,37 @@ module read_rotator (
     input  wire [511:0] bank0,
     input  wire [511:0] bank1,
     input  wire [511:0] bank2,
-    input  wire [1:0]   bank_select,
-    input  wire [2:0]   coarse,
-    input  wire [2:0]   fine,
+    input  wire [23:0]  bank_select,
+    input  wire [31:0]  shift_a,
+    input  wire [15:0]  shift_b,
     output wire [511:0] lanes
 );
 
-    // bank select
-    wire [511:0] selected = ({512{bank_select == 2'd0}} & bank0)
-                          | ({512{bank_select == 2'd1}} & bank1)
-                          | ({512{bank_select == 2'd2}} & bank2);
+    // bank select, one-hot per group of eight memory lanes
+    wire [511:0] selected;
+
+    genvar group;
+    generate
+        for (group = 0; group < 8; group = group + 1) begin : g_select
+            wire [2:0] one_hot = bank_select[3 * group +: 3];
+
+            assign selected[64 * group +: 64] = ({64{one_hot[0]}} & bank0[64 * group +: 64])
+                                              | ({64{one_hot[1]}} & bank1[64 * group +: 64])
+                                              | ({64{one_hot[2]}} & bank2[64 * group +: 64]);
+        end
+    endgenerate
 
     // stage A
-    wire [511:0] coarse_rotated;
+    wire [511:0] stepped;
 
-    lane_rotate #(.FIRST(3), .LEVELS(3), .INVERSE(0)) u_coarse (
+    lane_rotate #(.FIRST(2), .LEVELS(4), .INVERSE(0)) u_step_a (
         .lanes_in  (selected),
-        .amounts   ({8{coarse}}),
-        .lanes_out (coarse_rotated)
+        .amounts   (shift_a),
+        .lanes_out (stepped)
     );
 
     wire [511:0] stage_a;
 
-    genvar group;
     generate
         for (group = 0; group < 8; group = group + 1) begin : g_group
             wire gated_clk;
@@ -45,7 +54,7 @@ module read_rotator (
             reg [63:0] part;
 
             always @(posedge gated_clk) begin
-                part <= coarse_rotated[64 * group +: 64];
+                part <= stepped[64 * group +: 64];
             end
 
             assign stage_a[64 * group +: 64] = part;
@@ -53,9 +62,9 @@ module read_rotator (
     endgenerate
 
     // stage B
-    lane_rotate #(.FIRST(0), .LEVELS(3), .INVERSE(0)) u_fine (
+    lane_rotate #(.FIRST(0), .LEVELS(2), .INVERSE(0)) u_step_b (
         .lanes_in  (stage_a),
-        .amounts   ({8{fine}}),
+        .amounts   (shift_b),
         .lanes_out (lanes)
     );
 

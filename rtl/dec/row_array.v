@@ -1,8 +1,8 @@
 // The 64 row lanes with the per-row-group state around them: two final-state
 // slots that pass 2 reads, alternating by row group, with the offset already
 // taken off the magnitudes so that the lanes only pick one. Pass 1 takes the
-// old state straight from the minima store's output registers. Every register
-// group runs on a clock gated per eight lanes, so the array is quiet between
+// old state straight from the minima store's output registers. The lane
+// registers run on clocks gated per eight lanes, so the array is quiet between
 // sectors.
 module row_array (
     input  wire          clk,
@@ -12,8 +12,8 @@ module row_array (
     // pass 1 stages
     input  wire [1023:0] min_read,
     input  wire          valid_t2,
-    input  wire          first_iteration,
-    input  wire [4:0]    edge_t2,
+    input  wire [7:0]    first_iteration,
+    input  wire [39:0]   edge_t2,
     input  wire          sign_bank_t2,
     input  wire [63:0]   sign_read0,
     input  wire [63:0]   sign_read1,
@@ -21,15 +21,16 @@ module row_array (
     input  wire          first_t3,
     input  wire [511:0]  posterior,
     input  wire          valid_t4,
-    input  wire          first_t4,
+    input  wire [7:0]    first_t4,
     input  wire [4:0]    edge_t4,
     input  wire          capture,
     input  wire          slot_t5,
 
     // pass 2 stages
+    input  wire          valid_u0,
+    input  wire          slot_u0,
     input  wire          valid_u1,
     input  wire [39:0]   edge_u1,
-    input  wire [7:0]    slot_u1,
     input  wire          valid_u2,
     input  wire          first_u2,
     input  wire [511:0]  q_read0,
@@ -48,8 +49,17 @@ module row_array (
 
     wire [63:0] sign_read = sign_bank_t2 ? sign_read1 : sign_read0;
 
+    // The offset reaches 192 subtractors, so each group of eight lanes takes
+    // its own copy. It only changes when a sector is taken, long before that
+    // sector's decode, so the copies simply follow it every cycle.
+    (* keep *) reg [39:0] offsets;
+
+    always @(posedge clk) begin
+        offsets <= {8{offset}};
+    end
+
     // Clock gates per eight lanes: two slots, then the lane stages.
-    wire [6:0] enables;
+    wire [7:0] enables;
 
     assign enables[0] = capture & ~slot_t5;
     assign enables[1] = capture & slot_t5;
@@ -58,14 +68,15 @@ module row_array (
     assign enables[4] = valid_t4;
     assign enables[5] = valid_u1;
     assign enables[6] = valid_u2;
+    assign enables[7] = valid_u0;
 
-    wire [7:0] gated [0:6];
+    wire [7:0] gated [0:7];
 
     genvar kind;
     genvar group;
     genvar lane;
     generate
-        for (kind = 0; kind < 7; kind = kind + 1) begin : g_kind
+        for (kind = 0; kind < 8; kind = kind + 1) begin : g_kind
             for (group = 0; group < 8; group = group + 1) begin : g_group
                 clock_gate u_gate (
                     .clk         (clk),
@@ -80,8 +91,9 @@ module row_array (
             wire [15:0] final_state = states[16 * lane +: 16];
 
             // magnitudes max(min - offset, 0)
-            wire [5:0] final_less1 = {1'b0, final_state[4:0]} - {1'b0, offset};
-            wire [5:0] final_less2 = {1'b0, final_state[9:5]} - {1'b0, offset};
+            wire [4:0] lane_offset = offsets[5 * (lane / 8) +: 5];
+            wire [5:0] final_less1 = {1'b0, final_state[4:0]} - {1'b0, lane_offset};
+            wire [5:0] final_less2 = {1'b0, final_state[9:5]} - {1'b0, lane_offset};
 
             // final-state slots {P, index, magnitude2, magnitude1}
             wire [15:0] final_slot = {final_state[15:10],
@@ -98,16 +110,21 @@ module row_array (
                 slot1 <= final_slot;
             end
 
-            // Each lane keeps its own Q bank select for u+2, so that the
-            // select reaches only this lane's muxes.
-            reg slot_select;
+            // Each lane keeps its own slot select for u+1 and Q bank select
+            // for u+2, so that a select reaches only this lane's muxes.
+            reg slot_select_u1;
+            reg slot_select_u2;
 
-            always @(posedge gated[5][lane / 8]) begin
-                slot_select <= slot_u1[lane / 8];
+            always @(posedge gated[7][lane / 8]) begin
+                slot_select_u1 <= slot_u0;
             end
 
-            wire [15:0] slot_now = slot_u1[lane / 8] ? slot1 : slot0;
-            wire [7:0]  q_read = slot_select ? q_read1[8 * lane +: 8] : q_read0[8 * lane +: 8];
+            always @(posedge gated[5][lane / 8]) begin
+                slot_select_u2 <= slot_select_u1;
+            end
+
+            wire [15:0] slot_now = slot_select_u1 ? slot1 : slot0;
+            wire [7:0]  q_read = slot_select_u2 ? q_read1[8 * lane +: 8] : q_read0[8 * lane +: 8];
 
             row_lane u_lane (
                 .clk_message     (gated[2][lane / 8]),
@@ -115,14 +132,14 @@ module row_array (
                 .clk_state       (gated[4][lane / 8]),
                 .clk_select      (gated[5][lane / 8]),
                 .clk_check       (gated[6][lane / 8]),
-                .offset          (offset),
-                .first_iteration (first_iteration),
-                .edge_t2         (edge_t2),
+                .offset          (lane_offset),
+                .first_iteration (first_iteration[lane / 8]),
+                .edge_t2         (edge_t2[5 * (lane / 8) +: 5]),
                 .old_state       (min_read[16 * lane +: 16]),
                 .old_q_sign      (sign_read[lane]),
                 .first_t3        (first_t3),
                 .posterior       (posterior[8 * lane +: 8]),
-                .first_t4        (first_t4),
+                .first_t4        (first_t4[lane / 8]),
                 .edge_t4         (edge_t4),
                 .edge_u1         (edge_u1[5 * (lane / 8) +: 5]),
                 .slot_index      (slot_now[14:10]),
@@ -142,7 +159,23 @@ module row_array (
     endgenerate
 
     // row group results
-    assign pass1_changed = |changed_pass1;
+    // The pass 1 flags are gathered per eight lanes in the cycle after the
+    // row group's last edge, and the scheduler takes their OR one cycle later.
+    wire [7:0] changed_groups;
+
+    generate
+        for (group = 0; group < 8; group = group + 1) begin : g_changed
+            reg changed_group;
+
+            always @(posedge gated[4][group]) begin
+                changed_group <= |changed_pass1[8 * group +: 8];
+            end
+
+            assign changed_groups[group] = changed_group;
+        end
+    endgenerate
+
+    assign pass1_changed = |changed_groups;
     assign pass2_failed = |(parity | changed_pass2);
 
 endmodule

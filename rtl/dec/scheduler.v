@@ -49,9 +49,9 @@ module scheduler (
 
     // rotators
     output wire         read_load,
-    output wire [1:0]   read_bank,
-    output wire [2:0]   read_coarse,
-    output wire [2:0]   read_fine,
+    output wire [23:0]  read_bank,
+    output wire [31:0]  read_shift_a,
+    output wire [15:0]  read_shift_b,
     output wire         write_load,
     output wire [47:0]  write_shift,
 
@@ -78,18 +78,19 @@ module scheduler (
 
     // row array
     output wire         valid_t2,
-    output wire         first_iteration_t2,
-    output wire [4:0]   edge_t2,
+    output wire [7:0]   first_iteration_t2,
+    output wire [39:0]  edge_t2,
     output wire         sign_bank_t2,
     output wire         valid_t3,
     output wire         first_t3,
     output wire         valid_t4,
-    output wire         first_t4,
+    output wire [7:0]   first_t4,
     output wire [4:0]   edge_t4,
     output wire         slot_t5,
+    output wire         valid_u0,
+    output wire         slot_u0,
     output wire         valid_u1,
     output wire [39:0]  edge_u1,
-    output wire [7:0]   slot_u1,
     output wire         valid_u2,
     output wire         first_u2,
     input  wire         pass1_changed,
@@ -247,23 +248,19 @@ module scheduler (
     reg        t2_first;
     reg        t2_last;
     reg [4:0]  t2_edge;
-    reg [1:0]  t2_bank;
-    reg [5:0]  t2_rotation;
+    reg [1:0]  t2_rotation;
     reg [10:0] t2_position;
     reg [5:0]  t2_group_index;
     reg [1:0]  t2_count;
-    reg        t2_first_iteration;
 
     reg        t3_valid;
     reg        t3_first;
     reg        t3_last;
     reg [4:0]  t3_edge;
-    reg [2:0]  t3_fine;
     reg [10:0] t3_position;
     reg [5:0]  t3_group_index;
     reg [1:0]  t3_count;
 
-    reg        t4_first;
     reg        t4_last;
     reg [4:0]  t4_edge;
     reg [5:0]  t4_group_index;
@@ -272,7 +269,16 @@ module scheduler (
     reg        t5_valid;
     reg        t5_last;
     reg [5:0]  t5_group_index;
-    reg        t5_slot;
+    reg [1:0]  t5_count;
+
+    // Controls that reach every lane or every rotator group are held once
+    // per eight lanes.
+    (* keep *) reg [39:0] t2_edges;
+    (* keep *) reg [7:0]  t2_first_iteration;
+    (* keep *) reg [23:0] t2_bank_select;
+    (* keep *) reg [31:0] t2_shift;
+    (* keep *) reg [15:0] t3_shift;
+    (* keep *) reg [7:0]  t4_first;
 
     always @(posedge clk) begin
         if (rst || stop_copy_sched) begin
@@ -304,22 +310,24 @@ module scheduler (
         t2_first <= t1_first;
         t2_last <= t1_last;
         t2_edge <= t1_edge;
-        t2_bank <= t1_bank;
-        t2_rotation <= t1_rotation;
+        t2_edges <= {8{t1_edge}};
+        t2_bank_select <= {8{t1_bank == 2'd2, t1_bank == 2'd1, t1_bank == 2'd0}};
+        t2_shift <= {8{t1_rotation[5:2]}};
+        t2_rotation <= t1_rotation[1:0];
         t2_position <= t1_position;
         t2_group_index <= t1_group_index;
         t2_count <= t1_count;
-        t2_first_iteration <= t1_first_iteration;
+        t2_first_iteration <= {8{t1_first_iteration}};
 
         t3_first <= t2_first;
         t3_last <= t2_last;
         t3_edge <= t2_edge;
-        t3_fine <= t2_rotation[2:0];
+        t3_shift <= {8{t2_rotation}};
         t3_position <= t2_position;
         t3_group_index <= t2_group_index;
         t3_count <= t2_count;
 
-        t4_first <= t3_first;
+        t4_first <= {8{t3_first}};
         t4_last <= t3_last;
         t4_edge <= t3_edge;
         t4_position <= t3_position;
@@ -328,7 +336,7 @@ module scheduler (
 
         t5_last <= t4_last;
         t5_group_index <= t4_group_index;
-        t5_slot <= t4_count[0];
+        t5_count <= t4_count;
     end
 
     // Column buffer, filled by row group 0 of each layer. It takes its own
@@ -489,10 +497,9 @@ module scheduler (
     reg        u1_last_group;
     reg        u1_own;
 
-    // The edge and slot select of stage u+1 and the write rotator's steps
-    // fan out over the whole array, so each is held once per eight lanes.
+    // The edge of stage u+1 and the write rotator's steps fan out over the
+    // whole array, so each is held once per eight lanes.
     (* keep *) reg [39:0] u1_edges;
-    (* keep *) reg [7:0]  u1_slot;
     (* keep *) reg [47:0] u3_shift;
 
     // bank and rotation of row group g from those of row group 0, worked out
@@ -544,7 +551,6 @@ module scheduler (
         u1_group <= u0_group;
         u1_count <= u0_count;
         u1_edges <= {8{u0_edge}};
-        u1_slot <= {8{u0_count[0]}};
         u1_last_group <= u0_last_group;
         u1_own <= u0_own;
 
@@ -583,8 +589,8 @@ module scheduler (
     reg       done_reg;
 
     always @(posedge clk) begin
-        if (group_ready) begin
-            changed[t4_count] <= pass1_changed;
+        if (capture) begin
+            changed[t5_count] <= pass1_changed;
         end
     end
 
@@ -710,9 +716,9 @@ module scheduler (
     assign post_write_column = u3_column;
 
     assign read_load = t2_valid;
-    assign read_bank = t2_bank;
-    assign read_coarse = t2_rotation[5:3];
-    assign read_fine = t3_fine;
+    assign read_bank = t2_bank_select;
+    assign read_shift_a = t2_shift;
+    assign read_shift_b = t3_shift;
     assign write_load = u2_valid;
     assign write_shift = u3_shift;
 
@@ -729,17 +735,18 @@ module scheduler (
 
     assign valid_t2 = t2_valid;
     assign first_iteration_t2 = t2_first_iteration;
-    assign edge_t2 = t2_edge;
+    assign edge_t2 = t2_edges;
     assign sign_bank_t2 = t2_position[0];
     assign valid_t3 = t3_valid;
     assign first_t3 = t3_first;
     assign valid_t4 = t4_valid;
     assign first_t4 = t4_first;
     assign edge_t4 = t4_edge;
-    assign slot_t5 = t5_slot;
+    assign slot_t5 = t5_count[0];
+    assign valid_u0 = u0_valid;
+    assign slot_u0 = u0_count[0];
     assign valid_u1 = u1_valid;
     assign edge_u1 = u1_edges;
-    assign slot_u1 = u1_slot;
     assign valid_u2 = u2_valid;
     assign first_u2 = u2_first;
 
