@@ -7,6 +7,10 @@ VIEWER      := openroad
 SCALER      := convert
 SIGNOFF     := signoff
 STREAM      := klayout
+SIMULATOR   := poppy
+
+# The four-state check runs the netlist with the kit's cell models, without their timing.
+XCHECK_SIM := $(SIMULATOR) sim --top xcheck_bench -nospecify
 
 # Hooks hold the steps that only laypnr offers; the layout scripts source them by name.
 FLOW_HOOKS := tools/hooks
