@@ -46,7 +46,7 @@ export FLOW_HOOKS CTS_ARGS ROUTE_ARGS
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 .PHONY: synth floorplan tapcell pdn scan-swap global-place scan-stitch place congestion image \
-        cts cts-repair global-route route finish final gds layout-image timing-reports signoff \
+        cts cts-repair global-route route finish final gds layout-image timing-reports signoff signoff-scripts \
         check-floorplan check-floorplan-test check-modes equivalence early ci-flow candidates ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -82,7 +82,8 @@ $(FLOW_DIR)/07_repair.sha256: $(FLOW_DIR)/06_scan_stitch.odb
 $(FLOW_DIR)/08_cts.sha256: $(FLOW_DIR)/07_repair.odb $(FLOW_HOOKS)/trunk_layers.tcl tools/tools.mk
 $(FLOW_DIR)/09_cts_repair.sha256: $(FLOW_DIR)/08_cts.odb
 $(FLOW_DIR)/10_global_route.sha256: $(FLOW_DIR)/09_cts_repair.odb flow/congestion_map.tcl
-$(FLOW_DIR)/11_detailed_route.sha256: $(FLOW_DIR)/10_global_route.odb $(FLOW_HOOKS)/finish_route.tcl tools/tools.mk
+$(FLOW_DIR)/11_detailed_route.sha256: $(FLOW_DIR)/10_global_route.odb $(FLOW_HOOKS)/routed_repair.tcl \
+    $(FLOW_HOOKS)/finish_route.tcl tools/tools.mk
 $(FLOW_DIR)/12_finish.sha256: $(FLOW_DIR)/11_detailed_route.odb
 
 $(FLOW_DIR)/%.sha256: flow/%.tcl $(FLOW_COMMON) FORCE
@@ -133,9 +134,10 @@ $(FLOW_DIR)/routed.png: $(FINAL_DEF) flow/image.tcl
 
 # timing of the routed design, one corner and mode a session
 timing-reports: $(FLOW_DIR)/12_finish.odb
-	$(foreach corner,SS FF,$(foreach sdc,$(SDC_FUNC) $(SDC_SHIFT),\
-	    $(call run_stage,flow/corner_report.tcl,$(FLOW_DIR)/logs/corner_$(corner)_$(notdir $(sdc)).log,CORNER=$(corner) MODE_SDC=$(sdc))
-	))
+	@for corner in SS FF; do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	    CORNER=$$corner MODE_SDC=$$sdc $(ROUTER) -threads $(THREADS) -exit flow/corner_report.tcl \
+	        > $(FLOW_DIR)/logs/corner_$${corner}_$$(basename $$sdc .sdc).log 2>&1 \
+	        || { tail -5 $(FLOW_DIR)/logs/corner_$${corner}_$$(basename $$sdc .sdc).log; exit 1; }; done; done
 	@grep -H "worst slack\|tns" $(FLOW_DIR)/reports/timing_*.txt
 
 # checks
@@ -184,9 +186,39 @@ ci:
 	$(MAKE) ci-flow
 
 # The whole sign-off of one revision, on a layout built to GDS from this
-# checkout: the command first, then the project's own scripts.
-signoff: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_DIR)/groyne.spef
-	$(run_signoff)
+# checkout: the command first, then the project's own scripts. Every part
+# runs, and the target fails if any of them failed.
+ROUTED_DB := $(FLOW_DIR)/12_finish.odb
+FINAL_SPEF := $(FINAL_DIR)/groyne.spef
+SCRIPTS_DIR := $(BUILD)/scripts
+
+signoff: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF)
+	@rm -f $(FLOW_DIR)/signoff.failed
+	-$(run_signoff) || echo "sign-off command" >> $(FLOW_DIR)/signoff.failed
+	-$(MAKE) signoff-scripts || echo "own scripts" >> $(FLOW_DIR)/signoff.failed
+	@if [ -s $(FLOW_DIR)/signoff.failed ]; then echo "failed:"; cat $(FLOW_DIR)/signoff.failed; exit 1; fi
+
+# The SS and FF sessions read the same parasitics, because the kit has one
+# set of extraction rules.
+signoff-scripts: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF)
+	@mkdir -p $(SCRIPTS_DIR)
+	@status=0; \
+	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/signoff/clock_tree.tcl --design $(ROUTED_DB) \
+	    --liberty-ss $(LIB_SS) --liberty-ff $(LIB_FF) \
+	    --sdc-func $(SDC_FUNC) --sdc-scan_shift $(SDC_SHIFT) \
+	    --spef-ss $(FINAL_SPEF) --spef-ff $(FINAL_SPEF) \
+	    --clock core_clk --max-latency 350 --max-skew 80 || status=1; \
+	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/signoff/utilization.tcl --design $(FLOW_DIR)/07_repair.odb \
+	    --halo 4.0 1.5 --freeze --target 44 --band 2 || status=1; \
+	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/signoff/vt_share.tcl --design $(ROUTED_DB) --max 32 || status=1; \
+	ROUTER=$(ROUTER) THREADS=$(THREADS) python3 scripts/signoff/scan_shift.py --design $(ROUTED_DB) \
+	    --liberty $(LIB_SS) --netlist $(FINAL_DIR)/groyne.v --top groyne \
+	    --cells $(PLATFORM_DIR)/verilog/stdcell --models tb/models/fakeram*.v \
+	    --hold scan_en=1 scan_mode=1 --work $(SCRIPTS_DIR)/scan_shift-$(REV) || status=1; \
+	SIM="$(XCHECK_SIM)" python3 scripts/signoff/xcheck.py --netlist $(FINAL_DIR)/groyne.v \
+	    --cells $(PLATFORM_DIR)/verilog/stdcell --models tb/models/fakeram*.v \
+	    --work $(SCRIPTS_DIR)/xcheck-$(REV) || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/flow-*

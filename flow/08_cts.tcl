@@ -15,7 +15,7 @@ proc new_buffer {master name x y input} {
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create [block] $name]
+    set output [odb::dbNet_create [block] ${name}_net]
     [$inst findITerm Y] connect $output
     return $output
 }
@@ -157,7 +157,7 @@ foreach term $sram_pins {
 set sram_clock_pins [lmap term $sram_pins { get_pins [[$term getInst] getName]/[[$term getMTerm] getName] }]
 detailed_placement
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets sram_clock_root -buf_list $clock_buffers {*}$env(CTS_ARGS)
+clock_tree_synthesis -clk_nets [$branch_net getName] -buf_list $clock_buffers {*}$env(CTS_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,4 +1,4 @@
-# Detailed route on M2 to M7, with pins reached on M1.
+# Detailed route on M2 to M7, with pins reached on M1, and repair on the routed wires.
 
 set clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
@@ -11,6 +11,7 @@ global_route -allow_congestion
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -droute_end_iter $route_iterations -output_drc [file join $flow_dir reports route_drc.rpt] \
     {*}$env(ROUTE_ARGS)
+run_hook routed_repair
 run_hook finish_route
 
 save_stage 11_detailed_route

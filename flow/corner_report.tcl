@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 
 set mode [file rootname [file tail $env(MODE_SDC)]]
 set name [string tolower $corner]_[string map {groyne_ ""} $mode]
-report_to timing_$name.txt {
+proc corner_reports {corner mode} {
     puts "corner $corner, mode $mode"
     report_worst_slack -max
     report_tns -max
@@ -27,3 +27,4 @@ report_to timing_$name.txt {
     report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
     report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 }
+report_to timing_$name.txt [list corner_reports $corner $mode]

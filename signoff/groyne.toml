@@ -83,3 +83,26 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# Crossings between pclk and core_clk (the APB handshake of the specification's
+# "Clocks, resets and modes") and the two asynchronous resets.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_q", "u_regs.ack_q", "u_regs.active_q"]
+reason = "request, acknowledge and the core's reset state are levels, each taken through a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.address_q", "u_apb.write_q", "u_apb.wdata_q", "u_apb.strobe_q"]
+reason = "address, direction, data and strobes are held while the request is up; the core captures them only after seeing the request through u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q", "u_regs.error_q"]
+reason = "read data and error are held while the acknowledge is up; the pclk side takes them only after seeing it through u_apb.u_ack_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and reaches only the first stage of its own two-flop synchronizer"
