@@ -4,23 +4,27 @@ Runs
 
 Each flow run that decided something has a row here, and a record where the row alone does not tell the
 story. Timing is at SS (0.63 V, 100 C) with the scan flops, the clock gates, 5% derates (10% on the fakerams)
-and 25 ps of setup uncertainty in, on ideal clocks. Hold is not timed before the clock tree. Overflow counts
-tracks over the router's capacity less its 25% adjustment; no run has exceeded the real capacity. DRC needs a
-detailed route, which no run here has. Cell area and utilization are those of the standard cells (taps left
-out) in the rows beside the macros.
+and 25 ps of setup uncertainty in, on ideal clocks up to run 8. From run 9 on, the clocks are propagated through
+the built tree, setup is read at SS and hold at FF, each corner in a session of its own on the extracted
+parasitics of the routed layout. Overflow counts tracks over the router's capacity less its 25% adjustment up to
+run 8, and over the real capacity from run 9 on; no run has exceeded the real capacity. DRC is the count of the
+router's markers after its clean-up. Cell area and utilization are those of the standard cells (taps, fill and
+decaps left out) in the rows beside the macros, at placement.
 
-========  ========  ======  ====  ======  =============  ========  ========  ========  =====  ========  =====
-run       revision  stacks  rows  cells   stage          WNS (ps)  TNS (ns)  overflow  DRC    area um2  util
-========  ========  ======  ====  ======  =============  ========  ========  ========  =====  ========  =====
-1         base      A       866   55,683  placement      -323.1    -80.85    --        --     --        --
-2         base      A       866   --      placement      +35.0     0         --        --     --        54.1%
-3         base      A       890   --      placement      +53.2     0         --        --     11,533    44.2%
-4         base      A       890   49,033  global route   -69.0     -4.51     12,512    --     --        --
-5         base      B       890   49,033  global route   -244.3    -8.27     37,009    --     --        --
-6         base      A       876   49,033  global route   -526.1    -61.80    18,953    --     10,280    43.9%
-7         base      B       876   49,033  global route   -142.7    -7.17     52,412    --     10,347    43.8%
-8         bins      A       876   51,372  global route   -211.9    -48.80    16,037    --     10,953    46.8%
-========  ========  ======  ====  ======  =============  ========  ========  ========  =====  ========  =====
+====  ========  ======  ====  ======  ============  ========  ========  =========  ========  ====  ========  =====
+run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC   area um2  util
+====  ========  ======  ====  ======  ============  ========  ========  =========  ========  ====  ========  =====
+1     base      A       866   55,683  placement     -323.1    -80.85    --         --        --    --        --
+2     base      A       866   --      placement     +35.0     0         --         --        --    --        54.1%
+3     base      A       890   --      placement     +53.2     0         --         --        --    11,533    44.2%
+4     base      A       890   49,033  global route  -69.0     -4.51     --         12,512    --    --        --
+5     base      B       890   49,033  global route  -244.3    -8.27     --         37,009    --    --        --
+6     base      A       876   49,033  global route  -526.1    -61.80    --         18,953    --    10,280    43.9%
+7     base      B       876   49,033  global route  -142.7    -7.17     --         52,412    --    10,347    43.8%
+8     bins      A       876   51,372  global route  -211.9    -48.80    --         16,037    --    10,953    46.8%
+9     base      A       876   49,033  GDS           -116.2    -2.42     +1.2       0         0     10,262    44.5%
+10    base      A       876   49,033  GDS           -31.1     -0.43     +4.6       0         0     10,262    44.5%
+====  ========  ======  ====  ======  ============  ========  ========  =========  ========  ====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
 placement repair, global route figures on the routed wires without further repair.
@@ -31,6 +35,10 @@ Records
 * ``placement.rst``: runs 1 to 3, the first placements, timing repair at placement, the outline for 44%, and the
   RTL paths that miss the clock before repair.
 * ``floorplan_candidates.rst``: runs 4 to 7, the two assignments of stores to macro stacks, and why A is kept.
+* ``clock_tree.rst``: the trunk, the register tree and the early SRAM branch, sized by the hold at the macro
+  inputs at FF; the insertion delay and skew of runs 9 and 10.
+* ``routing.rst``: runs 9 and 10, the gap between stacked macros that cleared the router's shorts, global route
+  against real capacity, and the repairs on routed wires.
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an
