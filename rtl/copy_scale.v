@@ -1,15 +1,17 @@
-// Scaling of one bank's 64 buffered LLRs into the posterior bank word
-module copy_scale (
-    input  wire [255:0] bank_llr,
-    input  wire [3:0]   scale,
-    output wire [511:0] bank_word
+// Scaling of buffered LLRs into posterior words {decision, L0}
+module copy_scale #(
+    parameter LANES = 8
+) (
+    input  wire [4 * LANES - 1:0] bank_llr,
+    input  wire [3:0]             scale,
+    output wire [8 * LANES - 1:0] bank_word
 );
 
     // The product llr x k lies in [-120, 105], so its upper seven bits are
     // floor(llr x k / 2) without saturation.
     genvar lane;
     generate
-        for (lane = 0; lane < 64; lane = lane + 1) begin : g_lane
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
             wire signed [3:0] llr;
             wire signed [8:0] product;
 

@@ -94,7 +94,6 @@ module groyne (
     wire [1:0]    read_bank;
     wire          read_grant;
     wire          read_valid;
-    wire [255:0]  read_data;
 
     wire [4:0]    offset;
     wire [7:0]    iter_limit;
@@ -237,9 +236,10 @@ module groyne (
         .read_next    (read_next),
         .read_column  (read_column),
         .read_bank    (read_bank),
+        .scale        (scale),
         .read_grant   (read_grant),
         .read_valid   (read_valid),
-        .read_data    (read_data)
+        .read_data    (copy_data)
     );
 
     // sector sequencing
@@ -282,12 +282,6 @@ module groyne (
         .record_lba        (record_lba),
         .record_iterations (record_iterations),
         .record_status     (record_status)
-    );
-
-    copy_scale u_scale (
-        .bank_llr  (read_data),
-        .scale     (scale),
-        .bank_word (copy_data)
     );
 
     // decoder core

@@ -3,7 +3,9 @@
 // full column goes to the input buffer in the cycle after its 24th beat. A
 // sector ends at det_last and is good only when that is beat 4,608; it then
 // waits in the buffer until the sequencer takes it, and a first beat is
-// accepted only while the buffer holds no such sector.
+// accepted only while the buffer holds no such sector. The slot count is kept
+// one-hot, so that det_valid meets only an AND on its way to the slot gates
+// and the buffer's port.
 module stream_input (
     input  wire         clk,
     input  wire         rst,
@@ -34,44 +36,38 @@ module stream_input (
     wire full_next;
     wire lba_clk;
 
-    reg       ready_q;
-    reg       in_sector;
-    reg [4:0] slot;
-    reg [7:0] column;
-    reg       overflow;
-    reg       full_q;
+    reg        ready_q;
+    reg        in_sector;
+    reg [23:0] slot_open;
+    reg [7:0]  column;
+    reg        last_column;
+    reg        full_q;
     reg       framing_q;
     reg [47:0] lba_q;
 
     assign beat = det_valid & ready_q;
     assign first_beat = beat & ~in_sector;
     assign last_beat = beat & det_last;
-    assign column_end = beat & (slot == 5'd23) & ~overflow;
-    assign sector_good = (column == 8'd191) & (slot == 5'd23) & ~overflow;
+    assign column_end = beat & slot_open[23];
+    assign sector_good = last_column & slot_open[23];
 
     // beat and column count
-    // Beats past the 4,608th set overflow; they are taken and dropped.
+    // The 4,608th beat closes every slot, so that later beats are taken and
+    // dropped.
+    wire column_next = slot_open[23] & ~last_column;
+
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst || last_beat) begin
             in_sector <= 1'b0;
-            slot <= 5'd0;
+            slot_open <= 24'd1;
             column <= 8'd0;
-            overflow <= 1'b0;
-        end else if (last_beat) begin
-            in_sector <= 1'b0;
-            slot <= 5'd0;
-            column <= 8'd0;
-            overflow <= 1'b0;
+            last_column <= 1'b0;
         end else if (beat) begin
             in_sector <= 1'b1;
-            if (slot != 5'd23) begin
-                slot <= slot + 5'd1;
-            end else begin
-                slot <= 5'd0;
-                if (column == 8'd191)
-                    overflow <= 1'b1;
-                else
-                    column <= column + 8'd1;
+            slot_open <= {slot_open[22:0], column_next};
+            if (column_next) begin
+                column <= column + 8'd1;
+                last_column <= (column == 8'd190);
             end
         end
     end
@@ -123,7 +119,7 @@ module stream_input (
 
             clock_gate u_slot_gate (
                 .clk         (clk),
-                .enable      (beat & ~overflow & (slot == index)),
+                .enable      (beat & slot_open[index]),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );

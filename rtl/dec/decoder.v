@@ -236,6 +236,7 @@ module decoder #(
         .read           (post_read),
         .read_bank      (post_read_bank),
         .read_column    (post_read_column),
+        .decode_start   (decode_start),
         .write          (post_write),
         .write_bank     (post_write_bank),
         .write_column   (post_write_column),

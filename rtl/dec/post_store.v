@@ -15,6 +15,7 @@ module post_store (
     input  wire [7:0]    read_column,
 
     // pass 2 write, landing next cycle
+    input  wire          decode_start,
     input  wire          write,
     input  wire [1:0]    write_bank,
     input  wire [7:0]    write_column,
@@ -41,10 +42,40 @@ module post_store (
 
     // Write data, loaded only for a write. It is held inverted: the kit's
     // only flop has a QN output, which then drives the macro pins without an
-    // inverter.
-    wire [511:0] next_word = copy_write ? copy_data : write_word;
+    // inverter. The copy and the decode never overlap, so the source is
+    // chosen by whether a decode runs, from the decode start to the cycle
+    // after the stop decision, rather than by each copy write. The choice is
+    // held once per 64 bits, beside the register.
+    (* keep *) reg [7:0] write_back;
+    reg                  stop_copy_word;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_back <= 8'd0;
+            stop_copy_word <= 1'b0;
+        end else begin
+            write_back <= {8{decode_start}} | (write_back & {8{~stop_copy_word}});
+            stop_copy_word <= stop;
+        end
+    end
+
+    wire [511:0] next_word;
     reg  [511:0] word_inverted;
     wire         word_clk;
+
+    genvar part;
+    generate
+        for (part = 0; part < 8; part = part + 1) begin : g_part
+            assign next_word[64 * part +: 64] = write_back[part] ? write_word[64 * part +: 64] : copy_data[64 * part +: 64];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(copy_write && write_back[0]));
+            assert (!(write && !write_back[0]));
+        end
+    end
 
     clock_gate u_word_gate (
         .clk         (clk),
