@@ -46,8 +46,17 @@ foreach inst [[block] getInsts] {
             if {$driver eq "" || [dict exists $before [$driver getName]]} {
                 break
             }
+            set inputs {}
+            foreach pin [$driver getITerms] {
+                if {[$pin isInputSignal]} {
+                    lappend inputs $pin
+                }
+            }
+            if {[llength $inputs] != 1} {
+                break
+            }
             dict set at_macros [$driver getName] 1
-            set net [[$driver findITerm A] getNet]
+            set net [[lindex $inputs 0] getNet]
             if {$net eq "NULL"} {
                 break
             }
