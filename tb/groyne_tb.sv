@@ -50,6 +50,7 @@ module groyne_tb;
     int two = 2;
     int three = 3;
     int four = 4;
+    int five = 5;
     int bad_count = 6;
     int unmapped_count = 10;
     int random_jobs = 6;
@@ -253,6 +254,27 @@ module groyne_tb;
         $display("loaded %s: %0d sectors", name, count);
     endtask
 
+    // The clean codeword of a scenario with block columns 0, 77 and 191 turned into weak bits of the wrong sign
+    // (magnitude 1). Decoding corrects every bit of those columns, so each group of lanes that the readout counts
+    // is all flips there. The reference model gives 2 iterations, 576 flips, no low-bin counts and 4 stall cycles.
+    task automatic load_wrong_columns(input int source, output int slot);
+        logic [31:0] beat;
+        slot = sectors_loaded;
+        if (slot >= MAX_SECTORS)
+            fatal("too many sectors");
+        for (int q = 0; q < beat_count; q++) begin
+            beat = sector_llr[source * BEATS + q];
+            if (q / 24 == 0 || q / 24 == 77 || q / 24 == 191)
+                for (int k = 0; k < 8; k++)
+                    beat[4 * k +: 4] = beat[4 * k + 3] ? 4'h1 : 4'hF;
+            sector_llr[slot * BEATS + q] = beat;
+        end
+        sector_expect[slot] = sector_expect[source];
+        sector_expect[slot][207:128] = {8'd2, 16'd576, 8'h01, 48'd0};
+        sector_expect[slot][127:96] = 32'd4;
+        sectors_loaded++;
+    endtask
+
     function automatic int slot_of(input int scenario, input int index);
         return scenario_first[scenario] + index;
     endfunction
@@ -271,6 +293,7 @@ module groyne_tb;
     // Records
 
     int revision = 0;
+    bit revision_known = 1'b0;
 
     function automatic logic [127:0] framing_record(input logic [47:0] lba);
         return {lba, 8'd0, 16'd0, 8'h04, 48'd0};
@@ -292,6 +315,27 @@ module groyne_tb;
 
     function automatic logic [24:0] record_key(input logic [127:0] record);
         return {record[49], record[79:72], record[71:56]};
+    endfunction
+
+    // Bits that read 0 at each address. WORST_CLEAR is write-only and has no read value to hold.
+    function automatic logic [31:0] unused_bits(input logic [11:0] address);
+        logic [11:0] word;
+        word = {address[11:2], 2'b00};
+        if (word >= CODE_ADDRESS)
+            return word[2] ? 32'hFFFF_0000 : 32'h0;
+        if (word >= WORST_ADDRESS)
+            return word[3:2] == 2'd2 ? 32'h7FFF_0000 : 32'h0;
+        if (word >= LAYER_DEGREE_ADDRESS)
+            return 32'hFFFF_FFC0;
+        case (word)
+            CTRL_ADDRESS: return 32'hFFFF_FFFE;
+            STATUS_ADDRESS: return 32'hFFFF_FFE0;
+            OFFSET_ADDRESS: return 32'hFFFF_FFE0;
+            ITER_LIMIT_ADDRESS: return 32'hFFFF_FF00;
+            LLR_SCALE_ADDRESS: return 32'hFFFF_FFF0;
+            BIN_THRESH_ADDRESS: return !revision_known ? 32'h0 : revision == 1 ? 32'hFF80_8080 : 32'hFFFF_FFFF;
+            default: return 32'h0;
+        endcase
     endfunction
 
     // APB master
@@ -364,6 +408,9 @@ module groyne_tb;
                             fail($sformatf("PSLVERR unknown at %h", request_address));
                         if (response_error && !request_write && apb_prdata !== '0)
                             fail($sformatf("PRDATA %h with PSLVERR at %h, not 0", apb_prdata, request_address));
+                        if (!response_error && !request_write && (apb_prdata & unused_bits(request_address)) !== '0)
+                            fail($sformatf("read of %h gives %h: unused bits %h not 0", request_address, apb_prdata,
+                                           apb_prdata & unused_bits(request_address)));
                         @(posedge pclk);
                         cycles++;
                         @(negedge pclk);
@@ -387,6 +434,42 @@ module groyne_tb;
             apb_pstrb = 4'(random32());
             apb_last_cycles = cycles;
             request_valid = 1'b0;
+        end
+    end
+
+    // PRDATA between transfers
+    // It moves only in a cycle with PREADY high, and there only to 0 for a write or an error. The pclk side's reset
+    // is synchronized, so we let PRDATA settle for three pclk edges after presetn rises and then expect it cleared.
+
+    logic [31:0] prdata_held = '0;
+    int prdata_release_edges = 0;
+    longint prdata_cycles_checked = 0;
+
+    initial begin : prdata_monitor
+        forever begin
+            @(negedge pclk);
+            if (!presetn) begin
+                prdata_release_edges = 0;
+            end else if (apb_pready === 1'b1) begin
+                if (apb_pslverr === 1'b1 && apb_prdata !== '0)
+                    fail($sformatf("PRDATA %h at the end of a failed transfer, not 0", apb_prdata));
+                else if (apb_pwrite && apb_prdata !== '0)
+                    fail($sformatf("PRDATA %h at the end of a write, not 0", apb_prdata));
+                prdata_held = apb_prdata;
+                prdata_release_edges = 3;
+            end else if (prdata_release_edges < 3) begin
+                prdata_release_edges++;
+                if (prdata_release_edges == 3 && apb_prdata !== '0)
+                    fail($sformatf("PRDATA %h after an APB reset, not 0", apb_prdata));
+                prdata_held = apb_prdata;
+            end else begin
+                prdata_cycles_checked++;
+                if (apb_prdata !== prdata_held) begin
+                    fail($sformatf("PRDATA moved from %h to %h in a pclk cycle with no transfer ending", prdata_held,
+                                   apb_prdata));
+                    prdata_held = apb_prdata;
+                end
+            end
         end
     end
 
@@ -751,6 +834,7 @@ module groyne_tb;
     logic [127:0] history_entries [0:MAX_VERSIONS*8-1];
     int history_count [0:MAX_VERSIONS-1];
     int entries_offered = 0;
+    int ties_displaced = 0;
 
     task automatic table_keep();
         table_version++;
@@ -775,6 +859,8 @@ module groyne_tb;
         entries_offered++;
         if (table_count == 8 && key <= record_key(table_entries[7]))
             return;
+        if (table_count == 8 && record_key(table_entries[6]) == record_key(table_entries[7]))
+            ties_displaced++;
         position = 0;
         while (position < table_count && record_key(table_entries[position]) >= key)
             position++;
@@ -863,6 +949,7 @@ module groyne_tb;
     int core_reset_count = 0;
     int core_reset_edges = 0;
     int core_release_edges = 99;
+    bit core_reset_applied = 1'b0;
 
     always @(negedge core_rst_n) begin
         core_reset_seen = 1'b1;
@@ -920,6 +1007,8 @@ module groyne_tb;
             if (!core_rst_n) begin
                 core_reset_edges++;
                 core_release_edges = 0;
+                if (core_reset_edges >= 4)
+                    core_reset_applied = 1'b1;
             end else begin
                 core_reset_edges = 0;
                 if (core_release_edges < 99)
@@ -948,11 +1037,13 @@ module groyne_tb;
                 else if (data !== grade_previous_data)
                     fail("grd_data changed while waiting for grd_ready");
             end
-            if (valid && (!grade_previous_valid || grade_previous_ready || core_reset_seen) && data[50] === 1'b0)
+            // before the first core reset has acted the outputs are whatever the flops started with
+            if (core_reset_applied && valid && (!grade_previous_valid || grade_previous_ready || core_reset_seen)
+                && data[50] === 1'b0)
                 table_insert(data);
 
             grd_ready = next_grade_ready();
-            if (valid && grd_ready)
+            if (core_reset_applied && valid && grd_ready)
                 record_taken(data);
             grade_previous_valid = valid;
             grade_previous_ready = grd_ready;
@@ -1113,6 +1204,7 @@ module groyne_tb;
         if (id[7:0] !== 8'd0 && id[7:0] !== 8'd1)
             fail($sformatf("revision %0d", id[7:0]));
         revision = int'(id[7:0]);
+        revision_known = 1'b1;
         $display("revision %0d (%s)", revision, revision == 1 ? "bins" : "base");
     endtask
 
@@ -1152,6 +1244,7 @@ module groyne_tb;
         expect_register(STATUS_ADDRESS, BUSY | BUFFER_FULL | RECORD_PENDING, 32'h0, "STATUS when idle");
         $display("%0d records, %0d decoded, stall count %0d (%0d checked after their record, %0d skipped)",
                  records_done, decoded_done, stall_expected, stall_exact, stall_skipped);
+        $display("PRDATA held in %0d pclk cycles between transfers", prdata_cycles_checked);
     endtask
 
     task automatic start_decoding(input int scenario, input int first_index);
@@ -1239,9 +1332,11 @@ module groyne_tb;
 
     task automatic test_early_stop();
         int scenarios [0:2];
+        int wrong_columns;
         load_scenario("flips", scenarios[0]);
         load_scenario("parity_trap", scenarios[1]);
         load_scenario("limit", scenarios[2]);
+        load_wrong_columns(slot_of(scenarios[0], 2), wrong_columns);
         power_up();
         stall_checker_on = 1'b1;
         for (int s = 0; s < three; s++) begin
@@ -1252,6 +1347,14 @@ module groyne_tb;
                 queue_sector(scenarios[s], i, 0, 1'b1);
             wait_drained();
         end
+
+        // whole block columns corrected
+        manager_on = 1'b0;
+        use_code(scenario_code[scenarios[0]]);
+        program_settings(settings_of(wrong_columns));
+        manager_on = 1'b1;
+        queue_job(wrong_columns, BEATS, 0, 1'b1, fresh_lba());
+        wait_drained();
         final_checks();
     endtask
 
@@ -1328,10 +1431,11 @@ module groyne_tb;
             fail("the waiting first beat was not taken within 64 cycles of the record leaving");
         wait_drained();
 
-        // long random stalls
+        // long random stalls. The last sector finds the table full with the two copies of sector 0 at its smallest
+        // key, and must displace the younger one.
         grade_mode = GRADE_BURSTS;
         table_reader_on = 1'b1;
-        for (int i = 0; i < four; i++)
+        for (int i = 0; i < five; i++)
             queue_sector(workload, (7 + i) % count, 0, 1'b1);
         wait_drained();
         table_reader_on = 1'b0;
@@ -1341,6 +1445,8 @@ module groyne_tb;
         $display("%0d entry reads came from a snapshot that the table had since changed", snapshots_kept);
         if (snapshots_kept == 0)
             fail("no entry read met a table update between its words");
+        if (ties_displaced == 0)
+            fail("bench: no record displaced one of several entries with the smallest key");
     endtask
 
     task automatic check_field(input logic [11:0] address, input logic [31:0] mask, input string name);
@@ -1467,16 +1573,11 @@ module groyne_tb;
             dut_code_known[223] = 1'b0;
         end
 
-        // enabled: code and degrees locked. The spec does not say how ENABLE = 1 while enabled ends, only that the
-        // decoder stays enabled.
+        // enabled: ENABLE = 1 again changes nothing, code and degrees locked
         enable_decoder(1'b1);
-        begin
-            logic [31:0] unused;
-            bit error;
-            bit abandoned;
-            apb_transfer(1'b1, CTRL_ADDRESS, 32'h1, 4'hF, 1'b0, unused, error, abandoned);
-        end
-        expect_register(STATUS_ADDRESS, ENABLED | CODE_ERROR | BUSY, ENABLED, "STATUS after ENABLE = 1 while enabled");
+        write_register(CTRL_ADDRESS, 32'hFFFF_FFFF);
+        expect_register(STATUS_ADDRESS, '1, ENABLED, "STATUS after ENABLE = 1 while enabled");
+        expect_register(CTRL_ADDRESS, '1, 32'h1, "CTRL after ENABLE = 1 while enabled");
         expect_write_error(LAYER_DEGREE_ADDRESS + 12'd12, 32'd5, "LAYER_DEGREE while enabled");
         expect_register(LAYER_DEGREE_ADDRESS + 12'd12, '1, {24'd0, dut_degree[3]}, "LAYER_DEGREE after a refused write");
         expect_write_error(CODE_ADDRESS + 12'd16, 32'h0, "CODE low while enabled");
@@ -1490,13 +1591,14 @@ module groyne_tb;
         queue_sector(limit, low, 0, 1'b1);
         queue_sector(limit, high, 0, 1'b1);
         wait_taken(seq_first);
+        write_register(CTRL_ADDRESS, 32'h1);
         write_register(OFFSET_ADDRESS, {27'd0, ~dut_settings[44:40]});
         write_register(LLR_SCALE_ADDRESS, {28'd0, ~dut_settings[27:24]});
         write_register(ITER_LIMIT_ADDRESS, 32'd1);
         write_register(BIN_THRESH_ADDRESS, 32'h0001_0101);
         dut_settings = ~settings_of(slot_of(limit, high));
         read_register(STATUS_ADDRESS, status);
-        if ((status & (ENABLED | BUSY)) !== (ENABLED | BUSY))
+        if ((status & (ENABLED | CODE_ERROR | BUSY)) !== (ENABLED | BUSY))
             fail($sformatf("STATUS reads %h during a decode", status));
         expect_write_error(LAYER_DEGREE_ADDRESS, 32'd5, "LAYER_DEGREE during a decode");
         expect_write_error(CODE_ADDRESS + 12'd4, 32'h0, "CODE during a decode");
