@@ -98,6 +98,11 @@ define run_early
 	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) --early $(1)
 endef
 
+# The whole sign-off of $(REV), at most four tools at once to stay within memory.
+define run_signoff
+	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j 4
+endef
+
 define run_signoff_ci
 	$(SIGNOFF) run signoff/groyne.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-base
 	$(SIGNOFF) run signoff/groyne.toml -D variant=bins --only design,bench,coverage --out build/signoff/ci-bins
