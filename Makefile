@@ -79,11 +79,22 @@ $(FLOW_DIR)/04_scan_swap.sha256: $(FLOW_DIR)/03_pdn.odb
 $(FLOW_DIR)/05_global_place.sha256: $(FLOW_DIR)/04_scan_swap.odb
 $(FLOW_DIR)/06_scan_stitch.sha256: $(FLOW_DIR)/05_global_place.odb
 $(FLOW_DIR)/07_repair.sha256: $(FLOW_DIR)/06_scan_stitch.odb
-$(FLOW_DIR)/08_cts.sha256: $(FLOW_DIR)/07_repair.odb $(FLOW_HOOKS)/trunk_layers.tcl tools/tools.mk
+$(FLOW_DIR)/08_cts.sha256: $(FLOW_DIR)/07_repair.odb $(FLOW_HOOKS)/trunk_layers.tcl $(FLOW_DIR)/cts_args.txt
 $(FLOW_DIR)/09_cts_repair.sha256: $(FLOW_DIR)/08_cts.odb
 $(FLOW_DIR)/10_global_route.sha256: $(FLOW_DIR)/09_cts_repair.odb flow/congestion_map.tcl
 $(FLOW_DIR)/11_detailed_route.sha256: $(FLOW_DIR)/10_global_route.odb $(FLOW_HOOKS)/routed_repair.tcl \
-    $(FLOW_HOOKS)/finish_route.tcl tools/tools.mk
+    $(FLOW_HOOKS)/finish_route.tcl $(FLOW_DIR)/route_args.txt
+
+# The tools' own options of a stage, rewritten only when they change.
+$(FLOW_DIR)/cts_args.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(CTS_ARGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/route_args.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ROUTE_ARGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(FLOW_DIR)/12_finish.sha256: $(FLOW_DIR)/11_detailed_route.odb
 
 $(FLOW_DIR)/%.sha256: flow/%.tcl $(FLOW_COMMON) FORCE
