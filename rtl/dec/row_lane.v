@@ -50,7 +50,7 @@ module row_lane (
     reg  [4:0] index;
     reg        product;
     reg        new_product;
-    reg  [4:0] new_magnitude;
+    reg  [4:0] new_operand;
 
     // old message R' from {P, index, min2, min1}
     wire       old_min_edge = (old_state[14:10] == edge_t2);
@@ -102,17 +102,20 @@ module row_lane (
     assign state = {product, index, min2, min1};
 
     // pass 2: the row's sign product and the edge's |R|, chosen a cycle
-    // ahead, so that only Q arrives in cycle u+2
-    wire min_edge = (slot_index == edge_u1);
+    // ahead and already inverted where P is set, so that only Q arrives in
+    // cycle u+2 and its sign alone finishes the adder's operand
+    wire       min_edge = (slot_index == edge_u1);
+    wire [4:0] new_magnitude = min_edge ? slot_magnitude2 : slot_magnitude1;
 
     always @(posedge clk_select) begin
         new_product <= slot_product;
-        new_magnitude <= min_edge ? slot_magnitude2 : slot_magnitude1;
+        new_operand <= new_magnitude ^ {5{slot_product}};
     end
 
-    // new message R and L' = sat7(Q + R), one adder as for Q
+    // new message R and L' = sat7(Q + R), one adder as for Q, subtracting
+    // |R| when sign(R) = P xor sign(Q) is set
     wire       new_sign = new_product ^ q_read[6];
-    wire [7:0] l_sum = {q_read[6], q_read[6:0]} + ({3'd0, new_magnitude} ^ {8{new_sign}}) + {7'd0, new_sign};
+    wire [7:0] l_sum = {q_read[6], q_read[6:0]} + {{3{new_sign}}, new_operand ^ {5{q_read[6]}}} + {7'd0, new_sign};
     wire       l_overflow = l_sum[7] ^ l_sum[6];
     wire [6:0] l_value = l_overflow ? {l_sum[7], {6{~l_sum[7]}}} : l_sum[6:0];
 
