@@ -349,8 +349,10 @@ module scheduler (
     end
 
     wire [15:0] column_entry;
-    reg         u0_buffer;
     reg  [4:0]  u0_edge;
+
+    (* keep *) reg [3:0]  u0_layers;
+    (* keep *) reg [19:0] u0_edges;
 
     column_buffer u_columns (
         .clk         (clk),
@@ -359,8 +361,8 @@ module scheduler (
         .write_layer (t0_buffer),
         .write_edge  (t0_edge),
         .write_entry (t0_entry),
-        .read_layer  (u0_buffer),
-        .read_edge   (u0_edge),
+        .read_layer  (u0_layers),
+        .read_edge   (u0_edges),
         .read_entry  (column_entry)
     );
 
@@ -475,11 +477,12 @@ module scheduler (
 
     always @(posedge clk) begin
         u0_edge <= issue_edge;
+        u0_edges <= {4{issue_edge}};
+        u0_layers <= {4{start ? p2_buffer : u0_layers[0]}};
         u0_first <= start;
         u0_last <= ~start & (p2_remaining == 5'd1);
         if (start) begin
             p2_degree_less1 <= p2_degree[4:0] - 5'd1;
-            u0_buffer <= p2_buffer;
             u0_group <= p2_group;
             u0_count <= p2_count;
             u0_last_group <= (p2_layer == 5'd20) & (p2_group == 2'd2);
