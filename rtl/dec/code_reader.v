@@ -2,8 +2,9 @@
 // layers, row groups and edges in issue order, reads one entry a cycle, turns
 // its shift into the bank and rotation of the row group, and queues the result
 // so that pass 1 can issue one edge group a cycle. For validation it visits
-// each layer's entries once. Software accesses use the same macro registers
-// while the decoder is idle.
+// each layer's entries once, with bank 0, so that the pending table finds a
+// column twice in a layer whatever its shifts. Software accesses use the same
+// macro registers while the decoder is idle.
 module code_reader (
     input  wire         clk,
     input  wire         rst,
@@ -43,7 +44,9 @@ module code_reader (
     input  wire [63:0]  mem_rdata
 );
 
-    localparam DEPTH = 5;
+    // Four fetch stages and the head must be in flight at once to issue one
+    // edge group a cycle.
+    localparam DEPTH = 6;
 
     // walk state
     reg       active;
@@ -56,13 +59,15 @@ module code_reader (
     reg [7:0] base_word;
     reg [1:0] base_field;
 
-    // fetch stages: macro access, macro output, queue entry
-    reg       f0_valid;
-    reg       f1_valid;
-    reg       f2_valid;
-    reg [7:0] f0_tags;
-    reg [7:0] f1_tags;
-    reg [7:0] f2_tags;
+    // fetch stages: macro access, macro output, entry, queue entry
+    reg        f0_valid;
+    reg        f1_valid;
+    reg        f2_valid;
+    reg        f3_valid;
+    reg [7:0]  f0_tags;
+    reg [7:0]  f1_tags;
+    reg [7:0]  f2_tags;
+    reg [20:0] f3_entry;
 
     // queue
     reg [2:0]  count;
@@ -72,7 +77,7 @@ module code_reader (
     wire       last_edge = ({1'b0, edge_index} == degree - 6'd1);
     wire       last_group = once | (group == 2'd2);
     wire       last_layer = (layer == 5'd20);
-    wire [3:0] in_flight = {1'b0, count} + f0_valid + f1_valid + f2_valid;
+    wire [3:0] in_flight = {1'b0, count} + f0_valid + f1_valid + f2_valid + f3_valid;
     wire       fetch = active & (in_flight < DEPTH) & ~code_req;
 
     wire [7:0] next_word = (field == 2'd2) ? word + 8'd1 : word;
@@ -142,10 +147,12 @@ module code_reader (
             f0_valid <= 1'b0;
             f1_valid <= 1'b0;
             f2_valid <= 1'b0;
+            f3_valid <= 1'b0;
         end else begin
             f0_valid <= fetch;
             f1_valid <= f0_valid;
             f2_valid <= f1_valid;
+            f3_valid <= f2_valid;
         end
     end
 
@@ -224,8 +231,14 @@ module code_reader (
     wire        bad = (column[7:6] == 2'b11) | (shift[7:6] == 2'b11);
 
     // queue entry: {column, bank, rotation, first, last, group 0, iteration last, bad}
-    wire [20:0] push_entry = {column, remainder, third, f2_tags[3:0], bad};
-    wire        push = f2_valid;
+    wire [1:0] bank = once ? 2'd0 : remainder;
+
+    always @(posedge clk) begin
+        f3_entry <= {column, bank, third, f2_tags[3:0], bad};
+    end
+
+    wire [20:0] push_entry = f3_entry;
+    wire        push = f3_valid;
     wire [2:0]  kept = count - {2'd0, pop};
 
     always @(posedge clk) begin

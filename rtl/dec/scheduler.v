@@ -166,7 +166,7 @@ module scheduler (
         .clear_bank   (u4_bank),
         .clear_all    (pending_clear),
         .look_column  (head_column),
-        .look_bank    (validating ? 2'd0 : head_bank),
+        .look_bank    (head_bank),
         .hit          (pending_hit)
     );
 
@@ -223,7 +223,7 @@ module scheduler (
         t0_buffer <= head_buffer;
         t0_edge <= head_edge;
         t0_column <= head_column;
-        t0_bank <= validating ? 2'd0 : head_bank;
+        t0_bank <= head_bank;
         t0_rotation <= head_rotation;
         t0_position <= position;
         t0_group_index <= group_index;
@@ -345,7 +345,7 @@ module scheduler (
     (* keep *) reg [15:0] t0_entry;
 
     always @(posedge clk) begin
-        t0_entry <= {head_column, validating ? 2'd0 : head_bank, head_rotation};
+        t0_entry <= {head_column, head_bank, head_rotation};
     end
 
     wire [15:0] column_entry;
