@@ -105,7 +105,7 @@ endef
 
 define run_signoff_ci
 	$(SIGNOFF) run signoff/groyne.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-base
-	$(SIGNOFF) run signoff/groyne.toml -D variant=bins --only design,bench,coverage --out build/signoff/ci-bins
+	$(SIGNOFF) run signoff/groyne.toml -D variant=bins --only design,bench,coverage,mutants --out build/signoff/ci-bins
 endef
 
 comma := ,
