@@ -118,6 +118,36 @@ set_dont_touch [get_cells clock_trunk_*]
 set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
 estimate_parasitics -placement
 
+# clock gates
+# Each clock gate moves to the middle of the registers that it drives, so that
+# its branch of the tree starts among them rather than beside its enable logic.
+set moved 0
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [$output getITerms] {
+        if {[$term getInst] ne $inst} {
+            lassign [$term getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] > 0} {
+        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        incr moved
+    }
+}
+detailed_placement
+puts "clock gates moved to their registers: $moved"
+
 # register tree
 # The SRAM clock pins are off the net while the tree is built, so that it
 # balances the registers alone.

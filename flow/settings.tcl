@@ -80,7 +80,7 @@ set trunk_layers {M6 M7}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set sram_branch_buffer BUFx12f_ASAP7_75t_SL
 set sram_delay_buffer BUFx4f_ASAP7_75t_SL
-set sram_clock_offset 50
+set sram_clock_offset 35
 set sram_offset_tolerance 6
 
 # repair behind the tree
