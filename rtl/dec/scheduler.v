@@ -248,7 +248,6 @@ module scheduler (
     reg        t2_first;
     reg        t2_last;
     reg [4:0]  t2_edge;
-    reg [1:0]  t2_rotation;
     reg [10:0] t2_position;
     reg [5:0]  t2_group_index;
     reg [1:0]  t2_count;
@@ -272,11 +271,13 @@ module scheduler (
     reg [1:0]  t5_count;
 
     // Controls that reach every lane or every rotator group are held once
-    // per eight lanes.
+    // per eight lanes. The rotation of stage B is copied a cycle early as
+    // well, so that each copy at t+3 is fed by a copy of its own.
     (* keep *) reg [39:0] t2_edges;
     (* keep *) reg [7:0]  t2_first_iteration;
     (* keep *) reg [23:0] t2_bank_select;
     (* keep *) reg [31:0] t2_shift;
+    (* keep *) reg [15:0] t2_rotation;
     (* keep *) reg [15:0] t3_shift;
     (* keep *) reg [7:0]  t4_first;
 
@@ -313,7 +314,7 @@ module scheduler (
         t2_edges <= {8{t1_edge}};
         t2_bank_select <= {8{t1_bank == 2'd2, t1_bank == 2'd1, t1_bank == 2'd0}};
         t2_shift <= {8{t1_rotation[5:2]}};
-        t2_rotation <= t1_rotation[1:0];
+        t2_rotation <= {8{t1_rotation[1:0]}};
         t2_position <= t1_position;
         t2_group_index <= t1_group_index;
         t2_count <= t1_count;
@@ -322,7 +323,7 @@ module scheduler (
         t3_first <= t2_first;
         t3_last <= t2_last;
         t3_edge <= t2_edge;
-        t3_shift <= {8{t2_rotation}};
+        t3_shift <= t2_rotation;
         t3_position <= t2_position;
         t3_group_index <= t2_group_index;
         t3_count <= t2_count;
@@ -501,8 +502,11 @@ module scheduler (
     reg        u1_own;
 
     // The edge of stage u+1 and the write rotator's steps fan out over the
-    // whole array, so each is held once per eight lanes.
+    // whole array, so each is held once per eight lanes. The steps are
+    // copied at u+2 already, so that each copy at u+3 is fed by a copy of its
+    // own and can sit beside its rotator levels.
     (* keep *) reg [39:0] u1_edges;
+    (* keep *) reg [47:0] u2_rotation;
     (* keep *) reg [47:0] u3_shift;
 
     // bank and rotation of row group g from those of row group 0, worked out
@@ -517,7 +521,6 @@ module scheduler (
     reg       u2_last;
     reg [7:0] u2_column;
     reg [1:0] u2_bank;
-    reg [5:0] u2_rotation;
     reg [1:0] u2_count;
     reg       u2_last_group;
     reg       u2_own;
@@ -561,7 +564,7 @@ module scheduler (
         u2_last <= u1_last;
         u2_column <= u1_entry[15:8];
         u2_bank <= entry_bank;
-        u2_rotation <= entry_rotation;
+        u2_rotation <= {8{entry_rotation}};
         u2_count <= u1_count;
         u2_last_group <= u1_last_group;
         u2_own <= u1_own;
@@ -570,7 +573,7 @@ module scheduler (
         u3_last <= u2_last;
         u3_column <= u2_column;
         u3_bank <= u2_bank;
-        u3_shift <= {8{u2_rotation}};
+        u3_shift <= u2_rotation;
         u3_count <= u2_count;
         u3_last_group <= u2_last_group;
         u3_own <= u2_own;
