@@ -30,7 +30,7 @@ module readout_count #(
     // |L| < T as a carry chain: with U = T - 1 and the one's complement
     // magnitude m, |L| = m + sign(L), and m + sign(L) <= U exactly when
     // m + ~U + sign(L) has no carry out of seven bits. bound holds ~U.
-    function automatic below;
+    function below;
         input [6:0] value;
         input [6:0] bound;
         reg   [5:0] magnitude;
@@ -268,7 +268,6 @@ module readout_count #(
             wire       bound_clk;
             wire       take_clk;
             wire       pass_clk;
-            wire [6:0] front;
             (* keep *) reg [41:0] bound_q;
             reg        zero_q;
             reg        zero_a_q;
@@ -276,7 +275,10 @@ module readout_count #(
             reg  [6:0] third_q;
             reg  [1:0] passes_done;
 
-            assign front = clear ? thresholds[6:0] : second_q;
+            wire [6:0] take_bound = ~(thresholds[6:0] - 7'd1);
+            wire [6:0] next_bound = ~(second_q - 7'd1);
+            wire       take_zero = (thresholds[6:0] == 7'd0);
+            wire       next_zero = (second_q == 7'd0);
 
             clock_gate u_bound_gate (
                 .clk         (clk),
@@ -286,8 +288,8 @@ module readout_count #(
             );
 
             always @(posedge bound_clk) begin
-                bound_q <= {6{~(front - 7'd1)}};
-                zero_q <= (front == 7'd0);
+                bound_q <= {6{clear ? take_bound : next_bound}};
+                zero_q <= clear ? take_zero : next_zero;
                 second_q <= clear ? thresholds[13:7] : third_q;
             end
 
