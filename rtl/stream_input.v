@@ -34,6 +34,7 @@ module stream_input (
     wire sector_good;
     wire in_sector_next;
     wire full_next;
+    wire count_clk;
     wire lba_clk;
 
     reg        ready_q;
@@ -53,16 +54,24 @@ module stream_input (
 
     // beat and column count
     // The 4,608th beat closes every slot, so that later beats are taken and
-    // dropped.
+    // dropped. The counters load only on a beat, through one clock gate, so
+    // that det_valid reaches one gate rather than every counter bit.
     wire column_next = slot_open[23] & ~last_column;
 
-    always @(posedge clk) begin
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (rst | beat),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk) begin
         if (rst || last_beat) begin
             in_sector <= 1'b0;
             slot_open <= 24'd1;
             column <= 8'd0;
             last_column <= 1'b0;
-        end else if (beat) begin
+        end else begin
             in_sector <= 1'b1;
             slot_open <= {slot_open[22:0], column_next};
             if (column_next) begin
