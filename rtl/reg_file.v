@@ -417,39 +417,28 @@ module reg_file #(
     end
 
     // read data
+    // The address decodes exclude each other, so the sources are ORed
+    // rather than chained by priority.
     always @(*) begin
-        read_value = 32'd0;
-        if (~error_q & ~write_q) begin
-            if (is_id)
-                read_value = {16'h6c64, 8'd64, REVISION};
-            if (is_ctrl)
-                read_value = {31'd0, enabled_q | validating};
-            if (is_status)
-                read_value = {27'd0, record_pending, buffer_full, busy, code_error, enabled_q};
-            if (is_offset)
-                read_value = {27'd0, offset_q};
-            if (is_limit)
-                read_value = {24'd0, limit_q};
-            if (is_scale)
-                read_value = {28'd0, scale_q};
-            if (is_stall)
-                read_value = stall_count;
-            if (is_sectors)
-                read_value = sector_count;
-            if (is_thresh)
-                read_value = {9'd0, thresholds[20:14], 1'b0, thresholds[13:7], 1'b0, thresholds[6:0]};
-            for (entry = 0; entry < 21; entry = entry + 1) begin
-                if (is_degree & ({27'd0, degree_index} == entry))
-                    read_value = {26'd0, layer_degree[6 * entry +: 6]};
-            end
-            if (is_worst & (worst_word == 2'd0))
-                read_value = snapshot_lba[31:0];
-            if (is_worst & (worst_word == 2'd1))
-                read_value = {snapshot_flips, snapshot_lba[47:32]};
-            if (is_worst & (worst_word == 2'd2))
-                read_value = {snapshot_valid, 15'd0, 6'd0, snapshot_limit, snapshot_valid & ~snapshot_limit,
-                              snapshot_iterations};
+        read_value = ({32{is_id}} & {16'h6c64, 8'd64, REVISION})
+                   | ({32{is_ctrl}} & {31'd0, enabled_q | validating})
+                   | ({32{is_status}} & {27'd0, record_pending, buffer_full, busy, code_error, enabled_q})
+                   | ({32{is_offset}} & {27'd0, offset_q})
+                   | ({32{is_limit}} & {24'd0, limit_q})
+                   | ({32{is_scale}} & {28'd0, scale_q})
+                   | ({32{is_stall}} & stall_count)
+                   | ({32{is_sectors}} & sector_count)
+                   | ({32{is_thresh}} & {9'd0, thresholds[20:14], 1'b0, thresholds[13:7], 1'b0, thresholds[6:0]})
+                   | ({32{is_worst & (worst_word == 2'd0)}} & snapshot_lba[31:0])
+                   | ({32{is_worst & (worst_word == 2'd1)}} & {snapshot_flips, snapshot_lba[47:32]})
+                   | ({32{is_worst & (worst_word == 2'd2)}} & {snapshot_valid, 15'd0, 6'd0, snapshot_limit,
+                                                               snapshot_valid & ~snapshot_limit, snapshot_iterations});
+        for (entry = 0; entry < 21; entry = entry + 1) begin
+            if (is_degree & ({27'd0, degree_index} == entry))
+                read_value = read_value | {26'd0, layer_degree[6 * entry +: 6]};
         end
+        if (error_q | write_q)
+            read_value = 32'd0;
     end
 
     assign ack = ack_q;
