@@ -30,7 +30,7 @@ module readout_count #(
     // |L| < T as a carry chain: with U = T - 1 and the one's complement
     // magnitude m, |L| = m + sign(L), and m + sign(L) <= U exactly when
     // m + ~U + sign(L) has no carry out of seven bits. bound holds ~U.
-    function below;
+    function automatic below;
         input [6:0] value;
         input [6:0] bound;
         reg   [5:0] magnitude;
