@@ -121,8 +121,8 @@ cycle      pass 1
 t          posterior read (bank, column); edge-sign read (bank ``p mod 2``, address ``floor(p / 2)``);
            on a row group's first edge also the minima store read of its own old state
 t+1        macro output registers
-t+2        bank select and rotator stage A; old message R'
-t+3        rotator stage B; Q = sat7(L - R'); sign-change flag
+t+2        bank select and the first four rotation steps (1, 2, 4, 8 lanes); old message R'
+t+3        the last two rotation steps (16, 32 lanes); Q = sat7(L - R'); sign-change flag
 t+4        Q store write (bank ``N mod 2``, address ``e``); two-minimum recurrence update
 t+5        edge-sign store write of sign(Q) at the same bank and address as read at ``t``
 =========  ===========================================================================================
@@ -133,9 +133,9 @@ The final state of a row group whose last edge issued at ``t_last`` is ready fro
 cycle      pass 2
 =========  ===========================================================================================
 u          Q store read (bank ``N mod 2``, address ``e``)
-u+1        macro output registers
-u+2        new message R, L' and write rotator stage A; parity and sign-change accumulation
-u+3        write rotator stage B
+u+1        macro output registers; each lane picks its |R| from the row's final state
+u+2        L' = sat7(Q + R); parity and sign-change accumulation
+u+3        write rotation, all six steps
 u+4        posterior write
 =========  ===========================================================================================
 
