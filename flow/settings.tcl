@@ -8,12 +8,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # floorplan
 # The core is 7.5 sites wide for every row, which makes it exactly 3:2. Its
-# 876 rows (236.5 um) hold the base netlist at 44% of the rows left beside the
-# macros; the tallest stack with its keep-out needs 223 um.
+# 884 rows (238.7 um) are fixed at RTL freeze: the frozen base netlist places at
+# 44.1% of the core less the macros and their keep-outs.
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
-set core_rows 876
+set core_rows 884
 set core_sites [expr {$core_rows * 15 / 2}]
 set core_margin_x 3.24
 set core_margin_y 2.16
