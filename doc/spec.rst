@@ -369,8 +369,24 @@ In the RTL ``scan_out`` is tied low; the layout flow rewires it.
 Floorplan and clocking
 ======================
 
-The outline is a 3:2 rectangle, wider than tall. Until RTL freeze the core is about 351 x 234 um. At freeze it is
-fixed so that the base netlist's placed standard-cell area is 44% of the core less the macros and their halos.
+The outline is a 3:2 rectangle, wider than tall, fixed at RTL freeze so that the base netlist's placed
+standard-cell area is 44% of the core less the macros and their keep-outs (4 um beside each macro, 1.5 um above
+and below). The RTL was frozen at the commit that carries this paragraph. Its base netlist has 52,060 cells after
+synthesis (16,921 registers) and places as 10,844 um2 of standard cells. A row is 0.27 um and every row is 7.5
+sites (0.405 um) wider than its height share, so ``R`` rows give a core of 0.405 R x 0.27 R um, exactly 3:2. With
+the macros and keep-outs taking about 60,850 um2, 44% needs about 24,650 um2 left free, which 884 rows give:
+
+==========================  =====================================
+quantity                    value
+==========================  =====================================
+rows                        884
+core                        358.02 x 238.68 um (85,452 um2)
+die                         364.50 x 243.00 um (88,573.5 um2)
+free core                   24,607 um2
+base utilization            44.07% (10,844 um2 of cells)
+==========================  =====================================
+
+The ``bins`` revision places in the same outline, pins and macros.
 
 The macros total 51,800 um2, about two thirds of the core. The fakerams have their pins on one vertical edge on
 M4 and block M1 to M4 only, so they stand in columns, R0 or MY, mirrored in pairs so that two pin edges share a
