@@ -54,7 +54,9 @@ plusargs (``test=NAME``).
      - Every fakeram input needs 50 ps of hold, which scan flops at FF miss by about 28 ps on 4,788 inputs.
      - high
      - SRAM clock pins on their own branch, early against their registers (see case 17).
-     - Clock tree run: hold buffer count at the macro inputs and the skew split, at each corner (not yet run).
+     - Clock tree runs (runs/clock_tree.rst): offset 50 ps planned at SS; routed, 59.1 ps at SS and 35.9 ps at
+       FF; hold repair with delay cells left 2,205 buffers at macro inputs (4,961 in all), against 6,532 without
+       them. Skew over every sink 94.1 ps at SS routed, over the 80 ps limit (listed as open).
    * - 7
      - An APB write to the offset, limit or scaling in mid-sector changed the decode at a point set by the crossing's
        latency; code writes while "disabled" could meet the scheduler's reads.
@@ -100,7 +102,7 @@ plusargs (``test=NAME``).
      - high
      - Grade pins moved to the west half of the north edge, APB to the east half; grade output registers at their
        pins, clocked early.
-     - Port timing at placement (floorplan run record); at clock tree, the sign-off slack on ``grd_*`` (not yet run).
+     - Port timing at placement (floorplan run record); routed, the sign-off run's slack on ``grd_*``.
    * - 15
      - A code changed after validation (written while idle but enabled) could hold a column twice in a layer and
        hang pass 1 on its own pending write.
@@ -118,4 +120,5 @@ plusargs (``test=NAME``).
      - medium
      - Offset sized at FF with OCV and macro spread, converted to SS for the skew budget; slower flops as macro
        input registers for any remainder.
-     - Clock tree run at each corner (not yet run).
+     - Clock tree runs at SS and FF (runs/clock_tree.rst): the offset shrinks by about 17 ps from SS to FF;
+       ``scripts/signoff/clock_tree.tcl`` reports it at each corner and mode.
