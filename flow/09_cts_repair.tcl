@@ -15,6 +15,13 @@ foreach inst [[block] getInsts] {
     dict set before [$inst getName] 1
 }
 
+# Slew and load first. The scan controls are freed as at placement, so that
+# the enables of the clock gate copies are buffered too.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold repair may use the kit's delay cells, which the synthesis and setup

@@ -44,7 +44,11 @@ report_to global_route_worst_hold.txt {report_worst_slack -min}
 
 # repair on the routed wires
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

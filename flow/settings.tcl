@@ -44,8 +44,11 @@ set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
 set strap_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 5.4}
-set strap_m8 {width 1.6 spacing 1.0 pitch 43.2 offset 10.8}
-set strap_m9 {width 1.6 spacing 1.0 pitch 43.2 offset 10.8}
+# M8 and M9 carry no signals, so they are as dense as M7. At twice this pitch
+# the lateral resistance of M8 and M7 between the M9 pins gave 5.2% of static
+# drop, against 3% allowed.
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 10.8}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 10.8}
 
 # scan
 set scan_chains 16
@@ -86,6 +89,9 @@ set sram_offset_tolerance 6
 # repair behind the tree
 set setup_margin 10
 set hold_margin 5
+# Slew is repaired at SS with room to spare, because sign-off also holds the
+# typical corner to Liberty's limit, which some pins reached there first.
+set slew_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
