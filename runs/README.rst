@@ -24,6 +24,8 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 8     bins      A       876   51,372  global route  -211.9    -48.80    --         16,037    --    10,953    46.8%
 9     base      A       876   49,033  GDS           -116.2    -2.42     +1.2       0         0     10,262    44.5%
 10    base      A       876   49,033  GDS           -31.1     -0.43     +4.6       0         0     10,262    44.5%
+11    base      A       876   50,529  sign-off      -107.7    -2.69     +3.4       0         0     10,743    46.6%
+12    base      A       876   --      GDS           +11.5     0         +4.8       0         0     10,810    46.9%
 ====  ========  ======  ====  ======  ============  ========  ========  =========  ========  ====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
@@ -39,6 +41,8 @@ Records
   inputs at FF; the insertion delay and skew of runs 9 and 10.
 * ``routing.rst``: runs 9 and 10, the gap between stacked macros that cleared the router's shorts, global route
   against real capacity, and the repairs on routed wires.
+* ``signoff_base.rst``: run 11, the first whole sign-off of the base, its misses and what followed; run 12 is
+  the next RTL with the clock gates moved to their registers.
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an
