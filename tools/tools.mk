@@ -100,9 +100,10 @@ define run_early
 	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) --early $(1)
 endef
 
-# The whole sign-off of $(REV), at most four tools at once to stay within memory.
+# The whole sign-off of $(REV), at most four tools at once to stay within
+# memory. RECORD=1 writes its main figures to runs/signoff.csv.
 define run_signoff
-	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j 4
+	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j 4 $(if $(RECORD),--record)
 endef
 
 define run_signoff_ci
