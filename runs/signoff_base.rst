@@ -64,8 +64,8 @@ Diagnosis and fixes
   shortening. The same flow on the next RTL (run 12) met setup at SS by +11.5 ps.
 * Clock tree. See ``clock_tree.rst``: moving each clock gate to its registers and the double-width rule on
   every level brought the insertion delay to 378.8 ps and the skew to 69.3 ps on run 12.
-* Utilization. The base netlist grew by 1,496 cells after the outline was sized (runs 6 and 7). The outline is
-  fixed at RTL freeze, so it is not resized for a netlist in flux.
+* Utilization. The base netlist grew by 1,496 cells after the outline was first sized (runs 6 and 7). The
+  outline was then fixed at RTL freeze at 884 rows, where run 13 places the frozen netlist at 44.07%.
 * Record. ``runs/signoff.csv`` is written by a whole run with ``--record`` on the layout that is handed over.
 
 What was not checked: the ``bins`` revision, which no whole run has covered yet.
