@@ -117,3 +117,23 @@ reason = "registers are words, so address bits 1 and 0 are ignored; PPROT is not
 what = "unread_input"
 names = ["apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]"]
 reason = "the base revision's register file takes one strobe (STROBES = 1), for the byte that holds its writable fields; the bins revision reads three"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned; the interface ignores address bits 1 and 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the block applies no protection; the interface marks PPROT as not used"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "a transfer starts in the setup phase and PREADY stays low into the access phase, so PENABLE carries nothing the slave needs"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]"]
+reason = "every writable field of the base revision lies in byte 0; the bins thresholds use bytes 1 and 2"
