@@ -34,16 +34,20 @@ Diagnosis and what follows:
 * ``ir``: the grid is fed over 8 VDD and 9 VSS pin shapes on M9, and the worst drop sits in the main channel at
   x = 244 um, far from the feeds. More M9 supply pins, or denser M7 and M8 straps over the main channel, are the
   next step. Open, in ``signoff/pending``.
-* The clock tree's insertion delay and skew, measured by ``scripts/signoff/clock_tree.tcl``, stay over their
-  limits as in ``clock_tree.rst``. Open.
+* ``drc`` passed, and so did goals. The run ended SIGNOFF FAIL on structure, ir, electrical and record (no
+  recorded figures yet).
+* The own scripts: ``clock_tree`` fails on insertion, 373.9 ps against 350 ps at SS in both modes, with the skew
+  over every sink at 61.2 ps, within its 80 ps; utilization 44.07%, SLVT 7.78%, the scan shift through all 16
+  chains and the four-state reset check pass. The insertion delay is open.
 
 =======================  ================================
 figure                   run 11
 =======================  ================================
 cells after synthesis    52,060 (16,921 registers)
 utilization              44.07%
-SLVT share (placed)      3.4%
+SLVT share (routed)      7.78%
 setup and hold           met in both modes at every corner
 router violations        0
 static IR drop           4.80% VDD, 4.71% VSS
+core_clk insertion       373.9 ps, skew 61.2 ps
 =======================  ================================
