@@ -54,7 +54,7 @@ plusargs (``test=NAME``).
      - Every fakeram input needs 50 ps of hold, which scan flops at FF miss by about 28 ps on 4,788 inputs.
      - high
      - SRAM clock pins on their own branch, early against their registers (see case 17).
-     - Clock tree runs (runs/clock_tree.rst): offset 50 ps planned at SS; routed, 59.1 ps at SS and 35.9 ps at
+     - Clock tree runs (run record "Clock tree"): offset 50 ps planned at SS; routed, 59.1 ps at SS and 35.9 ps at
        FF; hold repair with delay cells left 2,205 buffers at macro inputs (4,961 in all), against 6,532 without
        them. Skew over every sink 94.1 ps at SS routed, over the 80 ps limit (listed as open).
    * - 7
@@ -120,5 +120,5 @@ plusargs (``test=NAME``).
      - medium
      - Offset sized at FF with OCV and macro spread, converted to SS for the skew budget; slower flops as macro
        input registers for any remainder.
-     - Clock tree runs at SS and FF (runs/clock_tree.rst): the offset shrinks by about 17 ps from SS to FF;
+     - Clock tree runs at SS and FF (run record "Clock tree"): the offset shrinks by about 17 ps from SS to FF;
        ``scripts/signoff/clock_tree.tcl`` reports it at each corner and mode.
