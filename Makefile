@@ -200,6 +200,7 @@ ci:
 # checkout: the command first, then the project's own scripts. Every part
 # runs, and the target fails if any of them failed.
 ROUTED_DB := $(FLOW_DIR)/12_finish.odb
+UTILIZATION_TARGET := $(if $(filter bins,$(REV)),48,44)
 FINAL_SPEF := $(FINAL_DIR)/groyne.spef
 SCRIPTS_DIR := $(BUILD)/scripts
 
@@ -220,7 +221,7 @@ signoff-scripts: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF)
 	    --spef-ss $(FINAL_SPEF) --spef-ff $(FINAL_SPEF) \
 	    --clock core_clk --max-latency 350 --max-skew 80 || status=1; \
 	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/signoff/utilization.tcl --design $(FLOW_DIR)/07_repair.odb \
-	    --halo 4.0 1.5 --freeze --target 44 --band 2 || status=1; \
+	    --halo 4.0 1.5 --freeze --target $(UTILIZATION_TARGET) --band 2 || status=1; \
 	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/signoff/vt_share.tcl --design $(ROUTED_DB) --max 32 || status=1; \
 	ROUTER=$(ROUTER) THREADS=$(THREADS) python3 scripts/signoff/scan_shift.py --design $(ROUTED_DB) \
 	    --liberty $(LIB_SS) --netlist $(FINAL_DIR)/groyne.v --top groyne \
