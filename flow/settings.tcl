@@ -41,12 +41,14 @@ set tap_distance 25
 # power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
 set strap_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 5.4}
 # M8 and M9 carry no signals, so they are as dense as M7. At twice this pitch
 # the lateral resistance of M8 and M7 between the M9 pins gave 5.2% of static
-# drop, against 3% allowed.
+# drop, against 3% allowed. M5 at half the pitch of M6 halves the run of the
+# M1 and M2 rails to a via stack; at 10.8 um the rows above the edge-sign
+# macros still dropped 3.5%.
 set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 10.8}
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 10.8}
 
