@@ -28,6 +28,8 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 11    base      A       876   50,529  sign-off      -107.7    -2.69     +3.4       0         0     10,743    46.6%
 12    base      A       876   --      GDS           +11.5     0         +4.8       0         0     10,810    46.9%
 13    base      A       884   52,060  GDS           +11.6     0         +5.6       0         0     10,844    44.1%
+14    base      A       884   52,038  sign-off      +15.5     0         +4.6       0         0     10,844    44.1%
+15    bins      A       884   54,801  GDS           +63.1     0         +0.7       0         0     11,463    46.6%
 ====  ========  ======  ====  ======  ============  ========  ========  =========  ========  ====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
@@ -47,7 +49,7 @@ Records
   against real capacity, and the repairs on routed wires.
 * ``signoff_base.rst``: run 11, the first whole sign-off of the base, its misses and what followed; run 12 is
   the next RTL with the clock gates moved to their registers, and run 13 the frozen RTL in the outline of 884
-  rows.
+  rows. Runs 14 and 15 are the second whole sign-off of the base and the first layout of the bins drop.
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an

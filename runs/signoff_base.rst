@@ -51,3 +51,42 @@ router violations        0
 static IR drop           4.80% VDD, 4.71% VSS
 core_clk insertion       373.9 ps, skew 61.2 ps
 =======================  ================================
+
+Run 14
+======
+
+Run 14 is the second whole run, on the frozen RTL (52,038 cells after synthesis, 16,921 registers) in the
+outline of 884 rows, with the fixes above. The flow took 5 minutes and the command 55.
+
+::
+
+    SIGNOFF FAIL groyne-base (not signed off): 24 passed; failed: structure, slack, record; open: ir, electrical
+
+Structure, slack and record failed only on their pending rows, under which nothing failed any more::
+
+    fail pending/setup/func/SS: nothing fails under the pending row groyne-base:slack:setup/func/SS: remove the row
+
+Setup now meets at every corner (+15.5 ps at SS, +128.3 at TT, +186.5 at FF) and hold too (+4.6 ps at FF). Two
+checks still missed, both on the pending list of that run:
+
+* ``drop/VSS: 3.5086 % (at most 3), 22.1 mV at load_slew24708 (243.999, 172.26)`` (VDD 3.22%). Halving the
+  M8 and M9 pitch had taken the drop over most of the die from 15 to 30 mV down to 8 to 13 mV, but the rows
+  above the edge-sign macros, where few via stacks reach the rails, still read 20 to 22 mV.
+* ``slew/func/SS: 1 pins over; worst load_slew24014/A 0.3235 ns (at most 0.32)``.
+
+The drop was reproduced outside the sign-off command, with its own solver script and instance powers on the
+layout of run 14 (3.22% and 3.51%), and then on a layout with the M5 straps at 5.4 um instead of 10.8 um:
+2.03% on VDD and 1.99% on VSS. Setup at SS on that layout read +25.8 ps and hold at FF +5.2 ps, with no router
+marker. M5 is now at 5.4 um.
+
+The own scripts on run 14::
+
+    FAIL clock_tree: core_clk insertion 367.8 ps (limit 350.0), skew 60.3 ps (limit 80.0), worst of 4 scenes
+    PASS utilization: 44.07% (10844 um2 of standard cells in 24607 um2 of free core), band 42.0% to 46.0%
+    PASS vt_share: SLVT 7.61% of 77052 cells (5866), limit 32.0%
+    PASS scan_shift: 16 chains, 16921 flops, 256 or more bits through each, none wrong
+    PASS xcheck: 547 checks, none unknown, det_ready, grd_valid, apb_pready and apb_pslverr
+
+The ``bins`` revision went through the same flow to GDS once (run 15, 54,801 cells): setup +63.1 ps at SS,
+hold +0.7 ps at FF, no router marker, 46.6% of the free core, insertion delay 383.2 ps and skew 92.5 ps. No
+whole sign-off has been run on it.
