@@ -110,16 +110,6 @@ reason = "each reset is asserted asynchronously and reaches only the first stage
 # APB inputs that the port does not read (interface description, ports)
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_penable"]
-reason = "registers are words, so address bits 1 and 0 are ignored; PPROT is not used; the port starts a transfer in its setup phase on PSEL and ends it with PREADY, so PENABLE adds nothing"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]"]
-reason = "the base revision's register file takes one strobe (STROBES = 1), for the byte that holds its writable fields; the bins revision reads three"
-
-[[allow]]
-what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word-aligned; the interface ignores address bits 1 and 0"
 
