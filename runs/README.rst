@@ -24,12 +24,13 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 8     bins      A       876   51,372  global route  -211.9    -48.80    --         16,037    --    10,953    46.8%
 9     base      A       876   49,033  GDS           -116.2    -2.42     +1.2       0         0     10,262    44.5%
 10    base      A       876   49,033  GDS           -31.1     -0.43     +4.6       0         0     10,262    44.5%
-11    base      A       884   52,060  sign-off      met       0         met        0         0     10,844    44.1%
 11    base      A       876   50,529  sign-off      -107.7    -2.69     +3.4       0         0     10,743    46.6%
 12    base      A       876   --      GDS           +11.5     0         +4.8       0         0     10,810    46.9%
 13    base      A       884   52,060  GDS           +11.6     0         +5.6       0         0     10,844    44.1%
-14    base      A       884   52,038  sign-off      +15.5     0         +4.6       0         0     10,844    44.1%
-15    bins      A       884   54,801  GDS           +63.1     0         +0.7       0         0     11,463    46.6%
+14    base      A       884   52,060  sign-off      met       0         met        0         0     10,844    44.1%
+15    base      A       884   52,038  sign-off      +15.5     0         +4.6       0         0     10,844    44.1%
+16    bins      A       884   54,801  GDS           +63.1     0         +0.7       0         0     11,463    46.6%
+17    base      A       884   52,038  sign-off      +46.1     0         +1.7       0         0     10,797    43.9%
 ====  ========  ======  ====  ======  ============  ========  ========  =========  ========  ====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
@@ -38,18 +39,18 @@ placement repair, global route figures on the routed wires without further repai
 Records
 =======
 
-* ``signoff_base.rst``: run 11, the first whole sign-off run, on the frozen RTL and the fixed outline.
-
 * ``placement.rst``: runs 1 to 3, the first placements, timing repair at placement, the outline for 44%, and the
   RTL paths that miss the clock before repair.
 * ``floorplan_candidates.rst``: runs 4 to 7, the two assignments of stores to macro stacks, and why A is kept.
 * ``clock_tree.rst``: the trunk, the register tree and the early SRAM branch, sized by the hold at the macro
-  inputs at FF; the insertion delay and skew of runs 9 and 10.
+  inputs at FF; the clock gates moved to their registers; the insertion delay and skew of runs 9 to 17.
 * ``routing.rst``: runs 9 and 10, the gap between stacked macros that cleared the router's shorts, global route
   against real capacity, and the repairs on routed wires.
-* ``signoff_base.rst``: run 11, the first whole sign-off of the base, its misses and what followed; run 12 is
-  the next RTL with the clock gates moved to their registers, and run 13 the frozen RTL in the outline of 884
-  rows. Runs 14 and 15 are the second whole sign-off of the base and the first layout of the bins drop.
+* ``signoff_base.rst``: the whole sign-off runs 11, 14, 15 and 17, their misses and how they were closed; run 17
+  passes the command and misses only the insertion delay among the own scripts.
+
+Run 12 is the next RTL with the clock gates moved to their registers, run 13 the frozen RTL in the outline of
+884 rows, and run 16 the first layout of the bins drop in that outline.
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an

@@ -133,10 +133,11 @@ run                                         insertion    skew      among     SRA
 13, the same in the frozen outline          367.8        60.3      47.8      33.4        95.6
 13 with the double-width rule on every net  377.3        68.4      56.5      31.9        97.0
 13 with BUFx24 in the trunk                 443.1        141.2     105.7     57.3        204.4
+17, the signed-off layout                    368.5        76.0      52.5      40.1        97.1
 ==========================================  ===========  ========  ========  ==========  ===========
 
-At FF, run 13 reads 253.4 ps of insertion, 40.5 ps of skew and an SRAM offset of 18.2 ps. The skew now meets its
-80 ps. The insertion delay is still 18 ps over the 350 ps, after three kinds of attempt (the trunk and the tree
+At FF, run 13 reads 253.4 ps of insertion, 40.5 ps of skew and an SRAM offset of 18.2 ps, and run 17 256.1, 51.5
+and 22.7 ps. The skew now meets its 80 ps. The insertion delay is still 18 ps over the 350 ps, after three kinds of attempt (the trunk and the tree
 builder's settings, the gates moved to their registers, and wider wires or stronger buffers on the clock
 path); it stands in ``signoff/pending`` with this figure. In run 9 the trunk alone, from the corner to the middle of
 the die, took 148 ps of it.

@@ -1,92 +1,99 @@
-=======================================
-Run 11: first whole sign-off of base
-=======================================
+====================
+Sign-off of the base
+====================
 
-Run 11 is ``make signoff REV=base`` from a clean checkout of commit 19dc8a7: the frozen RTL, the outline fixed at
-884 rows, synthesis to GDS in about 10 minutes on 8 threads, then the sign-off command and the project's own
-scripts. The layout reached GDS with no overflow and no router violation.
+``make signoff REV=base`` builds the base revision from a clean checkout to GDS, runs the whole sign-off command
+on it (four tools at once) and then the project's own scripts in ``scripts/signoff``. With ``RECORD=1`` the
+command also writes its main figures to ``runs/signoff.csv``. Four whole runs were made, each in a fresh clone
+of the commit named.
 
-From the sign-off report::
+=====  =========  =======================================================  ==============================
+run    commit     layout                                                   verdict of the command
+=====  =========  =======================================================  ==============================
+11     a46d32a    RTL before freeze (50,529 cells), 876 rows               FAIL: structure, ir, slack,
+                                                                           electrical, record
+14     19dc8a7    frozen RTL (52,060 cells), 884 rows                      FAIL: structure, ir,
+                                                                           electrical, record
+15     93dce29    frozen RTL, M8 and M9 at 21.6 um, slew repair fixed      OPEN: ir, electrical (and
+                                                                           stale pending rows)
+17     573bf2b    the same, M5 at 5.4 um                                   PASS
+=====  =========  =======================================================  ==============================
 
-    PASS  slack        36 of 36 items passed
-    PASS  clocks       16 of 16 items passed
-    PASS  routing      5 of 5 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  rtl          7 of 7 items passed
-    PASS  gatesim      18 of 18 items passed
-    PASS  mutants      2 of 2 items passed
-    FAIL  structure    5 of 6 items passed
-            fail unread_input: 9 unread inputs not listed under [[allow]] ...: apb_paddr[0], apb_paddr[1], apb_penable, ...
-    FAIL  electrical   9 of 13 items passed
-            fail slew/func/SS: 31 pins over; worst load_slew23693/A 0.4057 ns (at most 0.32)
-    FAIL  ir           0 of 2 items passed
-            fail drop/VDD: 4.8038 % (at most 3), 30.3 mV at load_slew31641 (243.999, 171.99)
-            fail drop/VSS: 4.7124 % (at most 3), 29.7 mV at load_slew31641 (243.999, 172.26)
-
-Diagnosis and what follows:
-
-* ``structure``: the unread inputs are the APB address bits 1 and 0, PPROT, PENABLE (the slave starts a transfer
-  in the setup phase) and the byte strobes 1 to 3, which no writable field of ``base`` uses. They are allowed in
-  the configuration with these reasons.
-* ``electrical``: 31 buffer inputs on long nets between the macro columns are over the slew limit at SS. The
-  repair after routing fixes timing but not these slews. Open, in ``signoff/pending``.
-* ``ir``: the grid is fed over 8 VDD and 9 VSS pin shapes on M9, and the worst drop sits in the main channel at
-  x = 244 um, far from the feeds. More M9 supply pins, or denser M7 and M8 straps over the main channel, are the
-  next step. Open, in ``signoff/pending``.
-* ``drc`` passed, and so did goals. The run ended SIGNOFF FAIL on structure, ir, electrical and record (no
-  recorded figures yet).
-* The own scripts: ``clock_tree`` fails on insertion, 373.9 ps against 350 ps at SS in both modes, with the skew
-  over every sink at 61.2 ps, within its 80 ps; utilization 44.07%, SLVT 7.78%, the scan shift through all 16
-  chains and the four-state reset check pass. The insertion delay is open.
-
-=======================  ================================
-figure                   run 11
-=======================  ================================
-cells after synthesis    52,060 (16,921 registers)
-utilization              44.07%
-SLVT share (routed)      7.78%
-setup and hold           met in both modes at every corner
-router violations        0
-static IR drop           4.80% VDD, 4.71% VSS
-core_clk insertion       373.9 ps, skew 61.2 ps
-=======================  ================================
-
-Run 14
+Run 17
 ======
-
-Run 14 is the second whole run, on the frozen RTL (52,038 cells after synthesis, 16,921 registers) in the
-outline of 884 rows, with the fixes above. The flow took 5 minutes and the command 55.
 
 ::
 
-    SIGNOFF FAIL groyne-base (not signed off): 24 passed; failed: structure, slack, record; open: ir, electrical
+    SIGNOFF PASS groyne-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Structure, slack and record failed only on their pending rows, under which nothing failed any more::
+Every check of the command passed: bench, coverage, mutants, gate simulation, equivalence, the RTL comparison,
+structure, crossings, placement, macros, grid, routing, power, static drop, DRC, LVS, corners, parasitics,
+slack, clocks, electrical, constraints, exceptions and goals. The own scripts::
 
-    fail pending/setup/func/SS: nothing fails under the pending row groyne-base:slack:setup/func/SS: remove the row
-
-Setup now meets at every corner (+15.5 ps at SS, +128.3 at TT, +186.5 at FF) and hold too (+4.6 ps at FF). Two
-checks still missed, both on the pending list of that run:
-
-* ``drop/VSS: 3.5086 % (at most 3), 22.1 mV at load_slew24708 (243.999, 172.26)`` (VDD 3.22%). Halving the
-  M8 and M9 pitch had taken the drop over most of the die from 15 to 30 mV down to 8 to 13 mV, but the rows
-  above the edge-sign macros, where few via stacks reach the rails, still read 20 to 22 mV.
-* ``slew/func/SS: 1 pins over; worst load_slew24014/A 0.3235 ns (at most 0.32)``.
-
-The drop was reproduced outside the sign-off command, with its own solver script and instance powers on the
-layout of run 14 (3.22% and 3.51%), and then on a layout with the M5 straps at 5.4 um instead of 10.8 um:
-2.03% on VDD and 1.99% on VSS. Setup at SS on that layout read +25.8 ps and hold at FF +5.2 ps, with no router
-marker. M5 is now at 5.4 um.
-
-The own scripts on run 14::
-
-    FAIL clock_tree: core_clk insertion 367.8 ps (limit 350.0), skew 60.3 ps (limit 80.0), worst of 4 scenes
-    PASS utilization: 44.07% (10844 um2 of standard cells in 24607 um2 of free core), band 42.0% to 46.0%
-    PASS vt_share: SLVT 7.61% of 77052 cells (5866), limit 32.0%
+    FAIL clock_tree: core_clk insertion 368.5 ps (limit 350.0), skew 76.0 ps (limit 80.0), worst of 4 scenes
+    PASS utilization: 43.88% (10797 um2 of standard cells in 24607 um2 of free core), band 42.0% to 46.0%
+    PASS vt_share: SLVT 4.89% of 73094 cells (3577), limit 32.0%
     PASS scan_shift: 16 chains, 16921 flops, 256 or more bits through each, none wrong
     PASS xcheck: 547 checks, none unknown, det_ready, grd_valid, apb_pready and apb_pslverr
 
-The ``bins`` revision went through the same flow to GDS once (run 15, 54,801 cells): setup +63.1 ps at SS,
-hold +0.7 ps at FF, no router marker, 46.6% of the free core, insertion delay 383.2 ps and skew 92.5 ps. No
-whole sign-off has been run on it.
+So the base is not signed off: the insertion delay of ``core_clk`` stays 18.5 ps over its limit, and stands in
+``signoff/pending`` with the attempts of ``clock_tree.rst``.
+
+==================================  ===================================================================
+figure                              run 17
+==================================  ===================================================================
+setup slack, func                   +46.1 ps at SS, +200.5 ps at TT, +238.7 ps at FF
+hold slack, func                    +15.6 ps at SS, +8.6 ps at TT, +1.7 ps at FF
+setup slack, scan_shift             +5.07 ns at SS
+clock tree at SS                    insertion 368.5 ps, skew 76.0 ps (52.5 among registers), SRAMs 40.1 ps
+                                    early; at FF 256.1, 51.5 and 22.7 ps
+static drop                         2.38% (15.0 mV), fed over 16 and 17 M9 pin shapes
+power on the workload at SS         123.2 mW, of which 93.1 mW in the macros (estimate: typical views)
+cells                               52,038 after synthesis, 73,094 placed (taps, fill and decaps aside),
+                                    12,149 um2
+wire and vias                       1.53 m, 997,977 vias; no router or DRC marker
+hold cells behind the tree          5,104, of which 2,267 in front of macro inputs
+==================================  ===================================================================
+
+The flow took about five minutes from synthesis to GDS on 8 threads (detailed route 101 s, the repair on
+extracted wires about 30 s), the command 54 minutes and the own scripts 3.
+
+How the misses were closed
+==========================
+
+* Unread inputs (runs 11 and 14). The port reads neither PENABLE nor PPROT nor address bits 1 and 0, and the
+  base register file takes one byte strobe. Each is listed under ``[[allow]]`` with its reason.
+* Setup at SS (run 11, -107.7 ps on 99 endpoints from the scheduler into the posterior write registers). The
+  RTL was shortened before freeze; runs 14 to 17 meet setup at every corner.
+* Slew (run 11: 52 pins at SS, worst 439 ps at the scan enable of clock gate copies; run 14: 31 pins). Repair
+  behind the tree ran under the functional case analysis, which holds ``scan_en`` constant, so its tree was not
+  buffered again for the copies. Slew is now repaired behind the tree and on global routes with the scan
+  controls freed, as at placement, with a 20% margin. Run 15 had one pin left at 323.5 ps, run 17 none.
+* Static drop (run 11: 5.17%; run 14: 4.80%). The M9 pins feed the grid along their whole length, so the drop
+  is lateral. At 196 mA, M8 straps 43.2 um apart gave about 12 mV by hand and M7 between them about 9 mV. M8
+  and M9 carry no signals, so both went to 21.6 um (run 15: 3.22% on VDD, 3.51% on VSS, worst over the rows
+  above the edge-sign macros). The solver script of run 15, rerun outside the command with the same instance
+  powers, reproduced 3.22% and 3.51%, and read 2.03% and 1.99% with the M5 straps at 5.4 um instead of 10.8.
+  Run 17 reads 2.38%.
+* Record. Run 17 wrote ``runs/signoff.csv``.
+
+Run 11 in detail
+================
+
+The first run, before RTL freeze, failed five checks::
+
+    fail unread_input: 9 unread inputs not listed under [[allow]] what = "unread_input": apb_paddr[0], ...
+    fail setup/func/SS: -0.10767 ns (at least 0), u_dec.u_sched.u3_shift[37]$_DFF_P_/QN to
+        u_dec.u_post.word_inverted[12]$_DFF_P_/D; 99 of 39202 endpoints miss, by 2.686 ns in all
+    fail slew/func/SS: 52 pins over; worst clone_9_u_regs_u_staging_gate_u_icg/SE 0.4387 ns (at most 0.32)
+    fail drop/VDD: 5.1717 % (at most 3), 32.6 mV at clkbuf_leaf_12_sram_clock_root_net (199.692, 86.13)
+    error run: runs/signoff.csv has no row for groyne-base
+
+and its own scripts read an insertion delay of 388.9 ps, a skew of 94.6 ps and 46.63% utilization in the old
+outline of 876 rows. Run 14, on the frozen RTL in 884 rows, passed slack at every corner and read 373.9 ps of
+insertion and 61.2 ps of skew. Run 15 failed only the drop and one slew pin, and its pending rows for setup,
+structure and record, under which nothing failed any more.
+
+What was not run: a whole sign-off of the ``bins`` revision. Its layout reached GDS once (run 16, 54,801 cells):
+setup +63.1 ps at SS, hold +0.7 ps at FF, no router marker, insertion 383.2 ps and skew 92.5 ps, on the grid
+before M5 was doubled.
