@@ -22,17 +22,17 @@ The first trees were built on one placement of the base netlist, in the outline 
 measured on estimated wires at SS with derates (late arrival at every register clock pin). The figures led to
 the settings above.
 
-==============================================================  =========  ==========  =============
-tree                                                            clock      registers   macro pins
-                                                                buffers    (ps)        (ps)
-==============================================================  =========  ==========  =============
-LVT BUFx4f to BUFx12f, leaves of 24                              1,746      406 to 432  399 to 431
-SLVT BUFx4f to BUFx12f, copies of clock gates                    1,226      352 to 374  352 to 370
-the same, sink slew 45 ps                                          ..       324 to 352  ..
-the same, sink slew 25 ps                                          ..       392 to 418  ..
-trunk of three buffers, no rule on its wires                       833      333 to 361  340 to 359
-trunk on double-width M6 and M7                                    ..       295 to 336  302 to 328
-==============================================================  =========  ==========  =============
+==============================================  =========  ==========  ==========
+tree                                            clock      registers   macro pins
+                                                buffers    (ps)        (ps)
+==============================================  =========  ==========  ==========
+LVT BUFx4f to BUFx12f, leaves of 24             1,746      406 to 432  399 to 431
+SLVT BUFx4f to BUFx12f, copies of clock gates   1,226      352 to 374  352 to 370
+the same, sink slew 45 ps                       ..         324 to 352  ..
+the same, sink slew 25 ps                       ..         392 to 418  ..
+trunk of three buffers, no rule on its wires    833        333 to 361  340 to 359
+trunk on double-width M6 and M7                 ..         295 to 336  302 to 328
+==============================================  =========  ==========  ==========
 
 The deep part of the first tree lay behind the 236 clock gates, each feeding up to a few hundred registers
 through three to five more levels. With copies of the gates at the leaves (``-clone_clock_gates``, 440 to 750
