@@ -98,21 +98,21 @@ The placement estimate hides the spread that the routed wires add, so the next t
 route of the tree alone (the stage's database, routed globally with real capacity and timed at SS), which read
 414 ps where run 10 routed read 394.5. On the netlist of run 11:
 
-=======================================================  =============  =============  ==========
-tree                                                      latest         skew over      SRAM
-                                                          register (ps)  every sink     offset (ps)
-=======================================================  =============  =============  ==========
-as in run 10                                              432.9          128.4          62.3
-double-width rule on every level but the leaves           420.8          120.7          54.4
-the same, sink slew 35 ps                                 421.7          111.6          50.3
-the same, sink slew 55 ps                                 433.7          138.4          71.7
-each clock gate moved to the middle of its registers      390.2          102.3          54.5
-the same, the tree builder's own copies left out          499.0          200.2          46.1
-the same, copies of our own per 50 um tile                397.6          107.1          51.8
-moved gates, leaf clusters of at most 25 um               411.0          119.4          63.4
-moved gates, gates in SLVT after the tree                 397.3          108.4          54.6
-moved gates, SRAM offset aimed at 35 ps                   387.1          83.0           41.0
-=======================================================  =============  =============  ==========
+====================================================  =============  ==========  ===========
+tree                                                  latest         skew over   SRAM
+                                                      register (ps)  every sink  offset (ps)
+====================================================  =============  ==========  ===========
+as in run 10                                          432.9          128.4       62.3
+double-width rule on every level but the leaves       420.8          120.7       54.4
+the same, sink slew 35 ps                             421.7          111.6       50.3
+the same, sink slew 55 ps                             433.7          138.4       71.7
+each clock gate moved to the middle of its registers  390.2          102.3       54.5
+the same, the tree builder's own copies left out      499.0          200.2       46.1
+the same, copies of our own per 50 um tile            397.6          107.1       51.8
+moved gates, leaf clusters of at most 25 um           411.0          119.4       63.4
+moved gates, gates in SLVT after the tree             397.3          108.4       54.6
+moved gates, SRAM offset aimed at 35 ps               387.1          83.0        41.0
+====================================================  =============  ==========  ===========
 
 The latest registers of the first tree hung on copies of a clock gate that stood in the main channel, 77 to
 120 um from their leaf buffers, because the placer had put the original gate beside its enable logic. Moved to
@@ -123,24 +123,24 @@ buffers in front of macro inputs rose from 1,680 to about 2,800.
 
 Routed, on one corner a session (``scripts/signoff/clock_tree.tcl``):
 
-==========================================  ===========  ========  ========  ==========  ===========
-run                                         insertion    skew      among     SRAM        clock slew
-                                            at SS (ps)   (ps)      registers offset (ps) (ps)
-==========================================  ===========  ========  ========  ==========  ===========
-10, tree of run 10                          394.5        94.1      50.7      59.1        104.2
-11, the same on the next RTL                388.9        94.6      ..        ..          ..
-12, gates moved, offset 35 ps               378.8        69.3      52.4      35.2        112.5
-13, the same in the frozen outline          367.8        60.3      47.8      33.4        95.6
-13 with the double-width rule on every net  377.3        68.4      56.5      31.9        97.0
-13 with BUFx24 in the trunk                 443.1        141.2     105.7     57.3        204.4
-17, the signed-off layout                    368.5        76.0      52.5      40.1        97.1
-==========================================  ===========  ========  ========  ==========  ===========
+==========================================  ==========  =====  ==============  ===========  ==========
+run                                         insertion   skew   skew among      SRAM         clock slew
+                                            at SS (ps)  (ps)   registers (ps)  offset (ps)  (ps)
+==========================================  ==========  =====  ==============  ===========  ==========
+10, tree of run 10                          394.5       94.1   50.7            59.1         104.2
+11, the same on the next RTL                388.9       94.6   ..              ..           ..
+12, gates moved, offset 35 ps               378.8       69.3   52.4            35.2         112.5
+13, the same in the frozen outline          367.8       60.3   47.8            33.4         95.6
+13 with the double-width rule on every net  377.3       68.4   56.5            31.9         97.0
+13 with BUFx24 in the trunk                 443.1       141.2  105.7           57.3         204.4
+17, the signed-off layout                   368.5       76.0   52.5            40.1         97.1
+==========================================  ==========  =====  ==============  ===========  ==========
 
-At FF, run 13 reads 253.4 ps of insertion, 40.5 ps of skew and an SRAM offset of 18.2 ps, and run 17 256.1, 51.5
-and 22.7 ps. The skew now meets its 80 ps. The insertion delay is still 18 ps over the 350 ps, after three kinds of attempt (the trunk and the tree
-builder's settings, the gates moved to their registers, and wider wires or stronger buffers on the clock
-path); it stands in ``signoff/pending`` with this figure. In run 9 the trunk alone, from the corner to the middle of
-the die, took 148 ps of it.
+At FF, run 13 reads 253.4 ps of insertion, 40.5 ps of skew and an SRAM offset of 18.2 ps, and run 17 256.1,
+51.5 and 22.7 ps. The skew now meets its 80 ps. The insertion delay is still 18 ps over the 350 ps, after three
+kinds of attempt (the trunk and the tree builder's settings, the gates moved to their registers, and wider wires
+or stronger buffers on the clock path); it stands in ``signoff/pending`` with the figure of run 17. In run 9 the
+trunk alone, from the corner to the middle of the die, took 148 ps of it.
 
 What was not tried: a tree built on global-route estimates, a fourth trunk buffer, and moving the SRAM branch's
 tap after routing.
