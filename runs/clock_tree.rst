@@ -142,5 +142,14 @@ kinds of attempt (the trunk and the tree builder's settings, the gates moved to 
 or stronger buffers on the clock path); it stands in ``signoff/pending`` with the figure of run 17. In run 9 the
 trunk alone, from the corner to the middle of the die, took 148 ps of it.
 
+Grade outputs
+=============
+
+The grade output registers are not clocked early. The constraints set every port budget against the mean clock
+arrival at the registers (a reference pin picked at that mean once the tree is built), so the insertion delay
+no longer comes out of the 490 ps, and sign-off holds the registers on port paths within 30 ps of that mean. On
+run 17 at SS the worst ``grd_*`` output meets its budget by 126.6 ps and ``det_ready`` by 274.9 ps, with the
+registers on the ordinary tree.
+
 What was not tried: a tree built on global-route estimates, a fourth trunk buffer, and moving the SRAM branch's
 tap after routing.
