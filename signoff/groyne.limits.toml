@@ -59,3 +59,9 @@ max = 4608
 figure = "iteration_edges"
 value = "bench_iteration_cycles * bench_rows_per_cycle"
 max = 110592
+
+# outline fixed at RTL freeze: 3:2 die of 364.50 x 243.00 um, 44% with the base netlist
+[[goal]]
+figure = "die_area_um2"
+min = 88573.0
+max = 88574.0
