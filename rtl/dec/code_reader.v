@@ -73,7 +73,9 @@ module code_reader (
     reg [2:0]  count;
     reg [20:0] queue [0:DEPTH - 1];
 
-    wire [5:0] degree = layer_degree[6 * layer +: 6];
+    // Layers 21 to 31 read a degree of zero rather than bits past the table.
+    wire [191:0] degree_table = {66'd0, layer_degree};
+    wire [5:0]   degree = degree_table[6 * layer +: 6];
     wire       last_edge = ({1'b0, edge_index} == degree - 6'd1);
     wire       last_group = once | (group == 2'd2);
     wire       last_layer = (layer == 5'd20);

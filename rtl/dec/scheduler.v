@@ -408,7 +408,9 @@ module scheduler (
     reg       u0_last_group;
     reg       u0_own;
 
-    wire [5:0] p2_degree = layer_degree[6 * p2_layer +: 6];
+    // Layers 21 to 31 read a degree of zero rather than bits past the table.
+    wire [191:0] degree_table = {66'd0, layer_degree};
+    wire [5:0]   p2_degree = degree_table[6 * p2_layer +: 6];
     wire       group_ready = t4_valid & t4_last;
     wire       ready_now = (ready_count != 2'd0) | group_ready;
     wire       start = decoding & ~stop_copy_sched & ready_now & (p2_remaining == 5'd0);
