@@ -110,6 +110,18 @@ proc measure_scene {options corner mode} {
         error "mode $mode has no clock $clock"
     }
 
+    # Insertion delay counts from the block's clock pin. The mode's driving cell
+    # on the clock port puts a delay ahead of that pin, which is taken off.
+    set sources [get_property [get_clocks $clock] sources]
+    if {[llength $sources] != 1 || [llength [get_ports -quiet [get_full_name [lindex $sources 0]]]] != 1} {
+        error "$clock must have one port as its source"
+    }
+    set port_arrival [get_property [lindex $sources 0] arrival_max_rise]
+    if {![string is double -strict $port_arrival]} {
+        error "the port of $clock has no arrival"
+    }
+    set port_arrival [expr {$port_arrival * $to_ps}]
+
     lassign [clock_network $clock] pins sinks
     set registers {}
     set macros {}
@@ -120,7 +132,7 @@ proc measure_scene {options corner mode} {
         if {![string is double -strict $arrival]} {
             error "[get_full_name $sink] has no arrival of $clock"
         }
-        set latency [expr {$arrival * $to_ps}]
+        set latency [expr {$arrival * $to_ps - $port_arrival}]
         set inst [$block findInst [get_full_name [get_cells -of_objects $sink]]]
         if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
             lappend macros $latency
@@ -189,8 +201,8 @@ proc measure_scene {options corner mode} {
         }
     }
     set limit_text [expr {[dict size $limits] ? [join [lmap {name value} $limits {format %s=%.1f $name [expr {$value * $to_ps}]}] ,] : "none"}]
-    puts [format "SCENE corner=%s mode=%s sinks=%d macros=%d latency_max=%.2f latency_min=%.2f skew=%.2f register_skew=%.2f register_mean=%.2f macro_min=%.2f macro_max=%.2f macro_mean=%.2f sram_offset=%.2f slew_pins=%d slew_max=%.2f slew_pin=%s slew_limits=%s slew_over=%d" \
-        $corner $mode [llength $sinks] [llength $macros] $high $low $skew $register_skew $register_mean \
+    puts [format "SCENE corner=%s mode=%s port_arrival=%.2f sinks=%d macros=%d latency_max=%.2f latency_min=%.2f skew=%.2f register_skew=%.2f register_mean=%.2f macro_min=%.2f macro_max=%.2f macro_mean=%.2f sram_offset=%.2f slew_pins=%d slew_max=%.2f slew_pin=%s slew_limits=%s slew_over=%d" \
+        $corner $mode $port_arrival [llength $sinks] [llength $macros] $high $low $skew $register_skew $register_mean \
         $macro_low $macro_high $macro_mean $offset $slew_pins {*}$worst $limit_text $over]
 }
 
@@ -238,14 +250,15 @@ guarded $check {
                 }
                 dict set figures $key $value
             }
-            foreach key {sinks macros latency_max latency_min skew register_skew sram_offset macro_min macro_max slew_max slew_over} {
+            foreach key {port_arrival sinks macros latency_max latency_min skew register_skew sram_offset macro_min macro_max slew_max slew_over} {
                 if {![dict exists $figures $key] || ![string is double -strict [dict get $figures $key]]} {
                     verdict $check 0 "no figure $key for $corner $mode"
                 }
             }
             dict set results "$corner $mode" $figures
             if {[dict get $figures latency_max] > $max_latency} {
-                lappend failures [format "%s %s insertion %.1f ps" $corner $mode [dict get $figures latency_max]]
+                lappend failures [format "%s %s insertion %.1f ps past %.1f ps at the port" $corner $mode \
+                    [dict get $figures latency_max] [dict get $figures port_arrival]]
             }
             if {[dict get $figures skew] > $max_skew} {
                 lappend failures [format "%s %s skew %.1f ps" $corner $mode [dict get $figures skew]]
@@ -258,13 +271,13 @@ guarded $check {
 
     # summary
     puts ""
-    puts [format "%-18s %6s %6s %9s %9s %7s %10s %11s %15s %9s %s" scene sinks macros "min ps" "max ps" \
+    puts [format "%-18s %7s %6s %6s %9s %9s %7s %10s %11s %15s %9s %s" scene "port ps" sinks macros "min ps" "max ps" \
         "skew" "reg. skew" "SRAM early" "SRAM ps" "slew ps" "slew limits"]
     set worst_latency 0
     set worst_skew 0
     dict for {scene figures} $results {
         dict with figures {
-            puts [format "%-18s %6d %6d %9.1f %9.1f %7.1f %10.1f %11.1f %7.1f-%-7.1f %9.1f %s" $scene $sinks $macros \
+            puts [format "%-18s %7.1f %6d %6d %9.1f %9.1f %7.1f %10.1f %11.1f %7.1f-%-7.1f %9.1f %s" $scene $port_arrival $sinks $macros \
                 $latency_min $latency_max $skew $register_skew $sram_offset $macro_min $macro_max $slew_max $slew_limits]
             set worst_latency [expr {max($worst_latency, $latency_max)}]
             set worst_skew [expr {max($worst_skew, $skew)}]

@@ -47,6 +47,10 @@ expect clock_tree "skew 189.*over the slew limit" \
     scripts/signoff/clock_tree.tcl $block --liberty-ss $lib_ss --liberty-ff $lib_ff \
     --sdc-func $cases/layout/small_block.sdc --rc "$platform/setRC.tcl" \
     --clock core_clk --max-latency 350 --max-skew 80
+expect clock_tree_internal "one port as its source" \
+    scripts/signoff/clock_tree.tcl $block --liberty-ss $lib_ss --liberty-ff $lib_ff \
+    --sdc-func $cases/layout/internal_clock.sdc --rc "$platform/setRC.tcl" \
+    --clock core_clk --max-latency 350 --max-skew 80
 expect utilization "band 42.0% to 46.0%" \
     scripts/signoff/utilization.tcl $block --halo 4.0 1.5 --freeze --target 44 --band 2
 expect vt_share "SLVT 85.71%" \
