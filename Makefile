@@ -46,8 +46,9 @@ export FLOW_HOOKS CTS_ARGS ROUTE_ARGS
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 .PHONY: synth floorplan tapcell pdn scan-swap global-place scan-stitch place congestion image \
-        cts cts-repair global-route route finish final gds layout-image timing-reports signoff signoff-scripts \
-        check-floorplan check-floorplan-test check-modes equivalence early ci-flow candidates ci clean-flow FORCE
+        cts cts-repair global-route route eco eco-reports finish final gds layout-image timing-reports signoff signoff-scripts \
+        check-floorplan check-floorplan-test check-modes equivalence early ci-flow candidates ci clean-flow \
+        views update-views compare-layouts compare-layouts-test signoff-scripts-test cell-report release FORCE
 .DELETE_ON_ERROR:
 
 # Content hashes of each step's inputs. A hash file is rewritten only when its
@@ -69,7 +70,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # layout stages
 STAGES := 01_floorplan 02_tapcell 03_pdn 04_scan_swap 05_global_place 06_scan_stitch 07_repair \
-          08_cts 09_cts_repair 10_global_route 11_detailed_route 12_finish
+          08_cts 09_cts_repair 10_global_route 11_detailed_route 12_eco 13_finish
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
 
 $(FLOW_DIR)/01_floorplan.sha256: $(NETLIST) flow/stacks_$(FLOORPLAN).tcl
@@ -84,6 +85,8 @@ $(FLOW_DIR)/09_cts_repair.sha256: $(FLOW_DIR)/08_cts.odb
 $(FLOW_DIR)/10_global_route.sha256: $(FLOW_DIR)/09_cts_repair.odb flow/congestion_map.tcl
 $(FLOW_DIR)/11_detailed_route.sha256: $(FLOW_DIR)/10_global_route.odb $(FLOW_HOOKS)/routed_repair.tcl \
     $(FLOW_HOOKS)/finish_route.tcl $(FLOW_DIR)/route_args.txt
+$(FLOW_DIR)/12_eco.sha256: $(FLOW_DIR)/11_detailed_route.odb $(FLOW_HOOKS)/routed_repair.tcl \
+    $(FLOW_HOOKS)/finish_route.tcl
 
 # The tools' own options of a stage, rewritten only when they change.
 $(FLOW_DIR)/cts_args.txt: FORCE
@@ -95,7 +98,7 @@ $(FLOW_DIR)/route_args.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(ROUTE_ARGS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(FLOW_DIR)/12_finish.sha256: $(FLOW_DIR)/11_detailed_route.odb
+$(FLOW_DIR)/13_finish.sha256: $(FLOW_DIR)/12_eco.odb
 
 $(FLOW_DIR)/%.sha256: flow/%.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
@@ -103,12 +106,18 @@ $(FLOW_DIR)/%.sha256: flow/%.tcl $(FLOW_COMMON) FORCE
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha256
 	$(call run_stage,flow/$*.tcl,$(FLOW_DIR)/logs/$*.log)
 
+# The ECO starts from the timing of each corner in a session of its own.
+$(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.sha256
+	$(call corner_reports,11_detailed_route,$(FLOW_DIR)/11_detailed_route.spef,before_eco)
+	$(call run_stage,flow/12_eco.tcl,$(FLOW_DIR)/logs/12_eco.log)
+
 $(PLACED_DEF) $(FLOW_DIR)/07_repair.v: $(FLOW_DIR)/07_repair.odb
 
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/groyne.def
 FINAL_GDS := $(FINAL_DIR)/groyne.gds
-$(FINAL_DEF) $(FINAL_DIR)/groyne.v $(FINAL_DIR)/groyne.spef: $(FLOW_DIR)/12_finish.odb
+FINAL_SPEF := $(FINAL_DIR)/groyne.spef
+$(FINAL_DEF) $(FINAL_DIR)/groyne.v $(FINAL_DIR)/groyne.spef: $(FLOW_DIR)/13_finish.odb
 
 $(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
 	$(call stream_gds,$(FINAL_DEF),$@)
@@ -124,8 +133,60 @@ cts: $(FLOW_DIR)/08_cts.odb
 cts-repair: $(FLOW_DIR)/09_cts_repair.odb
 global-route: $(FLOW_DIR)/10_global_route.odb
 route: $(FLOW_DIR)/11_detailed_route.odb
-finish final: $(FLOW_DIR)/12_finish.odb
+eco: $(FLOW_DIR)/12_eco.odb
+finish final: $(FLOW_DIR)/13_finish.odb
 gds: $(FINAL_GDS)
+
+# hand-off views
+# LEF and Liberty are committed under views/REV; netlist, GDS and SPEF are
+# only built. The kit has one set of extraction rules, so the SPEF of both
+# corners is one extraction.
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_FILES := groyne.lef groyne_ss.lib groyne_ff.lib groyne_func.sdc groyne_scan_shift.sdc \
+              groyne.v groyne.gds groyne_ss.spef groyne_ff.spef
+COMMITTED_VIEWS := groyne.lef groyne_ss.lib groyne_ff.lib
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+	@ls -l $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+
+# Timing models come from the functional constraints without port drivers.
+$(VIEWS_DIR)/func_no_drivers.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/groyne.lef: $(FLOW_DIR)/13_finish.odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,flow/views.tcl,$(VIEWS_DIR)/lef.log,VIEW=lef VIEW_FILE=$@)
+
+$(VIEWS_DIR)/groyne_%.lib: $(FLOW_DIR)/13_finish.odb $(VIEWS_DIR)/func_no_drivers.sdc flow/views.tcl
+	$(call run_stage,flow/views.tcl,$(VIEWS_DIR)/liberty_$*.log,VIEW=liberty CORNER=$(shell echo $* | tr a-z A-Z) \
+	    VIEW_SDC=$(VIEWS_DIR)/func_no_drivers.sdc VIEW_FILE=$@)
+
+$(VIEWS_DIR)/groyne_func.sdc: $(FLOW_DIR)/13_finish.odb $(SDC_FUNC) flow/views.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,flow/views.tcl,$(VIEWS_DIR)/sdc_func.log,VIEW=sdc VIEW_SDC=$(SDC_FUNC) VIEW_FILE=$@)
+
+$(VIEWS_DIR)/groyne_scan_shift.sdc: $(FLOW_DIR)/13_finish.odb $(SDC_SHIFT) flow/views.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,flow/views.tcl,$(VIEWS_DIR)/sdc_scan_shift.log,VIEW=sdc VIEW_SDC=$(SDC_SHIFT) VIEW_FILE=$@)
+
+$(VIEWS_DIR)/groyne.v: $(FINAL_DIR)/groyne.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/groyne.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/groyne_ss.spef $(VIEWS_DIR)/groyne_ff.spef: $(FINAL_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The committed LEF and Liberty of $(REV), which sign-off compares with the
+# ones just built.
+update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+	@mkdir -p views/$(REV)
+	cp $^ views/$(REV)/
 
 # congestion probe of the placement, before the clock tree
 congestion: $(FLOW_DIR)/07_repair.odb
@@ -144,12 +205,12 @@ $(FLOW_DIR)/routed.png: $(FINAL_DEF) flow/image.tcl
 	$(call draw,$(FINAL_DEF),$@,1)
 
 # timing of the routed design, one corner and mode a session
-timing-reports: $(FLOW_DIR)/12_finish.odb
-	@for corner in SS FF; do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
-	    CORNER=$$corner MODE_SDC=$$sdc $(ROUTER) -threads $(THREADS) -exit flow/corner_report.tcl \
-	        > $(FLOW_DIR)/logs/corner_$${corner}_$$(basename $$sdc .sdc).log 2>&1 \
-	        || { tail -5 $(FLOW_DIR)/logs/corner_$${corner}_$$(basename $$sdc .sdc).log; exit 1; }; done; done
-	@grep -H "worst slack\|tns" $(FLOW_DIR)/reports/timing_*.txt
+timing-reports: $(FLOW_DIR)/13_finish.odb
+	$(call corner_reports,13_finish,$(FINAL_DIR)/groyne.spef,final)
+
+# The same on the routed database ahead of the ECO.
+eco-reports: $(FLOW_DIR)/11_detailed_route.odb
+	$(call corner_reports,11_detailed_route,$(FLOW_DIR)/11_detailed_route.spef,before_eco)
 
 # checks
 check-floorplan: $(FLOW_DIR)/07_repair.odb
@@ -199,16 +260,19 @@ ci:
 # The whole sign-off of one revision, on a layout built to GDS from this
 # checkout: the command first, then the project's own scripts. Every part
 # runs, and the target fails if any of them failed.
-ROUTED_DB := $(FLOW_DIR)/12_finish.odb
+ROUTED_DB := $(FLOW_DIR)/13_finish.odb
 UTILIZATION_TARGET := $(if $(filter bins,$(REV)),48,44)
-FINAL_SPEF := $(FINAL_DIR)/groyne.spef
 SCRIPTS_DIR := $(BUILD)/scripts
 
-signoff: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF)
+signoff: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@rm -f $(FLOW_DIR)/signoff.failed
 	-$(run_signoff) || echo "sign-off command" >> $(FLOW_DIR)/signoff.failed
 	-$(MAKE) signoff-scripts || echo "own scripts" >> $(FLOW_DIR)/signoff.failed
 	@if [ -s $(FLOW_DIR)/signoff.failed ]; then echo "failed:"; cat $(FLOW_DIR)/signoff.failed; exit 1; fi
+
+# The release bars, on the layout that make signoff judged.
+release: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+	$(run_release)
 
 # The SS and FF sessions read the same parasitics, because the kit has one
 # set of extraction rules.
@@ -230,7 +294,38 @@ signoff-scripts: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF)
 	SIM="$(XCHECK_SIM)" python3 scripts/signoff/xcheck.py --netlist $(FINAL_DIR)/groyne.v \
 	    --cells $(PLATFORM_DIR)/verilog/stdcell --models tb/models/fakeram*.v \
 	    --work $(SCRIPTS_DIR)/xcheck-$(REV) || status=1; \
+	$(if $(filter bins,$(REV)),python3 scripts/compare_layouts.py --reference $(BUILD)/flow-base/final/groyne.def \
+	    --other $(FINAL_DEF) || status=1;) \
 	exit $$status
+
+# Timing of a routed stage at SS and FF and in each mode, one session each:
+# $(call corner_reports,stage,spef,name)
+define corner_reports
+	@mkdir -p $(FLOW_DIR)/logs
+	@for corner in SS FF; do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	    name=$(3)_$$(echo $$corner | tr A-Z a-z)_$$(basename $$sdc .sdc | sed 's/^groyne_//'); \
+	    REPORT_STAGE=$(1) REPORT_SPEF=$(2) REPORT_NAME=$$name CORNER=$$corner MODE_SDC=$$sdc \
+	        $(ROUTER) -threads $(THREADS) -exit flow/corner_report.tcl > $(FLOW_DIR)/logs/timing_$$name.log 2>&1 \
+	        || { tail -5 $(FLOW_DIR)/logs/timing_$$name.log; exit 1; }; done; done
+	@grep -H "^worst slack\|^tns" $(FLOW_DIR)/reports/timing_$(3)_*.txt
+endef
+
+# One outline, pin placement and macro placement for both revisions.
+compare-layouts:
+	python3 scripts/compare_layouts.py --reference $(BUILD)/flow-base/final/groyne.def \
+	    --other $(BUILD)/flow-bins/final/groyne.def
+
+compare-layouts-test:
+	PLACED_DEF=$(BUILD)/flow-base/07_repair.def sh scripts/compare_layouts_selftest.sh
+
+# cells of the routed design by unit and kind
+cell-report: $(FLOW_DIR)/13_finish.odb flow/cell_report.tcl
+	$(call run_stage,flow/cell_report.tcl,$(FLOW_DIR)/logs/cell_report.log,REPORT_STAGE=13_finish)
+	@sed -n '/^unit /,$$p' $(FLOW_DIR)/logs/cell_report.log | tee $(FLOW_DIR)/reports/cell_report.txt
+
+# Each own sign-off script must fail on its bad input.
+signoff-scripts-test:
+	ROUTER=$(ROUTER) SIM="$(XCHECK_SIM)" THREADS=$(THREADS) sh scripts/signoff/selftest.sh
 
 clean-flow:
 	rm -rf $(BUILD)/flow-*

@@ -1,4 +1,4 @@
-# Detailed route on M2 to M7, with pins reached on M1, and repair on the routed wires.
+# Detailed route on M2 to M7, with pins reached on M1, and the first repair on the routed wires.
 
 set clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
@@ -11,7 +11,18 @@ global_route -allow_congestion
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -droute_end_iter $route_iterations -output_drc [file join $flow_dir reports route_drc.rpt] \
     {*}$env(ROUTE_ARGS)
+
+# The first repair on the routed wires runs here, on the global route that
+# guided them. In a session of its own the same repair found the routes of
+# the long shifter nets already full and stayed at -281 ps.
 run_hook routed_repair
 run_hook finish_route
-
 save_stage 11_detailed_route
+
+# Parasitics for the timing of each corner ahead of the ECO. The extraction
+# reaches the timer only through the SPEF.
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file join $flow_dir 11_detailed_route.spef]
+read_spef [file join $flow_dir 11_detailed_route.spef]
+report_to detailed_route_worst_slack.txt {report_worst_slack -max}
+report_to detailed_route_worst_hold.txt {report_worst_slack -min}

@@ -2,7 +2,7 @@
 
 set clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
-open_stage 11_detailed_route both
+open_stage 12_eco both
 
 report_to antennas.txt {check_antennas}
 report_to placement.txt {check_placement -verbose}
@@ -14,12 +14,14 @@ report_to final_flavours.txt {report_flavours}
 # The DEF is written ahead of extraction, which drops the router's patches.
 set final_dir [file join $flow_dir final]
 file mkdir $final_dir
-save_stage 12_finish
+save_stage 13_finish
 write_def [file join $final_dir groyne.def]
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $final_dir groyne.v]
 
+# The extraction reaches the timer only through the SPEF.
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file join $final_dir groyne.spef]
+read_spef [file join $final_dir groyne.spef]
 report_to final_worst_slack.txt {report_worst_slack -max}
 report_to final_tns.txt {report_tns}
 report_to final_worst_hold.txt {report_worst_slack -min}

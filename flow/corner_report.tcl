@@ -7,14 +7,13 @@ set corner $env(CORNER)
 foreach lib $env(LIB_$corner) {
     read_liberty $lib
 }
-read_db [file join $flow_dir 12_finish.odb]
+read_db [file join $flow_dir $env(REPORT_STAGE).odb]
 source $env(PLATFORM_DIR)/setRC.tcl
-read_spef [file join $flow_dir final groyne.spef]
+read_spef $env(REPORT_SPEF)
 read_constraints $env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
 set mode [file rootname [file tail $env(MODE_SDC)]]
-set name [string tolower $corner]_[string map {groyne_ ""} $mode]
 proc corner_reports {corner mode} {
     puts "corner $corner, mode $mode"
     report_worst_slack -max
@@ -27,4 +26,4 @@ proc corner_reports {corner mode} {
     report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
     report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 }
-report_to timing_$name.txt [list corner_reports $corner $mode]
+report_to timing_$env(REPORT_NAME).txt [list corner_reports $corner $mode]

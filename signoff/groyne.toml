@@ -12,6 +12,19 @@ synth = "build/flow-$variant/synth/groyne.v"
 def = "build/flow-$variant/final/groyne.def"
 gds = "build/flow-$variant/final/groyne.gds"
 
+# hand-off views of each revision, committed and rebuilt by make views
+[[rebuilt]]
+committed = "views/$variant/groyne.lef"
+built = "build/flow-$variant/views/groyne.lef"
+
+[[rebuilt]]
+committed = "views/$variant/groyne_ss.lib"
+built = "build/flow-$variant/views/groyne_ss.lib"
+
+[[rebuilt]]
+committed = "views/$variant/groyne_ff.lib"
+built = "build/flow-$variant/views/groyne_ff.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/groyne_func.sdc"]
