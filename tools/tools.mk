@@ -106,6 +106,11 @@ define run_signoff
 	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j 4 $(if $(RECORD),--record)
 endef
 
+# The release bars of $(REV): the whole sign-off again, with nothing left open.
+define run_release
+	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j 4 --release
+endef
+
 define run_signoff_ci
 	$(SIGNOFF) run signoff/groyne.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-base
 	$(SIGNOFF) run signoff/groyne.toml -D variant=bins --only design,bench,coverage,mutants --out build/signoff/ci-bins
