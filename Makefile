@@ -48,7 +48,7 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 .PHONY: synth floorplan tapcell pdn scan-swap global-place scan-stitch place congestion image \
         cts cts-repair global-route route eco eco-reports finish final gds layout-image timing-reports signoff signoff-scripts \
         check-floorplan check-floorplan-test check-modes equivalence early ci-flow candidates ci clean-flow \
-        views update-views compare-layouts compare-layouts-test signoff-scripts-test cell-report release FORCE
+        views update-views compare-layouts compare-layouts-test signoff-scripts-test cell-report release unit-image FORCE
 .DELETE_ON_ERROR:
 
 # Content hashes of each step's inputs. A hash file is rewritten only when its
@@ -203,6 +203,16 @@ layout-image: $(FLOW_DIR)/routed.png
 
 $(FLOW_DIR)/routed.png: $(FINAL_DEF) flow/image.tcl
 	$(call draw,$(FINAL_DEF),$@,1)
+
+# The README's picture: macros, the main units' registers, other cells and
+# pins of the routed layout, with a legend.
+unit-image: $(FLOW_DIR)/units.png
+
+$(FLOW_DIR)/units.png: $(FINAL_DEF) flow/unit_picture.py
+	python3 flow/unit_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+	    --out $(FLOW_DIR)/units.ppm --legend $(FLOW_DIR)/units.mvg
+	$(SCALER) $(FLOW_DIR)/units.ppm -resize 640x -background black -extent 640x484 -font DejaVu-Sans \
+	    -draw "$$(cat $(FLOW_DIR)/units.mvg)" -colors 64 $@
 
 # timing of the routed design, one corner and mode a session
 timing-reports: $(FLOW_DIR)/13_finish.odb
