@@ -54,9 +54,10 @@ plusargs (``test=NAME``).
      - Every fakeram input needs 50 ps of hold, which scan flops at FF miss by about 28 ps on 4,788 inputs.
      - high
      - SRAM clock pins on their own branch, early against their registers (see case 17).
-     - Clock tree runs (run record "Clock tree"): offset 50 ps planned at SS; routed, 59.1 ps at SS and 35.9 ps at
-       FF; hold repair with delay cells left 2,205 buffers at macro inputs (4,961 in all), against 6,532 without
-       them. Skew over every sink 94.1 ps at SS routed, over the 80 ps limit (listed as open).
+     - Clock tree runs (run record "Clock tree"): the branch aimed 35 ps early at SS; on the routed base of run 18,
+       36.6 ps at SS and 24.0 ps at FF, skew over every sink 72.4 ps at SS and 62.9 ps at FF (within 80 ps), hold
+       met at FF in sign-off. Hold repair with the kit's delay cells puts 11,523 hold cells into the base (2,549 of
+       them in front of macro inputs after the tree's repair); the specification's cell count tables them.
    * - 7
      - An APB write to the offset, limit or scaling in mid-sector changed the decode at a point set by the crossing's
        latency; code writes while "disabled" could meet the scheduler's reads.
@@ -118,7 +119,7 @@ plusargs (``test=NAME``).
    * - 17
      - The 35 ps early SRAM clock, a share of the skew limit at SS, shrinks at FF, where the hold miss is.
      - medium
-     - Offset sized at FF with OCV and macro spread, converted to SS for the skew budget; slower flops as macro
-       input registers for any remainder.
+     - Offset sized at FF with OCV and macro spread, converted to SS for the skew budget; hold repair with the
+       kit's delay cells for the remainder, since the kit has one speed of scan flop.
      - Clock tree runs at SS and FF (run record "Clock tree"): the offset shrinks by about 17 ps from SS to FF;
        ``scripts/signoff/clock_tree.tcl`` reports it at each corner and mode.

@@ -371,8 +371,8 @@ Floorplan and clocking
 
 The outline is a 3:2 rectangle, wider than tall, fixed at RTL freeze so that the base netlist's placed
 standard-cell area is 44% of the core less the macros and their keep-outs (4 um beside each macro, 1.5 um above
-and below). The RTL was frozen at the commit that carries this paragraph. Its base netlist has 52,060 cells after
-synthesis (16,921 registers) and places as 10,844 um2 of standard cells. A row is 0.27 um and every row is 7.5
+and below). The RTL was frozen at the commit that carries this paragraph. Its base netlist had 52,060 cells after
+synthesis (16,921 registers) and placed as 10,844 um2 of standard cells. A row is 0.27 um and every row is 7.5
 sites (0.405 um) wider than its height share, so ``R`` rows give a core of 0.405 R x 0.27 R um, exactly 3:2. With
 the macros and keep-outs taking about 60,850 um2, 44% needs about 24,650 um2 left free, which 884 rows give:
 
@@ -387,6 +387,12 @@ base utilization            44.07% (10,844 um2 of cells)
 ==========================  =====================================
 
 The ``bins`` revision places in the same outline, pins and macros.
+
+One change was made after the freeze. The code reader and the scheduler looked up a layer's degree with an index
+that can reach 31, past the 21 entries of ``layer_degree``, which left an unknown value in the reference of the
+equivalence check at those two places. Both now read a table padded with zeros to 32 entries. The function is
+unchanged, because the index never passes 20 while the value is used, but the base netlist shrank to 51,012 cells
+(16,921 registers) and places at 44.33% (10,908 um2) in the same outline.
 
 The macros total 51,800 um2, about two thirds of the core. The fakerams have their pins on one vertical edge on
 M4 and block M1 to M4 only, so they stand in columns, R0 or MY, mirrored in pairs so that two pin edges share a
@@ -418,18 +424,28 @@ Pins: detector stream on the west edge near the clock; grade stream on the west 
 ``pclk`` on its east half; ``core_clk`` and ``core_rst_n`` at the south-west corner; scan on the south edge. The
 grade stream is on the west half because its outputs have 490 ps, and the east half is 410 to 580 um of route
 from the clock pin: 888.8 - 490 - 25 = 373.8 ps from clock pin to port leaves no room for a 300 to 345 ps
-insertion delay plus OCV. The grade output registers stand at their pins and are clocked early.
+insertion delay plus OCV. The constraints count every port budget from the mean clock arrival at the registers
+once the tree is built (a reference pin at that mean), so the insertion delay no longer comes out of the 490 ps.
+The grade output registers are therefore on the ordinary tree and are not clocked early.
 
 Signals use M1 to M7. The grid has M1 and M2 rails, straps on M5 to M7, and the SoC's M8 and M9 mesh, whose M9
 straps are the block's supply pins. Static drop is at most 3% per rail at SS, with 1.5 mW per 256x256 macro and
 0.6 mW per other macro.
 
-``core_clk`` enters at the south-west corner and runs on a planned trunk on M6 and M7 to the middle of the main
-channel. Insertion delay is at most 350 ps and skew at most 80 ps over every core_clk sink, macros included. The
-SRAM clock pins hang on their own branch, early against their registers, because every fakeram input needs 50 ps
-of hold. The offset is sized at FF with OCV and the spread among the 22 macro clock pins, and converted to SS
-before it is taken from the 80 ps skew budget; a remaining hold shortfall is covered by slower flops as macro input
-registers rather than by hold buffers.
+``core_clk`` enters at the south-west corner and runs on a planned trunk of three buffers on M6 and M7 to the
+middle of the main channel, where the tree builder takes over. Insertion delay is at most 350 ps and skew at most
+80 ps over every core_clk sink, macros included. A sink's latency is the late arrival of the rising edge at its
+clock pin at SS with the 5% derates, less the arrival at the ``core_clk`` port, so that it counts from the block's
+clock pin. The port's own arrival is 0 ps, because the driving cell of the constraints sets only the slew at the
+pin, and that slew stays in the figure. Insertion delay is the largest latency, and skew the largest less the
+smallest.
+
+The SRAM clock pins hang on their own branch, early against their registers, because every fakeram input needs
+50 ps of hold. The early offset trades hold at the macro inputs against the skew limit: 57 ps at SS would clear
+the worst input at FF but leave no room in the 80 ps for the spread of the registers and of the routing. The
+branch is therefore aimed 35 ps before the registers' mean at SS, and hold repair at FF covers the rest with the
+kit's delay cells (HB1 to HB4) and buffers in front of the macro inputs. Slower flops are not an option, because
+the kit has one speed of scan flop.
 
 Sizes and margins
 =================
@@ -447,6 +463,43 @@ edge-sign positions             at most 3 x 21 x 32 = 2,016, in 2 x 2,048 words
 code entries                    at most 21 x 32 = 672, in 224 of 256 words
 record wait                     one record register; a stalled grade stream stops the next sector's copy
 ==============================  ========================================================================
+
+Cell count
+----------
+
+The plan expected about 46,000 placed cells. The base netlist has 51,012 cells after synthesis, and the routed
+base of run 18 has 73,806 standard cells without taps, fillers and decaps. The register count sets most of the
+difference in synthesis: the 64 row processors keep their check state, two messages and a pipeline of Q and sign
+per lane, and the posterior and Q paths are registered on both sides of the rotators, 16,921 flops in all. Layout
+then adds the clock tree, hold cells at FF (most of them in front of fakeram inputs, which need 50 ps of hold)
+and buffers for setup, slew and load. Synthesis cells of logic count for the unit whose nearest register they feed
+(``make cell-report``):
+
+======================  ======  =========  ======  =====  ======  ======  ======
+unit                    logic   registers  clock   clock  hold    repair  total
+                                           gates   tree   cells   cells
+======================  ======  =========  ======  =====  ======  ======  ======
+row processor array     13,370  4,720      64      556    2,832   3,510   25,052
+scheduler               3,635   2,260      64      147    955     480     7,541
+posterior store         3,654   2,093      7       130    1,100   1,372   8,356
+minima store            108     2,058      8       142    2,027   757     5,100
+read rotator            3,120   512        8       53     73      267     4,033
+write rotator           2,141   512        8       29     189     822     3,701
+Q store                 114     1,043      4       63     443     1,282   2,949
+code reader and store   948     338        1       53     209     153     1,702
+edge-sign store         179     221        5       24     288     46      763
+input buffer            2,574   839        2       57     2,275   839     6,586
+stream input            132     853        26      59     196     352     1,618
+grader and readout      2,127   955        14      78     392     482     4,048
+APB, registers, resets  765     517        36      71     314     245     1,948
+ports                   2       0          0       0      230     177     409
+total                   32,869  16,921     247     1,462  11,523  10,784  73,806
+======================  ======  =========  ======  =====  ======  ======  ======
+
+Rows per cycle stay at 64. The memory set of 22 fakerams fixes three posterior banks, which means three row
+groups of 64 lanes for a 192-row layer, and 48 rows would need four banks. The iteration then takes 1,728 cycles.
+The size over the plan's estimate is what these functions and the layout's repairs take, and nothing is padded
+or cut to reach a figure.
 
 Verification
 ============

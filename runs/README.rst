@@ -31,6 +31,8 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 15    base      A       884   52,038  sign-off      +15.5     0         +4.6       0         0     10,844    44.1%
 16    bins      A       884   54,801  GDS           +63.1     0         +0.7       0         0     11,463    46.6%
 17    base      A       884   52,038  sign-off      +46.1     0         +1.7       0         0     10,797    43.9%
+18    base      A       884   51,012  sign-off      +4.7      0         +2.4       0         0     10,908    44.3%
+19    bins      A       884   54,759  route         -62.1     --        --         0         3,227 11,425    46.4%
 ====  ========  ======  ====  ======  ============  ========  ========  =========  ========  ====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
@@ -46,11 +48,20 @@ Records
   inputs at FF; the clock gates moved to their registers; the insertion delay and skew of runs 9 to 17.
 * ``routing.rst``: runs 9 and 10, the gap between stacked macros that cleared the router's shorts, global route
   against real capacity, and the repairs on routed wires.
-* ``signoff_base.rst``: the whole sign-off runs 11, 14, 15 and 17, their misses and how they were closed; run 17
-  passes the command and misses only the insertion delay among the own scripts.
+* ``signoff_base.rst``: the whole sign-off runs 11, 14, 15, 17 and 18, their misses and how they were closed; runs
+  17 and 18 pass the command and miss only the insertion delay among the own scripts. Run 18 gives the worst
+  setup and hold paths.
+* ``eco.rst``: the ECO stage on the routed database from run 18 on, the flow's reports that had been timed without
+  wire parasitics, and why the first repair stays in the routing session.
+* ``routing_bins.rst``: run 19, the ``bins`` layout whose detailed route does not close, and the attempts.
+* ``revisions.rst``: the two revisions side by side, and the outline and pin comparison.
+* ``release.rst``: the release runs of both revisions.
 
 Run 12 is the next RTL with the clock gates moved to their registers, run 13 the frozen RTL in the outline of
-884 rows, and run 16 the first layout of the bins drop in that outline.
+884 rows, and run 16 the first layout of the bins drop in that outline. Run 18 is the frozen RTL with the degree
+tables padded, and run 19 the bins drop of the same RTL; its WNS is that of the global route after repair, and
+its DRC count the router's markers when it stopped. From run 18 on, the flow's final timing reads the SPEF
+back (``eco.rst``).
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an

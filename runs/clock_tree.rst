@@ -153,3 +153,74 @@ registers on the ordinary tree.
 
 What was not tried: a tree built on global-route estimates, a fourth trunk buffer, and moving the SRAM branch's
 tap after routing.
+
+From the clock pin, and two more attempts
+=========================================
+
+Run 18 is the frozen base with the degree tables padded (one change after freeze, see the specification). Its
+tree is built as in run 17, and ``scripts/signoff/clock_tree.tcl`` reads 381.0 ps of insertion at SS and a skew
+of 72.4 ps (277.4 ps and 62.9 ps at FF).
+
+What the figure holds
+---------------------
+
+The script now takes the arrival at the ``core_clk`` port off every sink and prints it with each scene. That
+arrival is 0.0 ps at both corners. The constraints put a BUFx4 driving cell on the clock port (sign-off asks for a
+driver on every input, clocks included), and the timer puts that driver's delay on the port's net rather than
+at the port: the first trunk buffer sees its edge at 5.9 ps with an 18 ps slew, against 0.4 ps from an ideal edge
+at the pin. Timed from an ideal edge, the latest register arrives at 371.3 ps instead of 381.0 ps. The script keeps
+the driver in the figure, because the port's arrival is zero and sign-off times the block with it, and even the
+kinder figure is 21 ps over the limit.
+
+Where the time goes, on the latest register of run 18 at SS::
+
+     5.9   18.3  clock_trunk_0/A (BUFx16f_ASAP7_75t_SL)
+   138.4   33.4  clock_trunk_2/Y (BUFx16f_ASAP7_75t_SL) fanout 2
+   181.7   71.4  clkbuf_1_0__f_clock_trunk_2_net/Y (BUFx12f_ASAP7_75t_SL) fanout 6
+   238.9   32.2  clkbuf_2_3__f_clock_trunk_2_net/Y (BUFx12f_ASAP7_75t_SL) fanout 3
+   277.4   31.4  clkbuf_leaf_12_clock_trunk_2_net/Y (BUFx12f_ASAP7_75t_SL) fanout 8
+   310.9   47.6  clkbuf_leaf_76_clock_trunk_2_net/Y (BUFx12f_ASAP7_75t_SL) fanout 8
+   340.4   97.5  clone_12_u_dec_u_q_g_bank_1__g_half_0__u_data_gate_u_icg/CLK (ICGx3_ASAP7_75t_SL)
+   381.0   46.0  u_dec.u_q.g_bank[1].g_half[0].data[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+(arrival and slew in ps)
+
+==========================================  ==========  =========
+part                                        ps          share
+==========================================  ==========  =========
+port's net, with the outside driver         5.9         2%
+trunk, three BUFx16f on M6 and M7           132.5       35%
+tree, two upper levels                      100.5       26%
+tree, two leaf levels                       72.0        19%
+copy of the clock gate and its registers    70.1        18%
+==========================================  ==========  =========
+
+The trunk's wires run 146, 153 and 142 um, and the slew at the second and third buffer reaches 63 and 95 ps.
+Most registers arrive between 340 and 370 ps (9,500 of 16,858), so the whole tree, not a few late branches,
+would have to come earlier.
+
+Attempt: every clock net on M4 and above
+----------------------------------------
+
+The router keeps only those clock nets to the clock layers (M4 to M7) that reach no register or macro clock pin,
+so the leaf nets ran 15.5 of 29 mm of clock wire on M2 and M3. With every core_clk net held to M4 to M7 through
+the router's per-net layer setting (only the ways into the pins leave it), the routed tree read 376.2 ps at SS
+(4.8 ps earlier) and 66.5 ps of skew. With the first repair on the routed wires in a session of its own, as the
+ECO stage was tried first, setup then stayed at -274 ps, and the attempt was not routed again with the repair in
+the routing session. Not taken.
+
+Attempt: five trunk buffers
+---------------------------
+
+Splitting the trunk at each turn of its path (five BUFx16f, segments of 58 to 93 um) made the estimate after the
+tree later, not earlier: registers at 345.5 to 381.2 ps (mean 365.4) against 313.5 to 348.4 ps (mean 333.1) with
+three buffers. Each added buffer costs about 20 ps, more than the shorter wires save. Not routed.
+
+What limits it
+--------------
+
+The far corners of the die are about 300 um from the root in the main channel, so the tree needs its two upper
+levels of long wires, and the trunk takes 132 ps to bring the clock there from the corner pin. Meeting 350 ps
+needs 31 ps off every late register on run 18. Of the five kinds of attempt, the best layout (run 13, 367.8 ps on
+the netlist before the padded tables) was still 18 ps over. The
+insertion delay stays in ``signoff/pending`` with the figure of the signed-off layout.

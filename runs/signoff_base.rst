@@ -4,7 +4,7 @@ Sign-off of the base
 
 ``make signoff REV=base`` builds the base revision from a clean checkout to GDS, runs the whole sign-off command
 on it (four tools at once) and then the project's own scripts in ``scripts/signoff``. With ``RECORD=1`` the
-command also writes its main figures to ``runs/signoff.csv``. Four whole runs were made, each in a fresh clone
+command also writes its main figures to ``runs/signoff.csv``. Five whole runs were made, each in a fresh clone
 of the commit named.
 
 =====  =========  =======================================================  ==============================
@@ -17,7 +17,65 @@ run    commit     layout                                                   verdi
 15     93dce29    frozen RTL, M8 and M9 at 21.6 um, slew repair fixed      OPEN: ir, electrical (and
                                                                            stale pending rows)
 17     573bf2b    the same, M5 at 5.4 um                                   PASS
+18     7f37e7b    degree tables padded (51,012 cells), ECO stage, views    PASS
 =====  =========  =======================================================  ==============================
+
+Run 18
+======
+
+Run 18 is the base after the one RTL change since freeze (the degree tables padded to 32 entries), with the ECO
+stage of its own and the hand-off views compared under ``[[rebuilt]]``. It was built from a clean clone of
+7f37e7b with ``make signoff REV=base RECORD=1`` (64 minutes in all)::
+
+    SIGNOFF PASS groyne-base: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+    FAIL clock_tree: core_clk insertion 381.0 ps (limit 350.0), skew 72.4 ps (limit 80.0), worst of 4 scenes; ss func insertion 381.0 ps past 0.0 ps at the port; ss scan_shift insertion 381.0 ps past 0.0 ps at the port
+    PASS utilization: 44.33% (10908 um2 of standard cells in 24607 um2 of free core), band 42.0% to 46.0%
+    PASS vt_share: SLVT 7.49% of 73806 cells (5526), limit 32.0%
+    PASS scan_shift: 16 chains, 16921 flops, 256 or more bits through each, none wrong
+    PASS xcheck: 547 checks, none unknown, det_ready, grd_valid, apb_pready and apb_pslverr
+
+The lock is not applicable in a clone outside the project's own checkout, where the locked limits are not at
+hand; the lock check passes in CI. The base is not signed off, because the insertion delay misses its limit by
+31 ps (``clock_tree.rst``).
+
+==================================  ===================================================================
+figure                              run 18
+==================================  ===================================================================
+setup slack, func                   +4.7 ps at SS, +147.6 ps at TT, +182.7 ps at FF
+hold slack, func                    +12.7 ps at SS, +7.8 ps at TT, +2.4 ps at FF
+setup slack, scan_shift             +5.14 ns at SS
+clock tree at SS                    insertion 381.0 ps, skew 72.4 ps (54.2 among registers), SRAMs 36.6 ps
+                                    early; at FF 277.4, 62.9 and 24.0 ps
+static drop                         2.59% on VDD (16.3 mV), 2.54% on VSS
+power on the workload at SS         123.3 mW, of which 93.2 mW in the macros (estimate: typical views)
+cells                               51,012 after synthesis (50,990 as sign-off counts them), 73,806 placed,
+                                    12,120 um2
+wire and vias                       1.55 m, 961,785 vias; no router or DRC marker
+==================================  ===================================================================
+
+The worst setup path at SS runs from the scheduler's shift register into the posterior store's write word, over
+the long wires of the write rotator's fan-out (two 143 and 160 ps stages behind BUFx16f and BUFx5 repeaters). It
+is a wire path across the main channel, so its slack follows the routed layers that repair gives those nets::
+
+    Startpoint: u_dec.u_sched.u3_shift[25]$_DFF_P_
+    Endpoint: u_dec.u_post.word_inverted[186]$_DFF_P_
+         1   57.9755    0.0214    0.0362    0.5414 ^ load_slew23479/Y (BUFx16f_ASAP7_75t_L)
+         7    5.2884    0.0339    0.1429    0.6843 ^ load_slew23480/Y (BUFx3_ASAP7_75t_SL)
+         2    1.7678    0.0305    0.1603    0.9411 v _065769_/Y (AO32x1_ASAP7_75t_L)
+                                            1.1873   data arrival time
+                                            1.1920   data required time
+                                            0.0047   slack (MET)
+
+The worst hold path at FF is a detector input into its stream slot. Port budgets count from the mean register
+arrival, and this slot's register hangs on a clock-gate copy 32 ps later than that mean, which the input's
+minimum delay of 0 ps does not cover by much::
+
+    Startpoint: det_llr[25] (input port clocked by core_clk)
+    Endpoint: u_stream.g_slot[21].slot_q[25]$_DFF_P_
+                                            0.2732   data arrival time
+                                            0.2708   data required time
+                                            0.0024   slack (MET)
 
 Run 17
 ======

@@ -1,0 +1,150 @@
+========================
+Groyne-LDPC: integration
+========================
+
+Groyne-LDPC is delivered as one hardened block, ``groyne``, in two revisions (``base`` and ``bins``) that share
+the outline, the pins, the macro placement and the power grid. The top instantiates either one in the same slot.
+This note gives what the chip team needs to place, connect, time and test the block. The function and the
+registers are in the specification and the interface description (Groyne-LDPC interface); the figures below come
+from the sign-off runs named in ``runs/``.
+
+Outline
+=======
+
+The die is 364.50 x 243.00 um (88,573.5 um2), a 3:2 rectangle, wider than tall, with the origin at the south-west
+corner. The core is 358.02 x 238.68 um inside it. The block uses M1 to M7 for signals and M8 and M9 for its
+supply mesh. The LEF abstract (``views/REV/groyne.lef``) blocks M1 to M8 over the whole outline, so the top may
+route only on M9 over the block, and there only to join the supply pins.
+
+Pins
+====
+
+Every signal pin is a shape of 0.024 x 0.096 um at the die edge, on M4 on the west edge and on M5 on the north and
+south edges. Buses run in index order, bit 0 nearest the south-west corner. Locations are the pin centres of the
+routed layouts, equal in both revisions (``make compare-layouts``).
+
+==============  =====  ======  =====  ==========================  ======================
+pin             width  edge    layer  location (um)               pitch (um)
+==============  =====  ======  =====  ==========================  ======================
+core_clk        1      west    M4     y = 3.036
+core_rst_n      1      west    M4     y = 4.956
+det_valid       1      west    M4     y = 8.028
+det_last        1      west    M4     y = 9.276
+det_ready       1      west    M4     y = 10.572
+det_llr         32     west    M4     y = 11.820 to 50.940        1.262
+det_lba         48     west    M4     y = 52.188 to 111.468       1.261
+grd_valid       1      north   M5     x = 8.028
+grd_ready       1      north   M5     x = 9.324
+grd_data        128    north   M5     x = 10.620 to 174.204       1.288
+apb_psel        1      north   M5     x = 190.284
+apb_penable     1      north   M5     x = 192.156
+apb_pwrite      1      north   M5     x = 194.028
+apb_paddr       12     north   M5     x = 195.900 to 216.444      1.868
+apb_pstrb       4      north   M5     x = 218.268 to 223.884      1.872
+apb_pprot       3      north   M5     x = 225.756 to 229.500      1.872
+apb_pwdata      32     north   M5     x = 231.372 to 289.260      1.867
+pclk            1      north   M5     x = 291.132
+presetn         1      north   M5     x = 292.956
+apb_prdata      32     north   M5     x = 294.828 to 352.716      1.867
+apb_pready      1      north   M5     x = 354.588
+apb_pslverr     1      north   M5     x = 356.460
+scan_en         1      south   M5     x = 20.028
+scan_mode       1      south   M5     x = 29.868
+scan_in         16     south   M5     x = 39.708 to 334.620       19.661
+scan_out        16     south   M5     x = 49.500 to 344.460       19.664
+==============  =====  ======  =====  ==========================  ======================
+
+Supply
+======
+
+``VDD`` and ``VSS`` are pins on M9: 16 VDD and 17 VSS straps, 1.6 um wide and 238.7 um long (y = 2.151 to
+240.849), on a 21.6 um pitch, VDD centred at x = 16.64 + 21.6 k and VSS at x = 14.04 + 21.6 k. The block's M8
+straps run under them on the same pitch. The top must join every M9 strap of the block to its own mesh.
+
+Static drop was signed off at under 3% per rail with the supply fed at the M9 straps and the macros at 1.5 mW for
+each 256x256 and 0.6 mW for each other fakeram, as the specification sets. The top's own drop up to the block's
+M9 pins comes on top of that, so the chip's budget must share the 3% between the levels.
+
+Clock
+=====
+
+``core_clk`` enters at the south-west corner (y = 3.036 um on the west edge) and should be driven from the read
+channel's clock generator beside it. The constraints assume a BUFx4 driver at the pin. The tree inside the block
+(trunk to the middle of the main channel, register tree, an early branch for the fakerams) gives:
+
+=====================  ===========  ===========
+figure                 SS           FF
+=====================  ===========  ===========
+insertion delay (ps)   381.0        277.4
+skew, every sink (ps)  72.4         62.9
+SRAMs early (ps)       36.6         24.0
+pin load (fF)          3.19         3.69
+=====================  ===========  ===========
+
+The insertion delay is over the specification's 350 ps (listed as open). The figures are those of ``base`` in run
+18; ``bins`` is listed in ``runs/revisions.rst``. ``pclk`` is a separate, asynchronous clock of 100 MHz with its own
+small tree in the APB region.
+
+Port timing
+===========
+
+The port budgets of the specification are counted from the mean clock arrival at the block's registers, not from
+the clock pin, so the insertion delay is inside the block's own budget. The Liberty models (``views/REV``) carry
+the resulting checks and arcs against ``core_clk`` and ``pclk`` at the pins. To use the budgets as written, the top
+must balance its own registers on the detector and grade streams to the block's mean register arrival (357.0 ps
+at SS in run 18, 24 ps before the latest register). Every port was signed off with a BUFx4 driver and a 5 fF load.
+
+=====================  =================  ========================================
+ports                  budget             at the top
+=====================  =================  ========================================
+det_* inputs           360 ps             from the top's register to the pin
+det_ready              400 ps             from the pin to the top's register
+grd_data, grd_valid    490 ps             from the pin to the top's register
+grd_ready              490 ps             from the top's register to the pin
+apb_*                  4.5 ns of 10 ns    both ways, on pclk
+=====================  =================  ========================================
+
+Resets
+======
+
+``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and released into two-stage synchronizers.
+Either may be used alone. ``presetn`` must be low for at least 3 pclk cycles and ``core_rst_n`` for at least 50 ns.
+No order is needed between them. While the core is in reset, ``det_ready`` and ``grd_valid`` are low and every
+APB access ends with PSLVERR.
+
+Clock crossing
+==============
+
+The only crossing between ``pclk`` and ``core_clk`` is the APB request and acknowledge handshake, with the words
+held in registers while the levels pass two-flop synchronizers. The top needs no relation between the clocks.
+
+Scan
+====
+
+The block has full scan with 16 chains, all shifted at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. Chains 0
+to 14 hold the core_clk flops (1,122 or 1,123 each) and chain 15 the 85 pclk flops. The scan flops have only an
+inverted output, so the data inverts at every flop of a chain, which the test patterns must allow for.
+In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
+
+Power
+=====
+
+The power of the workload bench run (``test=workload``, sectors back to back) is given for each revision in
+``runs/revisions.rst``.
+
+Views
+=====
+
+``make views REV=base`` (or ``bins``) builds the hand-off views of a routed revision into
+``build/flow-REV/views``: GDS, LEF, Liberty at SS and FF, the netlist, SPEF for SS and FF and the SDC of each mode.
+The LEF and Liberty files are committed in ``views/REV`` and compared with the rebuilt ones at sign-off. Each
+Liberty model was written with one corner loaded, from the functional constraints without port drivers. The ASAP7
+kit has one set of extraction rules, so the SS and FF SPEF files hold the same extraction. Netlists, GDS and SPEF
+are only built.
+
+Open items
+==========
+
+The ``core_clk`` insertion delay is over the specification's 350 ps in both revisions, and the block is therefore
+not signed off. The chip team should allow for the figure above when it balances its own tree. Everything else
+that the specification sets is met in the sign-off runs listed in ``runs/revisions.rst``.
