@@ -6,6 +6,13 @@ open_stage 10_global_route both
 set_layers
 set_global_routing_layer_adjustment [join $signal_layers -] $final_route_adjustment
 
+# M6 is the only horizontal layer over the macros. In the bins drop, the
+# traffic from the lanes to Q bank 1 overloads it over column 5, and detailed
+# routing closes only when the guides keep a tenth of M6 free.
+if {$env(REV) eq "bins"} {
+    set_global_routing_layer_adjustment M6 0.1
+}
+
 # The guides are not kept in the database, so the global route is made again.
 global_route -allow_congestion
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
