@@ -101,9 +101,10 @@ define run_early
 endef
 
 # The whole sign-off of $(REV), at most four tools at once to stay within
-# memory. RECORD=1 writes its main figures to runs/signoff.csv.
+# memory. RECORD=1 writes its main figures to runs/signoff.csv, and RELEASE=1
+# holds the run to the release bars as well.
 define run_signoff
-	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j 4 $(if $(RECORD),--record)
+	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release)
 endef
 
 # The release bars of $(REV): the whole sign-off again, with nothing left open.
