@@ -3,9 +3,9 @@ Routing of the bins
 ===================
 
 The ``bins`` netlist of the padded degree tables (54,759 cells, 17,227 registers) places at 46.4% in the base
-outline and meets setup after the tree's repair, but its detailed route does not close. Run 19 is the flow of
-run 18 on it; the router gives up after four starts with thousands of violations, almost all on M6, and the
-repair on routed wires is then skipped. Run 16, the first ``bins`` layout, had routed clean on the netlist before
+outline and meets setup after the tree's repair. Run 19 is the flow of run 18 on it, and its detailed route does
+not close: the router gives up after four starts with thousands of violations, almost all on M6, and the repair
+on routed wires is then skipped. Run 16, the first ``bins`` layout, had routed clean on the netlist before
 the padding and on the grid before the M5 straps were halved to 5.4 um.
 
 Where
@@ -52,14 +52,25 @@ M6 at 70% of capacity over columns 5 and 6, north half       global route over t
 placement aiming at 85% of routing capacity                  1,479 M6 shorts after the first start (7,780 before),
                                                              3,056 markers after three starts
 M5 straps at 10.8 um again                                   no gain in the first starts; stopped
-placement at 85%, router with 2,400 s                        see below
-placement at 85%, router seed 7, 2,400 s                     see below
+placement at 85%, router with 2,400 s                        2,484 markers after three starts, router stops
+placement at 85%, router seed 7, 2,400 s                     7,322 markers after two starts; stopped
+M6 at 90% of capacity over the whole die, in the global       0 markers, setup -4.7 ps and hold +5.1 ps after the
+routes of stages 10 and 11                                   repair on routed wires
+the same in stage 11 alone                                   29 markers left in the router's clean-up; stopped
 ===========================================================  ======================================================
 
-No setting of the router or the global route closes it: the overload is real, and moving it from one part of
-column 5's M6 to another only shows up as global route overflow. What would close it is fewer wires over the
-column (Q bank 1's traffic kept off the north strip, or its registers east of column 6) or more M6 there, which
-the grid cannot give: the M6 straps over the macros carry the macros' supply from M7 to M5, and without them the
-M5 straps over a column would be fed only from its ends.
+A reserve over the hot area alone, or on every layer, only moves the overload and shows up as global route
+overflow. A tenth of M6 kept free over the whole die spreads the crossing traffic over the height of the column,
+where the detailed router finds room for it, at the price of longer wires. The flow takes this for ``bins`` only
+(``flow/10_global_route.tcl`` and ``flow/11_detailed_route.tcl``). The reserve takes one track off a horizontal
+gcell edge (a tenth of its 8 M6 tracks, rounded), so the overflow check of stage 10 counts only what lies beyond
+that track: 37 edges are one track over the reduced capacity, none over the real one. A second global route with
+the reserve set back to zero does not reset the router's capacity, so it cannot serve as the check. The base routes clean without it, and its signed-off layout is unchanged.
 
-Not tried in this session: placement regions for the Q store's registers, and a bins-only change of the grid.
+The first repair on the routed wires then needs 40 of its rounds, from -403 ps after the route to -4.7 ps::
+
+    [INFO RCX-0910] Routed: setup slack -402.953, total -100471.927, hold slack -2.356, pins at or over limits 247.
+    [INFO RCX-0911] Round 2 kept: setup slack -157.194, total -34429.194, hold slack 5.655, pins at or over limits 206.
+    [INFO RCX-0911] Round 40 kept: setup slack -4.695, total -13.025, hold slack 5.073, pins at or over limits 8.
+
+The whole sign-off of this layout is run 20 (``revisions.rst``).
