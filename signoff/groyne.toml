@@ -1,5 +1,5 @@
 # Groyne-LDPC sign-off configuration, both revisions (-D variant=bins for the final RTL drop)
-include = "signoff/groyne.limits.toml"
+include = ["signoff/groyne.limits.toml", "signoff/groyne-$variant.toml"]
 name = "groyne-$variant"
 design = "designs/groyne-$variant.json"
 patience = 4
@@ -136,7 +136,4 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "a transfer starts in the setup phase and PREADY stays low into the access phase, so PENABLE carries nothing the slave needs"
 
-[[allow]]
-what = "unread_input"
-names = ["apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]"]
-reason = "every writable field of the base revision lies in byte 0; the bins thresholds use bytes 1 and 2"
+# Byte strobes that a revision does not read are allowed in its own file.
