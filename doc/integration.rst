@@ -72,18 +72,18 @@ Clock
 channel's clock generator beside it. The constraints assume a BUFx4 driver at the pin. The tree inside the block
 (trunk to the middle of the main channel, register tree, an early branch for the fakerams) gives:
 
-=====================  ===========  ===========
-figure                 SS           FF
-=====================  ===========  ===========
-insertion delay (ps)   381.0        277.4
-skew, every sink (ps)  72.4         62.9
-SRAMs early (ps)       36.6         24.0
-pin load (fF)          3.19         3.69
-=====================  ===========  ===========
+=====================  ==============  ==============  ==============  ==============
+figure                 base, SS        base, FF        bins, SS        bins, FF
+=====================  ==============  ==============  ==============  ==============
+insertion delay (ps)   381.0           277.4           381.8           274.8
+skew, every sink (ps)  72.4            62.9            65.7            62.2
+SRAMs early (ps)       36.6            24.0            28.1            14.7
+pin load (fF)          3.19            3.69            3.17            3.66
+=====================  ==============  ==============  ==============  ==============
 
-The insertion delay is over the specification's 350 ps (listed as open). The figures are those of ``base`` in run
-18; ``bins`` is listed in ``runs/revisions.rst``. ``pclk`` is a separate, asynchronous clock of 100 MHz with its own
-small tree in the APB region.
+The insertion delay is over the specification's 350 ps in both revisions (listed as open). The figures are those
+of run 18 (base) and run 20 (bins), the pin loads those of the Liberty models. ``pclk`` is a separate,
+asynchronous clock of 100 MHz with its own small tree in the APB region.
 
 Port timing
 ===========

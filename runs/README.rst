@@ -33,6 +33,7 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 17    base      A       884   52,038  sign-off      +46.1     0         +1.7       0         0     10,797    43.9%
 18    base      A       884   51,012  sign-off      +4.7      0         +2.4       0         0     10,908    44.3%
 19    bins      A       884   54,759  route         -62.1     --        --         0         3,227 11,425    46.4%
+20    bins      A       884   54,759  sign-off      -1.3      -0.00     met        0         0     11,425    46.4%
 ====  ========  ======  ====  ======  ============  ========  ========  =========  ========  ====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
@@ -53,14 +54,16 @@ Records
   setup and hold paths.
 * ``eco.rst``: the ECO stage on the routed database from run 18 on, the flow's reports that had been timed without
   wire parasitics, and why the first repair stays in the routing session.
-* ``routing_bins.rst``: run 19, the ``bins`` layout whose detailed route does not close, and the attempts.
+* ``routing_bins.rst``: run 19, the ``bins`` layout whose detailed route does not close, the attempts, and the M6
+  reserve of run 20, with which it routes clean.
 * ``revisions.rst``: the two revisions side by side, and the outline and pin comparison.
 * ``release.rst``: the release runs of both revisions.
 
 Run 12 is the next RTL with the clock gates moved to their registers, run 13 the frozen RTL in the outline of
 884 rows, and run 16 the first layout of the bins drop in that outline. Run 18 is the frozen RTL with the degree
 tables padded, and run 19 the bins drop of the same RTL; its WNS is that of the global route after repair, and
-its DRC count the router's markers when it stopped. From run 18 on, the flow's final timing reads the SPEF
+its DRC count the router's markers when it stopped. Run 20 is the bins drop with a tenth of M6 kept free in its
+global routes, signed off from a clean clone of d8992cc. From run 18 on, the flow's final timing reads the SPEF
 back (``eco.rst``).
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair

@@ -70,5 +70,11 @@ before the ECO, func        +10.45 ps     +5.31 ps
 after the ECO, func         +10.45 ps     +5.07 ps
 ==========================  ============  ============
 
-Not checked: an ECO that needs more than the repair, such as a functional patch, which would be a script of its
+On the bins of run 20 the first repair ends at -4.7 ps, and the ECO stage's two rounds both lose and are taken
+back (-42.9 ps and -49.3 ps), so the ECO leaves the layout as routed::
+
+    [INFO RCX-0910] Routed: setup slack -4.698, total -13.040, hold slack 5.073, pins at or over limits 8.
+    [INFO RCX-0912] Round 1 undone: it brought violations, or lost a check that was met: setup slack -42.850, ...
+
+Sign-off reads -1.3 ps on that layout. Not checked: an ECO that needs more than the repair, such as a functional patch, which would be a script of its
 own in this stage.

@@ -1,0 +1,36 @@
+=============
+Release runs
+=============
+
+``signoff run signoff/groyne.toml --release`` runs every check of the whole sign-off and holds the run to the
+release bars, among them the comparison of the main figures with ``runs/signoff.csv``. ``make release REV=...``
+runs it on the layout that ``make signoff`` built. The command takes ``--release`` and ``--record`` only in runs
+of their own::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+base
+====
+
+The base was released from the clean clone of run 18 (7f37e7b, with the record of run 18 in
+``runs/signoff.csv``), 49 minutes::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-base: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+A first release run on the same layout failed only on ``record``, because the clone still held the record of run
+17 (setup slack 46.1 ps recorded against 4.7 ps, and 52,038 cells against 50,990)::
+
+    SIGNOFF FAIL groyne-base (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, levels, faults
+
+The command's release bars judge its own checks and its pending list. The project's own clock tree script is not
+one of them, and it still fails the base on the insertion delay (381.0 ps against 350 ps), so the release of the
+base is not a sign-off of it.
+
+bins
+====
+
+The bins revision had its whole sign-off with ``RECORD=1`` (run 20, ``revisions.rst``), which the command fails on
+slack, electrical and structure. Its release run was not made: it would fail on the same checks, and one whole
+run takes about 50 minutes, made one at a time.
