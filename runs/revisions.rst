@@ -69,7 +69,16 @@ slew over the limit             none                            10 pins at SS, 2
 
 The worst setup path of the bins is the same kind as the base's: the scheduler's shift register into the
 posterior store's write word, over the write rotator's long wires, which the M6 reserve makes longer still. The
-pins over the slew limit are repeaters on those nets.
+pins over the slew limit are repeaters on those nets. The worst hold path at FF runs from the input buffer's word
+register into the posterior store's write word, met by 1.6 ps::
+
+    Startpoint: u_dec.u_sched.u3_shift[24]$_DFF_P_
+    Endpoint: u_dec.u_post.word_inverted[428]$_DFF_P_
+                                            1.2112   data arrival time
+                                            1.2099   data required time
+                                           -0.0013   slack (VIOLATED)
+
+    hold/func/FF 0.001591 ns (at least 0), u_inbuf.word_q[108]$_DFF_P_/QN to u_dec.u_post.word_inverted[108]$_DFF_P_/D
 
 Layout and power
 ================
