@@ -113,7 +113,7 @@ module decoder #(
     wire [31:0]  read_shift_a;
     wire [15:0]  read_shift_b;
     wire         write_load;
-    wire [47:0]  write_shift;
+    wire [383:0] write_shift;
     wire         sign_read;
     wire [10:0]  sign_read_position;
     wire         sign_write;

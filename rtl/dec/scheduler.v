@@ -53,7 +53,7 @@ module scheduler (
     output wire [31:0]  read_shift_a,
     output wire [15:0]  read_shift_b,
     output wire         write_load,
-    output wire [47:0]  write_shift,
+    output wire [383:0] write_shift,
 
     // edge-sign store
     output wire         sign_read,
@@ -503,13 +503,15 @@ module scheduler (
     reg        u1_last_group;
     reg        u1_own;
 
-    // The edge of stage u+1 and the write rotator's steps fan out over the
-    // whole array, so each is held once per eight lanes. The steps are
-    // copied at u+2 already, so that each copy at u+3 is fed by a copy of its
-    // own and can sit beside its rotator levels.
-    (* keep *) reg [39:0] u1_edges;
-    (* keep *) reg [47:0] u2_rotation;
-    (* keep *) reg [47:0] u3_shift;
+    // The edge of stage u+1 fans out over the whole array, so it is held once
+    // per eight lanes. The write rotator's steps are held once per lane at
+    // u+3, because a lane's multiplexers at the six levels spread along the
+    // data they move, and one copy for eight lanes had to reach across the
+    // whole rotator. Each copy at u+2 feeds the eight lanes of its group.
+    (* keep *) reg [39:0]  u1_edges;
+    (* keep *) reg [47:0]  u2_rotation;
+    (* keep *) reg [383:0] u3_shift;
+    integer               lane;
 
     // bank and rotation of row group g from those of row group 0, worked out
     // after the column buffer's read has been registered
@@ -575,7 +577,9 @@ module scheduler (
         u3_last <= u2_last;
         u3_column <= u2_column;
         u3_bank <= u2_bank;
-        u3_shift <= u2_rotation;
+        for (lane = 0; lane < 64; lane = lane + 1) begin
+            u3_shift[6 * lane +: 6] <= u2_rotation[6 * (lane / 8) +: 6];
+        end
         u3_count <= u2_count;
         u3_last_group <= u2_last_group;
         u3_own <= u2_own;

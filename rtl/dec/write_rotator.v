@@ -7,7 +7,7 @@ module write_rotator (
     input  wire         scan_en,
     input  wire         load,
     input  wire [511:0] lanes,
-    input  wire [47:0]  shift,
+    input  wire [383:0] shift,
     output wire [511:0] word
 );
 
@@ -39,7 +39,7 @@ module write_rotator (
     endgenerate
 
     // stage B
-    lane_rotate #(.FIRST(0), .LEVELS(6), .INVERSE(1)) u_rotate (
+    lane_rotate #(.FIRST(0), .LEVELS(6), .INVERSE(1), .COPIES(64)) u_rotate (
         .lanes_in  (stage_a),
         .amounts   (shift),
         .lanes_out (word)
