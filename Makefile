@@ -2,6 +2,11 @@
 
 include tools/tools.mk
 
+# make signoff or make release without REV takes both revisions, one after
+# the other.
+ifeq ($(origin REV),undefined)
+BOTH_REVISIONS := 1
+endif
 REV ?= base
 FLOORPLAN ?= a
 THREADS ?= 8
@@ -274,15 +279,32 @@ ROUTED_DB := $(FLOW_DIR)/13_finish.odb
 UTILIZATION_TARGET := $(if $(filter bins,$(REV)),48,44)
 SCRIPTS_DIR := $(BUILD)/scripts
 
+ifdef BOTH_REVISIONS
+signoff:
+	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
+	-$(MAKE) signoff REV=base || echo "base" >> $(BUILD)/signoff.failed
+	-$(MAKE) signoff REV=bins || echo "bins" >> $(BUILD)/signoff.failed
+	-$(MAKE) compare-layouts || echo "layout comparison" >> $(BUILD)/signoff.failed
+	@if [ -s $(BUILD)/signoff.failed ]; then echo "failed:"; cat $(BUILD)/signoff.failed; exit 1; fi
+else
 signoff: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@rm -f $(FLOW_DIR)/signoff.failed
 	-$(run_signoff) || echo "sign-off command" >> $(FLOW_DIR)/signoff.failed
 	-$(MAKE) signoff-scripts || echo "own scripts" >> $(FLOW_DIR)/signoff.failed
 	@if [ -s $(FLOW_DIR)/signoff.failed ]; then echo "failed:"; cat $(FLOW_DIR)/signoff.failed; exit 1; fi
+endif
 
 # The release bars, on the layout that make signoff judged.
+ifdef BOTH_REVISIONS
+release:
+	@mkdir -p $(BUILD) && rm -f $(BUILD)/release.failed
+	-$(MAKE) release REV=base || echo "base" >> $(BUILD)/release.failed
+	-$(MAKE) release REV=bins || echo "bins" >> $(BUILD)/release.failed
+	@if [ -s $(BUILD)/release.failed ]; then echo "failed:"; cat $(BUILD)/release.failed; exit 1; fi
+else
 release: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	$(run_release)
+endif
 
 # The SS and FF sessions read the same parasitics, because the kit has one
 # set of extraction rules.
