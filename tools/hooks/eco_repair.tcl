@@ -1,0 +1,9 @@
+# The repair of the routed-database stage, as routed_repair, but every round
+# that gains is routed. On a narrow miss the plain rounds add buffers that do
+# not route in the crowded M6 and are all taken back, so -all_gains also lets
+# the router try small gains and shorter ways for late nets that go round.
+unset_dont_use $::hold_cells
+repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin -all_gains \
+    -design_args [list -slew_margin $::slew_margin] \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+set_dont_use $::hold_cells
