@@ -90,8 +90,8 @@ $(FLOW_DIR)/09_cts_repair.sha256: $(FLOW_DIR)/08_cts.odb
 $(FLOW_DIR)/10_global_route.sha256: $(FLOW_DIR)/09_cts_repair.odb flow/congestion_map.tcl
 $(FLOW_DIR)/11_detailed_route.sha256: $(FLOW_DIR)/10_global_route.odb $(FLOW_HOOKS)/routed_repair.tcl \
     $(FLOW_HOOKS)/finish_route.tcl $(FLOW_DIR)/route_args.txt
-$(FLOW_DIR)/12_eco.sha256: $(FLOW_DIR)/11_detailed_route.odb $(FLOW_HOOKS)/routed_repair.tcl \
-    $(FLOW_HOOKS)/finish_route.tcl
+$(FLOW_DIR)/12_eco.sha256: $(FLOW_DIR)/11_detailed_route.odb $(FLOW_HOOKS)/eco_repair.tcl \
+    $(FLOW_HOOKS)/finish_route.tcl $(FLOW_HOOKS)/route_check.tcl
 
 # The tools' own options of a stage, rewritten only when they change.
 $(FLOW_DIR)/cts_args.txt: FORCE

@@ -6,12 +6,33 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 11_detailed_route both
 set_layers
 
-# Whatever the first repair left, on the routed database. The router's repair
-# extracts, repairs, routes the changed nets and extracts again in each round,
-# and takes back a round that loses. Hold repair may use the kit's delay cells
-# here too.
-run_hook routed_repair
+# The database keeps the global routes of the detailed-route stage. The same
+# layer adjustments, M6 reserve included, let the changed nets count the same
+# capacity.
+set_global_routing_layer_adjustment [join $signal_layers -] $final_route_adjustment
+if {$env(REV) eq "bins"} {
+    set_global_routing_layer_adjustment M6 0.1
+}
+
+# Both modes hold scan_en and scan_mode constant, and a repair under that sees
+# no slew on the scan enable tree, which sign-off checks in every mode. The
+# case analysis is lifted for this repair. The shift paths that it then times
+# as well must meet hold in the scan_shift mode anyway.
+read_spef [file join $flow_dir 11_detailed_route.spef]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+report_to eco_slew_before.txt {report_check_types -max_slew -violators}
+
+# Whatever the first repair left. The router's repair extracts, repairs,
+# routes the changed nets and extracts again in each round, and takes back a
+# round that loses. Hold repair may use the kit's delay cells here too.
+run_hook eco_repair
+report_to eco_slew_after.txt {report_check_types -max_slew -violators}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
 run_hook finish_route
+run_hook route_check
 check_placement -verbose
 check_supplies
 
