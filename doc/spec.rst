@@ -394,6 +394,15 @@ equivalence check at those two places. Both now read a table padded with zeros t
 unchanged, because the index never passes 20 while the value is used, but the base netlist shrank to 51,012 cells
 (16,921 registers) and places at 44.33% (10,908 um2) in the same outline.
 
+A second change followed the sign-off of both revisions at the frozen RTL, whose worst setup path at SS ran in
+both from the scheduler's copies of the write rotator's steps into the posterior write word. Each of the 48 copies
+(one per step and group of eight lanes) drove up to 193 multiplexer pins spread over as much as 148 um, because a
+lane's multiplexers at the six levels lie along the data they move. The steps are now held once per lane at u+3
+(384 registers, each fed by its group's copy at u+2), so each copy sits beside its lane's multiplexers. The
+function and the latency are unchanged. The base netlist has 52,025 cells after synthesis (17,257 registers) and
+places at 44.38% (10,922 um2) in the same outline. The run record of the write rotator gives the paths before and
+after.
+
 The macros total 51,800 um2, about two thirds of the core. The fakerams have their pins on one vertical edge on
 M4 and block M1 to M4 only, so they stand in columns, R0 or MY, mirrored in pairs so that two pin edges share a
 channel, and M5 to M7 above them carry the long buses. A column of about 234 um holds two 256x256 macros but not
