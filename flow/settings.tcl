@@ -77,8 +77,10 @@ set utilization_tolerance 2.0
 set route_adjustment 0.25
 
 # clock tree
-# Clock wires are estimated on M5 until they are routed; the platform's
-# default is a far more resistive average. Times in ps.
+# The clock estimate layer is set with set_wire_rc -clock ahead of the tree.
+# The tree builder's own estimate follows the clock routing layers, and on the
+# tree of run 18 this setting did not move the latest register (clock tree
+# record). Times in ps.
 set clock_estimate_layer M5
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_layers {M6 M7}

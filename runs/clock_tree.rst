@@ -216,11 +216,134 @@ Splitting the trunk at each turn of its path (five BUFx16f, segments of 58 to 93
 tree later, not earlier: registers at 345.5 to 381.2 ps (mean 365.4) against 313.5 to 348.4 ps (mean 333.1) with
 three buffers. Each added buffer costs about 20 ps, more than the shorter wires save. Not routed.
 
+Attempt: taps at the register clusters
+--------------------------------------
+
+On the global route of run 18's placement, the tree of run 18 puts the latest register at 430.9 ps. The trunk
+brings the edge to the root in 126 ps, the tree builder's two upper levels take it to the clock gate at 287 ps,
+and the gate's own branch adds 120 ps more. Two long nets on that path arrive with slews of 173 and 143 ps
+(``clknet_1_0__f_clock_trunk_2_net`` and ``clknet_0__021417_``, each 350 to 460 um of guides on M4 to M7). Of the
+16,858 core_clk sinks, 15,040 sit behind the 245 clock gates, and 45 gates have registers spread over more than
+150 um (dx + dy), so the gated branches, not the trunk, hold most of the insertion delay.
+
+The trial tree ends the trunk at the root with ten tap drivers, which take the place of the third trunk buffer:
+
+* the registers are split into ten regions by k-means over their clock pins (a gated register counts at its
+  own place), seeded from the root outwards;
+* each region gets a BUFx16f tap at its centre, fed by a driver at the root and one repeater halfway, on
+  double-width and double-spaced M6 and M7, with the wires matched in length (the router's per-net layer
+  setting);
+* each clock gate gets one copy per region that holds its registers (151 copies), placed at the middle of those
+  registers and clocked from that region's tap;
+* the tree builder then builds below every gate first, and below every tap and ``pclk`` second, so that the
+  tap trees see how late each gate's registers are;
+* the SRAM branch hangs on the net into the tap drivers, as before with its delay buffers.
+
+Measured as the earlier trees were: the stage's database routed globally against real capacity and timed at SS,
+on ``07_repair.odb`` of run 18. The global route reads run 18's tree 50 ps later than its routed layout
+(430.9 against 381.0 ps), so these figures compare trees with each other only.
+
+::
+
+      69.5   42.1  clock_trunk_1/Y (BUFx16f_ASAP7_75t_SL) fanout 11
+     193.6   45.5  clock_tap_8/A (BUFx16f_ASAP7_75t_SL) fanout 1
+     274.8   15.2  u_dec.u_q.g_bank[0].g_half[1].u_data_gate.u_icg/CLK (ICGx8DC_ASAP7_75t_SL) fanout 1
+     350.0   14.4  u_dec.u_q.g_bank[0].g_half[1].data[158]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L) fanout 9
+
+=====================================  ==============  ==============
+figure (global route, SS)              run 18 tree     taps
+=====================================  ==============  ==============
+latest register (ps)                   430.9           350.0
+earliest register (ps)                 329.0           299.0
+earliest sink (ps)                     317.5           283.4
+skew over every sink (ps)              113.4           66.6
+skew among registers (ps)              101.9           51.0
+SRAM offset, mean to mean (ps)         41.5            32.0
+largest clock slew (ps)                195.6           125.2
+core_clk buffers                       813             1,883
+clock gates with their copies          875             398
+cells added by repair behind the tree  5,471           5,465
+of them in front of macro inputs       2,549           2,766
+worst setup after repair (ps)          +32.1           +28.7
+worst hold after repair (ps)           +3.8            +4.9
+=====================================  ==============  ==============
+
+The taps reach their buffers between 178 and 194 ps. The estimate after the tree reads registers at 286.9 to
+336.3 ps and the SRAMs 36.6 ps early, against 313.5 to 348.4 ps and 29.8 ps for run 18's tree.
+
+Variants on the same placement, global route at SS. From the third row on, the drivers replace the third trunk
+buffer and taps past 120 um get a repeater, unless the row says otherwise:
+
+===================================================================  ==========  =========  ===========
+tree                                                                 latest      skew over  SRAM
+                                                                     register    every      offset
+                                                                     (ps)        sink (ps)  (ps)
+===================================================================  ==========  =========  ===========
+run 18                                                               430.9       113.4      41.5
+6 taps behind the third trunk buffer, no repeaters                   413.0       110.0      40.0
+6 taps, drivers in place of the third buffer, repeaters past 120 um  410.1       136.7      20.1
+the same, gates and taps in one call of the tree builder             457.0       218.2      26.4
+8 taps                                                               364.1       89.4       25.0
+10 taps                                                              351.6       83.2       20.7
+10 taps, gates and taps in one call                                  413.5       200.5      23.0
+12 taps                                                              368.0       91.6       12.2
+10 taps, tree built with the clock layers at M2 to M7                374.2       103.3      28.9
+10 taps, a repeater on every tap                                     350.0       66.6       32.0
+the same, wires not matched in length                                343.1       66.4       19.8
+the same, SRAM branch fed ahead of the halfway buffer                373.8       67.0       23.1
+===================================================================  ==========  =========  ===========
+
+In one call of the tree builder the gated branches are not balanced against the taps (registers 190 ps apart
+by the timer). With the gates built first, each tap tree waits for its latest gate. Unmatched wires made the
+latest register 7 ps earlier but left the SRAMs only 19.8 ps early, and hold repair then put 3,299 cells in front
+of macro inputs instead of 2,766, so the wires stay matched.
+
+The leaf estimate
+~~~~~~~~~~~~~~~~~
+
+The routed slew at the gate copy of run 18 (97.5 ps, against a tree built for 45 ps) comes from leaf nets that
+route on M2 and M3. ``set_wire_rc -clock`` does not move the estimate of a clock net at all: on run 18's tree
+the latest register reads 367.7 ps with the clock wires set to M5, to M2 and M3, or to a resistance ten times
+that of M5. The estimate follows the clock routing layers instead (367.7 ps on M4 to M7, 401.6 on M2 to M7,
+575.5 on M2 to M3). A tree built with the clock layers at M2 to M7, to price the leaves as they route, put the
+latest register 23 ps later on the global route (374.2 against 351.6 ps), because it adds levels everywhere.
+Not taken. The ``set_wire_rc -clock -layer M5`` of the tree and repair stages has no effect.
+
+Routed
+~~~~~~
+
+The ten taps were carried into both revisions (with the write rotator's per-lane steps), routed and extracted,
+and measured with ``scripts/signoff/clock_tree.tcl`` one corner a session, against the flow's tree on the same
+netlists (runs 21 and 22). The gain at global route did not survive routing: the base's latest register came
+22 ps later than with the flow's tree, and the skew broke its limit in both revisions.
+
+=======================================  ============  ============  ============  ============  ============
+figure, routed, SS                       base, flow's  bins, flow's  base, taps    bins, taps    run 18
+                                         tree          tree                                      (base)
+=======================================  ============  ============  ============  ============  ============
+insertion delay (ps)                     366.0         398.1         388.4         388.8         381.0
+skew over every sink (ps)                61.2          76.9          93.5          92.5          72.4
+skew among registers (ps)                52.9          59.0          87.6          ..            ..
+largest clock slew (ps)                  95.6          153.7         185.3         ..            ..
+setup after the ECO, flow's timing (ps)  +12.2         +12.7         +17.6         +11.9         +10.4
+=======================================  ============  ============  ============  ============  ============
+
+With the taps, the base's latest register was ``u_dec.u_array.g_lane[10].u_lane.new_operand[0]`` at 388.4 ps,
+and the SRAMs came 45.6 ps early. The routed clock slew reached 185 ps, against 125 ps on the global route, so the tap nets and the
+leaves below them routed slower than their guides. The taps were taken out again, and the flow keeps the tree of
+run 18.
+
+The trial's tree script is not kept in the repository. Not checked: the tap wires' matched lengths after detailed
+routing, and whether fewer, stronger taps route
+better. ``pclk`` arrived at 158 to 166 ps (146 to 148 ps before). The tree had 1,070 more buffers, whose area and
+power were not counted.
+
 What limits it
 --------------
 
 The far corners of the die are about 300 um from the root in the main channel, so the tree needs its two upper
 levels of long wires, and the trunk takes 132 ps to bring the clock there from the corner pin. Meeting 350 ps
-needs 31 ps off every late register on run 18. Of the five kinds of attempt, the best layout (run 13, 367.8 ps on
-the netlist before the padded tables) was still 18 ps over. The
-insertion delay stays in ``signoff/pending`` with the figure of the signed-off layout.
+needs 31 ps off every late register on run 18. Of the six kinds of attempt, the best layouts (run 13, 367.8 ps on
+the netlist before the padded tables, and the base of run 21, 366.0 ps) are still 16 to 18 ps over, and the bins
+of run 22 reads 398.1 ps with the same tree. The insertion delay stays in ``signoff/pending`` with the figures of
+the signed-off layouts.
