@@ -476,10 +476,10 @@ record wait                     one record register; a stalled grade stream stop
 Cell count
 ----------
 
-The plan expected about 46,000 placed cells. The base netlist has 51,012 cells after synthesis, and the routed
-base of run 18 has 73,806 standard cells without taps, fillers and decaps. The register count sets most of the
+The plan expected about 46,000 placed cells. The base netlist has 52,025 cells after synthesis, and the routed
+base of run 21 has 73,152 standard cells without taps, fillers and decaps. The register count sets most of the
 difference in synthesis: the 64 row processors keep their check state, two messages and a pipeline of Q and sign
-per lane, and the posterior and Q paths are registered on both sides of the rotators, 16,921 flops in all. Layout
+per lane, and the posterior and Q paths are registered on both sides of the rotators, 17,257 flops in all. Layout
 then adds the clock tree, hold cells at FF (most of them in front of fakeram inputs, which need 50 ps of hold)
 and buffers for setup, slew and load. Synthesis cells of logic count for the unit whose nearest register they feed
 (``make cell-report``):
@@ -488,21 +488,21 @@ and buffers for setup, slew and load. Synthesis cells of logic count for the uni
 unit                    logic   registers  clock   clock  hold    repair  total
                                            gates   tree   cells   cells
 ======================  ======  =========  ======  =====  ======  ======  ======
-row processor array     13,370  4,720      64      556    2,832   3,510   25,052
-scheduler               3,635   2,260      64      147    955     480     7,541
-posterior store         3,654   2,093      7       130    1,100   1,372   8,356
-minima store            108     2,058      8       142    2,027   757     5,100
-read rotator            3,120   512        8       53     73      267     4,033
-write rotator           2,141   512        8       29     189     822     3,701
-Q store                 114     1,043      4       63     443     1,282   2,949
-code reader and store   948     338        1       53     209     153     1,702
-edge-sign store         179     221        5       24     288     46      763
-input buffer            2,574   839        2       57     2,275   839     6,586
-stream input            132     853        26      59     196     352     1,618
-grader and readout      2,127   955        14      78     392     482     4,048
-APB, registers, resets  765     517        36      71     314     245     1,948
-ports                   2       0          0       0      230     177     409
-total                   32,869  16,921     247     1,462  11,523  10,784  73,806
+row processor array     13,580  4,720      64      539    1,976   3,120   23,999
+scheduler               3,775   2,596      64      261    1,039   392     8,127
+posterior store         3,763   2,093      7       147    1,321   1,038   8,369
+minima store            40      2,058      8       157    1,906   941     5,110
+read rotator            3,130   512        8       67     114     407     4,238
+write rotator           2,314   512        8       25     81      669     3,609
+Q store                 137     1,043      4       70     395     1,310   2,959
+code reader and store   1,160   338        1       38     159     158     1,854
+edge-sign store         176     221        5       22     206     41      671
+input buffer            2,590   839        2       54     1,923   720     6,128
+stream input            137     853        26      60     222     358     1,656
+grader and readout      2,187   955        14      81     703     391     4,331
+APB, registers, resets  764     517        36      65     267     202     1,851
+ports                   2       0          0       0      111     137     250
+total                   33,755  17,257     247     1,586  10,423  9,884   73,152
 ======================  ======  =========  ======  =====  ======  ======  ======
 
 Rows per cycle stay at 64. The memory set of 22 fakerams fixes three posterior banks, which means three row

@@ -34,6 +34,8 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 18    base      A       884   51,012  sign-off      +4.7      0         +2.4       0         0     10,908    44.3%
 19    bins      A       884   54,759  route         -62.1     --        --         0         3,227 11,425    46.4%
 20    bins      A       884   54,759  sign-off      -1.3      -0.00     met        0         0     11,425    46.4%
+21    base      A       884   52,025  sign-off      +22.9     0         +2.5       0         0     10,922    44.4%
+22    bins      A       884   55,980  sign-off      +20.4     0         +0.8       0         0     11,610    47.2%
 ====  ========  ======  ====  ======  ============  ========  ========  =========  ========  ====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
@@ -46,25 +48,31 @@ Records
   RTL paths that miss the clock before repair.
 * ``floorplan_candidates.rst``: runs 4 to 7, the two assignments of stores to macro stacks, and why A is kept.
 * ``clock_tree.rst``: the trunk, the register tree and the early SRAM branch, sized by the hold at the macro
-  inputs at FF; the clock gates moved to their registers; the insertion delay and skew of runs 9 to 17.
+  inputs at FF; the clock gates moved to their registers; the insertion delay and skew of runs 9 to 17; the
+  attempts since, the last of them ten taps at the register clusters, routed beside runs 21 and 22.
 * ``routing.rst``: runs 9 and 10, the gap between stacked macros that cleared the router's shorts, global route
   against real capacity, and the repairs on routed wires.
 * ``signoff_base.rst``: the whole sign-off runs 11, 14, 15, 17 and 18, their misses and how they were closed; runs
   17 and 18 pass the command and miss only the insertion delay among the own scripts. Run 18 gives the worst
   setup and hold paths.
 * ``eco.rst``: the ECO stage on the routed database from run 18 on, the flow's reports that had been timed without
-  wire parasitics, and why the first repair stays in the routing session.
+  wire parasitics, and why the first repair stays in the routing session; the ECO from the saved database, and
+  the scan enable tree that it repairs in runs 21 and 22.
 * ``routing_bins.rst``: run 19, the ``bins`` layout whose detailed route does not close, the attempts, and the M6
   reserve of run 20, with which it routes clean.
 * ``revisions.rst``: the two revisions side by side, and the outline and pin comparison.
 * ``release.rst``: the release runs of both revisions.
+* ``write_rotator.rst``: the worst path of runs 18 and 20, the write rotator's steps held once per lane, and the
+  detailed route that now follows the global route; the wire estimate against the extraction.
 
 Run 12 is the next RTL with the clock gates moved to their registers, run 13 the frozen RTL in the outline of
 884 rows, and run 16 the first layout of the bins drop in that outline. Run 18 is the frozen RTL with the degree
 tables padded, and run 19 the bins drop of the same RTL; its WNS is that of the global route after repair, and
 its DRC count the router's markers when it stopped. Run 20 is the bins drop with a tenth of M6 kept free in its
 global routes, signed off from a clean clone of d8992cc. From run 18 on, the flow's final timing reads the SPEF
-back (``eco.rst``).
+back (``eco.rst``). Runs 21 and 22 are both revisions with the write rotator's steps held once per lane and the
+scan enable tree repaired in the ECO stage, signed off one after the other by ``make signoff`` from one clean
+clone (``revisions.rst``).
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an
