@@ -100,16 +100,19 @@ define run_early
 	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) --early $(1)
 endef
 
-# The whole sign-off of $(REV), at most four tools at once to stay within
-# memory. RECORD=1 writes its main figures to runs/signoff.csv, and RELEASE=1
-# holds the run to the release bars as well.
+# The whole sign-off of $(REV), SIGNOFF_JOBS tools at once. Four kept a whole
+# run under 12 GB of memory; more need the cores to themselves. RECORD=1
+# writes its main figures to runs/signoff.csv, and RELEASE=1 holds the run to
+# the release bars as well.
+SIGNOFF_JOBS ?= 4
+
 define run_signoff
-	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release)
+	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 endef
 
 # The release bars of $(REV): the whole sign-off again, with nothing left open.
 define run_release
-	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j 4 --release
+	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j $(SIGNOFF_JOBS) --release
 endef
 
 define run_signoff_ci
