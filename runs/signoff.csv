@@ -2,34 +2,34 @@ name,figure,value
 groyne-base,bench_iteration_cycles,1728
 groyne-base,bench_rows_per_cycle,64
 groyne-base,bench_sector_load_cycles,4608
-groyne-base,cell_area_um2,12120.1
+groyne-base,cell_area_um2,12255.2
 groyne-base,core_area_um2,85452.2
 groyne-base,die_area_um2,88573.5
 groyne-base,excepted_endpoints,328
 groyne-base,exceptions,20
-groyne-base,hold_slack_ns,0.002382
+groyne-base,hold_slack_ns,0.002457
 groyne-base,iteration_edges,110592
 groyne-base,max_delays_ns,10.8888
 groyne-base,period_ns,0.8888
-groyne-base,power_mw,123.257
-groyne-base,setup_slack_ns,0.004687
-groyne-base,synth_cells,50990
-groyne-base,timed_endpoints,79199
-groyne-base,wire_length_um,1.55224e+06
+groyne-base,power_mw,124.144
+groyne-base,setup_slack_ns,0.022861
+groyne-base,synth_cells,52003
+groyne-base,timed_endpoints,80937
+groyne-base,wire_length_um,1.54557e+06
 groyne-bins,bench_iteration_cycles,1728
 groyne-bins,bench_rows_per_cycle,64
 groyne-bins,bench_sector_load_cycles,4608
-groyne-bins,cell_area_um2,12868
+groyne-bins,cell_area_um2,12941.3
 groyne-bins,core_area_um2,85452.2
 groyne-bins,die_area_um2,88573.5
 groyne-bins,excepted_endpoints,336
 groyne-bins,exceptions,20
-groyne-bins,hold_slack_ns,0.001591
+groyne-bins,hold_slack_ns,0.000812
 groyne-bins,iteration_edges,110592
 groyne-bins,max_delays_ns,10.8888
 groyne-bins,period_ns,0.8888
-groyne-bins,power_mw,124.669
-groyne-bins,setup_slack_ns,-0.001264
-groyne-bins,synth_cells,54737
-groyne-bins,timed_endpoints,81173
-groyne-bins,wire_length_um,1.65177e+06
+groyne-bins,power_mw,125.673
+groyne-bins,setup_slack_ns,0.02037
+groyne-bins,synth_cells,55958
+groyne-bins,timed_endpoints,82397
+groyne-bins,wire_length_um,1.62645e+06
