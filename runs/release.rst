@@ -3,14 +3,38 @@ Release runs
 =============
 
 ``signoff run signoff/groyne.toml --release`` runs every check of the whole sign-off and holds the run to the
-release bars, among them the comparison of the main figures with ``runs/signoff.csv``. ``make release REV=...``
-runs it on the layout that ``make signoff`` built. The command takes ``--release`` and ``--record`` only in runs
-of their own::
+release bars, among them the comparison of the main figures with ``runs/signoff.csv``. ``make release`` runs it
+on the layouts that ``make signoff`` built, both revisions unless ``REV`` names one. The command takes
+``--release`` and ``--record`` only in runs of their own::
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
+Release 1.1
+===========
+
+Release 1.1 takes the layouts of runs 21 and 22, built and signed off by ``make signoff RECORD=1`` in a clean
+clone of 4e1cb98 (``revisions.rst``). Its release runs followed in the same clone, after it had been brought up to
+the commit that carries the record of both runs in ``runs/signoff.csv``, with ``make release SIGNOFF_JOBS=8``,
+which runs both revisions in turn. That commit changes no flow input, so the layouts were not built again. The
+clone stood beside the project's checkout, so the lock check ran.
+
+Both pass, each in about 32 to 38 minutes at eight checks side by side::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-base: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-bins: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Lock and record ran on both, and nothing is open in the command's own checks.
+
+The project's own clock tree script is not among the command's checks. It fails both layouts on the insertion
+delay (366.0 ps for the base, 398.1 ps for the bins, against 350 ps), so the release is not a sign-off of either.
+
+Release 1.0
+===========
+
 base
-====
+----
 
 The base was released from the clean clone of run 18 (7f37e7b, with the record of run 18 in
 ``runs/signoff.csv``), 49 minutes::
@@ -29,7 +53,7 @@ one of them, and it still fails the base on the insertion delay (381.0 ps agains
 base is not a sign-off of it.
 
 bins
-====
+----
 
 The bins revision had its whole sign-off with ``RECORD=1`` (run 20, ``revisions.rst``), which the command fails on
 slack, electrical and structure. Its release run was not made: it would fail on the same checks, and one whole
