@@ -18,7 +18,7 @@ the commit that carries the record of both runs in ``runs/signoff.csv``, with ``
 which runs both revisions in turn. That commit changes no flow input, so the layouts were not built again. The
 clone stood beside the project's checkout, so the lock check ran.
 
-Both pass, each in about 32 to 38 minutes at eight checks side by side::
+Both pass, in 64 minutes for the two at eight checks side by side::
 
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS groyne-base: 30 passed; not applicable: frozen, antenna, levels, faults
