@@ -13,7 +13,10 @@ THREADS ?= 8
 
 BUILD := build
 SYNTH_DIR := $(BUILD)/flow-$(REV)/synth
-FLOW_DIR := $(BUILD)/flow-$(REV)$(if $(filter-out a,$(FLOORPLAN)),-$(FLOORPLAN))
+# CLOCK_TREE=taps builds the tap tree in place of the flow's own (the clock
+# tree stage, flow/settings.tcl), in a folder of its own.
+CLOCK_TREE ?=
+FLOW_DIR := $(BUILD)/flow-$(REV)$(if $(filter-out a,$(FLOORPLAN)),-$(FLOORPLAN))$(if $(CLOCK_TREE),-$(CLOCK_TREE))
 NETLIST := $(SYNTH_DIR)/groyne.v
 PLACED_DEF := $(FLOW_DIR)/07_repair.def
 
@@ -45,7 +48,7 @@ LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 # the pins of M1.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
 
-export REV FLOORPLAN THREADS FLOW_DIR SYNTH_DIR NETLIST FILES_F SDC_FUNC SDC_SHIFT
+export REV FLOORPLAN CLOCK_TREE THREADS FLOW_DIR SYNTH_DIR NETLIST FILES_F SDC_FUNC SDC_SHIFT
 export PLATFORM_DIR LIB_SS LIB_FF TECH_LEF SC_LEF MACRO_LEF DONT_USE
 export FLOW_HOOKS CTS_ARGS ROUTE_ARGS
 export SIGNOFF_SDC_DIR := /opt/signoff
@@ -53,7 +56,7 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 .PHONY: synth floorplan tapcell pdn scan-swap global-place scan-stitch place congestion image \
         cts cts-repair global-route route eco eco-reports finish final gds layout-image timing-reports signoff signoff-scripts \
         check-floorplan check-floorplan-test check-modes equivalence early ci-flow candidates ci clean-flow \
-        views update-views compare-layouts compare-layouts-test signoff-scripts-test cell-report release unit-image FORCE
+        views update-views fit-rc check-rc fit-rc-test compare-layouts compare-layouts-test signoff-scripts-test cell-report release unit-image FORCE
 .DELETE_ON_ERROR:
 
 # Content hashes of each step's inputs. A hash file is rewritten only when its
@@ -76,7 +79,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 # layout stages
 STAGES := 01_floorplan 02_tapcell 03_pdn 04_scan_swap 05_global_place 06_scan_stitch 07_repair \
           08_cts 09_cts_repair 10_global_route 11_detailed_route 12_eco 13_finish
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/fitted_rc.tcl $(SDC_FUNC)
 
 $(FLOW_DIR)/01_floorplan.sha256: $(NETLIST) flow/stacks_$(FLOORPLAN).tcl
 $(FLOW_DIR)/02_tapcell.sha256: $(FLOW_DIR)/01_floorplan.odb
@@ -85,7 +88,7 @@ $(FLOW_DIR)/04_scan_swap.sha256: $(FLOW_DIR)/03_pdn.odb
 $(FLOW_DIR)/05_global_place.sha256: $(FLOW_DIR)/04_scan_swap.odb
 $(FLOW_DIR)/06_scan_stitch.sha256: $(FLOW_DIR)/05_global_place.odb
 $(FLOW_DIR)/07_repair.sha256: $(FLOW_DIR)/06_scan_stitch.odb
-$(FLOW_DIR)/08_cts.sha256: $(FLOW_DIR)/07_repair.odb $(FLOW_HOOKS)/trunk_layers.tcl $(FLOW_DIR)/cts_args.txt
+$(FLOW_DIR)/08_cts.sha256: $(FLOW_DIR)/07_repair.odb flow/clock_taps.tcl $(FLOW_HOOKS)/trunk_layers.tcl $(FLOW_DIR)/cts_args.txt
 $(FLOW_DIR)/09_cts_repair.sha256: $(FLOW_DIR)/08_cts.odb
 $(FLOW_DIR)/10_global_route.sha256: $(FLOW_DIR)/09_cts_repair.odb flow/congestion_map.tcl
 $(FLOW_DIR)/11_detailed_route.sha256: $(FLOW_DIR)/10_global_route.odb $(FLOW_HOOKS)/routed_repair.tcl \
@@ -96,7 +99,7 @@ $(FLOW_DIR)/12_eco.sha256: $(FLOW_DIR)/11_detailed_route.odb $(FLOW_HOOKS)/eco_r
 # The tools' own options of a stage, rewritten only when they change.
 $(FLOW_DIR)/cts_args.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(CTS_ARGS)" > $@.new
+	@echo "$(strip $(CTS_ARGS) $(CLOCK_TREE))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/route_args.txt: FORCE
@@ -270,6 +273,7 @@ candidates: $(NETLIST)
 
 ci:
 	$(run_signoff_ci)
+	$(MAKE) fit-rc-test
 	$(MAKE) ci-flow
 
 # The whole sign-off of one revision, on a layout built to GDS from this
@@ -343,6 +347,30 @@ define corner_reports
 endef
 
 # One outline, pin placement and macro placement for both revisions.
+# The estimate's wire values (flow/fitted_rc.tcl), fitted to a routed base and
+# its sign-off extraction at SS; check-rc prices the routed $(REV) with them
+# without a fit. Both need a whole sign-off of that revision first.
+FIT_LABEL ?= the routed base
+RC_FIT := python3 scripts/compare_layer_rc.py --rc $(PLATFORM_DIR)/setRC.tcl --lef $(TECH_LEF)
+
+fit-rc:
+	$(RC_FIT) --def $(BUILD)/flow-base/final/groyne.def --spef $(BUILD)/signoff/groyne-base/parasitics/SS.spef \
+	    --label "$(FIT_LABEL)" --write flow/fitted_rc.tcl
+
+check-rc:
+	$(RC_FIT) --def $(FINAL_DEF) --spef $(BUILD)/signoff/groyne-$(REV)/parasitics/SS.spef --check flow/fitted_rc.tcl
+
+# The fit must refuse a DEF without nets and a layout too small to fit.
+fit-rc-test:
+	@for case in no_nets one_net; do \
+	    if $(RC_FIT) --def tests/cases/layer_rc/$$case.def --spef tests/cases/layer_rc/one_net.spef \
+	        --write $(BUILD)/fit-rc-test.tcl > $(BUILD)/fit-rc-test.log 2>&1; then \
+	        echo "FAIL fit-rc-test: $$case passed"; exit 1; fi; \
+	    grep -q "could not run" $(BUILD)/fit-rc-test.log || { echo "FAIL fit-rc-test: $$case"; cat $(BUILD)/fit-rc-test.log; exit 1; }; \
+	    echo "$$case: $$(tail -1 $(BUILD)/fit-rc-test.log)"; \
+	done
+	@echo "PASS fit-rc-test"
+
 compare-layouts:
 	python3 scripts/compare_layouts.py --reference $(BUILD)/flow-base/final/groyne.def \
 	    --other $(BUILD)/flow-bins/final/groyne.def

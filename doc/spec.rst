@@ -442,7 +442,8 @@ straps are the block's supply pins. Static drop is at most 3% per rail at SS, wi
 0.6 mW per other macro.
 
 ``core_clk`` enters at the south-west corner and runs on a planned trunk of three buffers on M6 and M7 to the
-middle of the main channel, where the tree builder takes over. Insertion delay is at most 350 ps and skew at most
+middle of the main channel. From there ten drivers feed a tap in each of ten register regions, each clock gate
+has a copy in every region that holds its registers, and the tree builder builds below the gates and the taps. Insertion delay is at most 350 ps and skew at most
 80 ps over every core_clk sink, macros included. A sink's latency is the late arrival of the rising edge at its
 clock pin at SS with the 5% derates, less the arrival at the ``core_clk`` port, so that it counts from the block's
 clock pin. The port's own arrival is 0 ps, because the driving cell of the constraints sets only the slew at the
@@ -452,8 +453,10 @@ smallest.
 The SRAM clock pins hang on their own branch, early against their registers, because every fakeram input needs
 50 ps of hold. The early offset trades hold at the macro inputs against the skew limit: 57 ps at SS would clear
 the worst input at FF but leave no room in the 80 ps for the spread of the registers and of the routing. The
-branch is therefore aimed 35 ps before the registers' mean at SS, and hold repair at FF covers the rest with the
-kit's delay cells (HB1 to HB4) and buffers in front of the macro inputs. Slower flops are not an option, because
+branch is therefore aimed 25 ps before the registers' mean at SS, and hold repair at FF covers the rest with the
+kit's delay cells (HB1 to HB4) and buffers in front of the macro inputs. The aim was 35 ps up to release 1.1; the
+routed offset comes out a few ps larger than the aim and the fakerams spread by about 40 ps among themselves, so
+25 ps keeps the skew over every sink within 80 ps. Slower flops are not an option, because
 the kit has one speed of scan flop.
 
 Sizes and margins

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 07_repair
 set_layers
-set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 
 proc center_of {box} {
@@ -81,6 +80,11 @@ set points [list \
     [list [expr {([lindex $channels $halfway 0] + [lindex $channels $halfway 1]) / 2}] [expr {($pin_y + $root_y) / 2}]] \
     [list $root_x $root_y]]
 
+set tree_style [expr {$env(CLOCK_TREE) ne "" ? $env(CLOCK_TREE) : $clock_tree_style}]
+if {$tree_style ni {trunk taps}} {
+    stop_flow "no clock tree style $tree_style"
+}
+
 set sinks [$clock_net getITerms]
 set sram_pins {}
 foreach term $sinks {
@@ -108,15 +112,28 @@ foreach term $sinks {
     }
 }
 
+# The SRAM branch is fed from the net into the last trunk buffer.
+set branch_source [[[[block] findInst clock_trunk_[expr {[llength $points] - 1}]] findITerm A] getNet]
+
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+if {$tree_style eq "taps"} {
+    source [file join [file dirname [info script]] clock_taps.tcl]
+}
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
 run_hook trunk_layers
 detailed_placement
 set_dont_touch [get_cells clock_trunk_*]
-set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
+if {$tree_style eq "taps"} {
+    set_dont_touch [get_cells {clock_tap_*}]
+    set_dont_touch [get_nets $trunk_nets]
+} else {
+    set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
+}
 estimate_parasitics -placement
+
+if {$tree_style eq "trunk"} {
 
 # clock gates
 # Each clock gate moves to the middle of the registers that it drives, so that
@@ -152,6 +169,19 @@ puts "clock gates moved to their registers: $moved"
 # The SRAM clock pins are off the net while the tree is built, so that it
 # balances the registers alone.
 clock_tree_synthesis -buf_list $clock_buffers {*}$env(CTS_ARGS)
+
+} else {
+
+# tap trees
+# The trees below the clock gates come first, so that each tap's tree is
+# balanced against the latest of its gates.
+# pclk is built on its own: in one call with the taps its leaves reached a
+# slew of 235 ps.
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers {*}$env(CTS_ARGS)
+clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers {*}$env(CTS_ARGS)
+clock_tree_synthesis -clk_nets pclk -buf_list $clock_buffers {*}$env(CTS_ARGS)
+
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -176,11 +206,10 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     }
 }
 
-# The branch taps the trunk ahead of its last buffer, so that the delay
-# buffers have something to set.
-set tap_net [[[[block] findInst clock_trunk_[expr {[llength $points] - 1}]] findITerm A] getNet]
-unset_dont_touch [get_nets [$tap_net getName]]
-set branch_net [new_buffer $sram_branch_buffer sram_clock_root $root_x [expr {$root_y + 1.0}] $tap_net]
+# The branch starts ahead of the last stage before the registers' trees, so
+# that the delay buffers have something to set.
+unset_dont_touch [get_nets [$branch_source getName]]
+set branch_net [new_buffer $sram_branch_buffer sram_clock_root $root_x [expr {$root_y + 1.0}] $branch_source]
 foreach term $sram_pins {
     $term connect $branch_net
 }
@@ -204,7 +233,7 @@ while {[mean [arrivals $sram_clock_pins]] < $target - $sram_offset_tolerance && 
     estimate_parasitics -placement
 }
 set_dont_touch [get_cells {clock_trunk_* sram_clock_root sram_delay_*}]
-set_dont_touch [get_nets [$tap_net getName]]
+set_dont_touch [get_nets [$branch_source getName]]
 
 # reports
 set registers [arrivals $register_pins]

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] congestion_map.tcl]
 open_stage 09_cts_repair both
 set_layers
+price_wires global_routing
 set_global_routing_layer_adjustment [join $signal_layers -] $final_route_adjustment
 
 # In the bins drop, the guides keep a tenth of M6 free, as in the detailed

@@ -22,6 +22,9 @@ detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_laye
 # The first repair on the routed wires runs here, on the global route that
 # guided them. In a session of its own the same repair found the routes of
 # the long shifter nets already full and stayed at -281 ps.
+# Setup as routed, before any repair, against the global route's figure.
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+report_to detailed_route_unrepaired_worst_slack.txt {report_worst_slack -max}
 run_hook routed_repair
 run_hook finish_route
 save_stage 11_detailed_route

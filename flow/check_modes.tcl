@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries
 read_db [file join $flow_dir 07_repair.odb]
 read_constraints $env(MODE_SDC)
-source $env(PLATFORM_DIR)/setRC.tcl
+price_wires placement
 estimate_parasitics -placement
 
 tee -variable unconstrained -quiet {check_setup -verbose -unconstrained_endpoints}

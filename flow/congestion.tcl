@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] congestion_map.tcl]
 open_stage 07_repair
 set_layers
+price_wires global_routing
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 
 set report [file join $flow_dir reports congestion.rpt]

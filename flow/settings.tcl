@@ -77,22 +77,28 @@ set utilization_tolerance 2.0
 set route_adjustment 0.25
 
 # clock tree
-# The clock estimate layer is set with set_wire_rc -clock ahead of the tree.
-# The tree builder's own estimate follows the clock routing layers, and on the
-# tree of run 18 this setting did not move the latest register (clock tree
-# record). Times in ps.
-set clock_estimate_layer M5
+# The tree's nets are estimated with values fitted to the extraction
+# (price_wires in common.tcl). The style is trunk (three trunk buffers to the
+# middle of the main channel and the tree builder below) or taps (drivers at
+# the root feeding a tap in each register cluster, clock_taps.tcl); make's
+# CLOCK_TREE overrides it for a trial. Times in ps.
+set clock_tree_style taps
+set tap_count 10
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_layers {M6 M7}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set sram_branch_buffer BUFx12f_ASAP7_75t_SL
 set sram_delay_buffer BUFx4f_ASAP7_75t_SL
-set sram_clock_offset 35
+set sram_clock_offset 25
 set sram_offset_tolerance 6
 
 # repair behind the tree
 set setup_margin 10
 set hold_margin 5
+# The repairs on routed wires keep 10 ps of hold. The sign-off extraction
+# reads hold at the fakeram inputs 3 to 5 ps worse than the flow's, so 5 ps
+# there left 0.8 ps at sign-off on the bins of release 1.1.
+set routed_hold_margin 10
 # Slew is repaired at SS with room to spare, because sign-off also holds the
 # typical corner to Liberty's limit, which some pins reached there first.
 set slew_margin 20
