@@ -174,9 +174,14 @@ clock_tree_synthesis -buf_list $clock_buffers {*}$env(CTS_ARGS)
 
 # tap trees
 # The trees below the clock gates come first, so that each tap's tree is
-# balanced against the latest of its gates.
-# pclk is built on its own: in one call with the taps its leaves reached a
-# slew of 235 ps.
+# balanced against the latest of its gates. pclk's gates are listed too: a
+# gate's net left out of the list gets no tree, and the 44 registers of one
+# saw a slew of 235 ps.
+foreach term [[[block] findNet pclk] getITerms] {
+    if {[string match ICG* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend gated_nets [[[[$term getInst] findITerm GCLK] getNet] getName]
+    }
+}
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers {*}$env(CTS_ARGS)
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers {*}$env(CTS_ARGS)
 clock_tree_synthesis -clk_nets pclk -buf_list $clock_buffers {*}$env(CTS_ARGS)
