@@ -125,9 +125,11 @@ FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/groyne.def
 FINAL_GDS := $(FINAL_DIR)/groyne.gds
 FINAL_SPEF := $(FINAL_DIR)/groyne.spef
+# The finish stage writes these beside its database. Whatever is made from
+# them also names the database, so that a rebuilt stage brings them along.
 $(FINAL_DEF) $(FINAL_DIR)/groyne.v $(FINAL_DIR)/groyne.spef: $(FLOW_DIR)/13_finish.odb
 
-$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
+$(FINAL_GDS): $(FINAL_DEF) $(FLOW_DIR)/13_finish.odb flow/stream_gds.py
 	$(call stream_gds,$(FINAL_DEF),$@)
 
 floorplan: $(FLOW_DIR)/01_floorplan.odb
@@ -178,7 +180,7 @@ $(VIEWS_DIR)/groyne_scan_shift.sdc: $(FLOW_DIR)/13_finish.odb $(SDC_SHIFT) flow/
 	@mkdir -p $(@D)
 	$(call run_stage,flow/views.tcl,$(VIEWS_DIR)/sdc_scan_shift.log,VIEW=sdc VIEW_SDC=$(SDC_SHIFT) VIEW_FILE=$@)
 
-$(VIEWS_DIR)/groyne.v: $(FINAL_DIR)/groyne.v
+$(VIEWS_DIR)/groyne.v: $(FINAL_DIR)/groyne.v $(FLOW_DIR)/13_finish.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -186,7 +188,7 @@ $(VIEWS_DIR)/groyne.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/groyne_ss.spef $(VIEWS_DIR)/groyne_ff.spef: $(FINAL_SPEF)
+$(VIEWS_DIR)/groyne_ss.spef $(VIEWS_DIR)/groyne_ff.spef: $(FINAL_SPEF) $(FLOW_DIR)/13_finish.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
