@@ -70,19 +70,20 @@ Clock
 
 ``core_clk`` enters at the south-west corner (y = 3.036 um on the west edge) and should be driven from the read
 channel's clock generator beside it. The constraints assume a BUFx4 driver at the pin. The tree inside the block
-(trunk to the middle of the main channel, register tree, an early branch for the fakerams) gives:
+(trunk to the middle of the main channel, ten taps at the register clusters, an early branch for the fakerams)
+gives:
 
 =====================  ==============  ==============  ==============  ==============
 figure                 base, SS        base, FF        bins, SS        bins, FF
 =====================  ==============  ==============  ==============  ==============
-insertion delay (ps)   381.0           277.4           381.8           274.8
-skew, every sink (ps)  72.4            62.9            65.7            62.2
-SRAMs early (ps)       36.6            24.0            28.1            14.7
-pin load (fF)          3.19            3.69            3.17            3.66
+insertion delay (ps)   366.0           255.2           374.4           266.0
+skew, every sink (ps)  68.9            49.8            70.1            55.2
+SRAMs early (ps)       22.4            18.1            21.9            19.2
+pin load (fF)          2.93            3.42            3.10            3.60
 =====================  ==============  ==============  ==============  ==============
 
 The insertion delay is over the specification's 350 ps in both revisions (listed as open). The figures are those
-of run 18 (base) and run 20 (bins), the pin loads those of the Liberty models. ``pclk`` is a separate,
+of run 23 (base) and run 24 (bins), the pin loads those of the Liberty models. ``pclk`` is a separate,
 asynchronous clock of 100 MHz with its own small tree in the APB region.
 
 Port timing
@@ -91,8 +92,8 @@ Port timing
 The port budgets of the specification are counted from the mean clock arrival at the block's registers, not from
 the clock pin, so the insertion delay is inside the block's own budget. The Liberty models (``views/REV``) carry
 the resulting checks and arcs against ``core_clk`` and ``pclk`` at the pins. To use the budgets as written, the top
-must balance its own registers on the detector and grade streams to the block's mean register arrival (357.0 ps
-at SS in run 18, 24 ps before the latest register). Every port was signed off with a BUFx4 driver and a 5 fF load.
+must balance its own registers on the detector and grade streams to the block's mean register arrival (314.2 ps
+at SS in run 23, 52 ps before the latest register). Every port was signed off with a BUFx4 driver and a 5 fF load.
 
 =====================  =================  ========================================
 ports                  budget             at the top

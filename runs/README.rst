@@ -11,32 +11,34 @@ run 8, and over the real capacity from run 9 on; no run has exceeded the real ca
 router's markers after its clean-up. Cell area and utilization are those of the standard cells (taps, fill and
 decaps left out) in the rows beside the macros, at placement.
 
-====  ========  ======  ====  ======  ============  ========  ========  =========  ========  ====  ========  =====
-run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC   area um2  util
-====  ========  ======  ====  ======  ============  ========  ========  =========  ========  ====  ========  =====
-1     base      A       866   55,683  placement     -323.1    -80.85    --         --        --    --        --
-2     base      A       866   --      placement     +35.0     0         --         --        --    --        54.1%
-3     base      A       890   --      placement     +53.2     0         --         --        --    11,533    44.2%
-4     base      A       890   49,033  global route  -69.0     -4.51     --         12,512    --    --        --
-5     base      B       890   49,033  global route  -244.3    -8.27     --         37,009    --    --        --
-6     base      A       876   49,033  global route  -526.1    -61.80    --         18,953    --    10,280    43.9%
-7     base      B       876   49,033  global route  -142.7    -7.17     --         52,412    --    10,347    43.8%
-8     bins      A       876   51,372  global route  -211.9    -48.80    --         16,037    --    10,953    46.8%
-9     base      A       876   49,033  GDS           -116.2    -2.42     +1.2       0         0     10,262    44.5%
-10    base      A       876   49,033  GDS           -31.1     -0.43     +4.6       0         0     10,262    44.5%
-11    base      A       876   50,529  sign-off      -107.7    -2.69     +3.4       0         0     10,743    46.6%
-12    base      A       876   --      GDS           +11.5     0         +4.8       0         0     10,810    46.9%
-13    base      A       884   52,060  GDS           +11.6     0         +5.6       0         0     10,844    44.1%
-14    base      A       884   52,060  sign-off      met       0         met        0         0     10,844    44.1%
-15    base      A       884   52,038  sign-off      +15.5     0         +4.6       0         0     10,844    44.1%
-16    bins      A       884   54,801  GDS           +63.1     0         +0.7       0         0     11,463    46.6%
-17    base      A       884   52,038  sign-off      +46.1     0         +1.7       0         0     10,797    43.9%
-18    base      A       884   51,012  sign-off      +4.7      0         +2.4       0         0     10,908    44.3%
-19    bins      A       884   54,759  route         -62.1     --        --         0         3,227 11,425    46.4%
-20    bins      A       884   54,759  sign-off      -1.3      -0.00     met        0         0     11,425    46.4%
-21    base      A       884   52,025  sign-off      +22.9     0         +2.5       0         0     10,922    44.4%
-22    bins      A       884   55,980  sign-off      +20.4     0         +0.8       0         0     11,610    47.2%
-====  ========  ======  ====  ======  ============  ========  ========  =========  ========  ====  ========  =====
+====  ========  ======  ====  ======  ============  ========  ========  =========  ========  =====  ========  =====
+run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC    area um2  util
+====  ========  ======  ====  ======  ============  ========  ========  =========  ========  =====  ========  =====
+1     base      A       866   55,683  placement     -323.1    -80.85    --         --        --     --        --
+2     base      A       866   --      placement     +35.0     0         --         --        --     --        54.1%
+3     base      A       890   --      placement     +53.2     0         --         --        --     11,533    44.2%
+4     base      A       890   49,033  global route  -69.0     -4.51     --         12,512    --     --        --
+5     base      B       890   49,033  global route  -244.3    -8.27     --         37,009    --     --        --
+6     base      A       876   49,033  global route  -526.1    -61.80    --         18,953    --     10,280    43.9%
+7     base      B       876   49,033  global route  -142.7    -7.17     --         52,412    --     10,347    43.8%
+8     bins      A       876   51,372  global route  -211.9    -48.80    --         16,037    --     10,953    46.8%
+9     base      A       876   49,033  GDS           -116.2    -2.42     +1.2       0         0      10,262    44.5%
+10    base      A       876   49,033  GDS           -31.1     -0.43     +4.6       0         0      10,262    44.5%
+11    base      A       876   50,529  sign-off      -107.7    -2.69     +3.4       0         0      10,743    46.6%
+12    base      A       876   --      GDS           +11.5     0         +4.8       0         0      10,810    46.9%
+13    base      A       884   52,060  GDS           +11.6     0         +5.6       0         0      10,844    44.1%
+14    base      A       884   52,060  sign-off      met       0         met        0         0      10,844    44.1%
+15    base      A       884   52,038  sign-off      +15.5     0         +4.6       0         0      10,844    44.1%
+16    bins      A       884   54,801  GDS           +63.1     0         +0.7       0         0      11,463    46.6%
+17    base      A       884   52,038  sign-off      +46.1     0         +1.7       0         0      10,797    43.9%
+18    base      A       884   51,012  sign-off      +4.7      0         +2.4       0         0      10,908    44.3%
+19    bins      A       884   54,759  route         -62.1     --        --         0         3,227  11,425    46.4%
+20    bins      A       884   54,759  sign-off      -1.3      -0.00     met        0         0      11,425    46.4%
+21    base      A       884   52,025  sign-off      +22.9     0         +2.5       0         0      10,922    44.4%
+22    bins      A       884   55,980  sign-off      +20.4     0         +0.8       0         0      11,610    47.2%
+23    base      A       884   52,025  sign-off      +48.3     0         +8.6       0         0      10,973    44.6%
+24    bins      A       884   55,980  sign-off      +27.0     0         +8.3       0         0      11,596    47.1%
+====  ========  ======  ====  ======  ============  ========  ========  =========  ========  =====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
 placement repair, global route figures on the routed wires without further repair.
@@ -49,7 +51,8 @@ Records
 * ``floorplan_candidates.rst``: runs 4 to 7, the two assignments of stores to macro stacks, and why A is kept.
 * ``clock_tree.rst``: the trunk, the register tree and the early SRAM branch, sized by the hold at the macro
   inputs at FF; the clock gates moved to their registers; the insertion delay and skew of runs 9 to 17; the
-  attempts since, the last of them ten taps at the register clusters, routed beside runs 21 and 22.
+  attempts since, the last of them ten taps at the register clusters, routed beside runs 21 and 22; the trees
+  on the fitted estimate, the taps of runs 23 and 24, and why the bins tree of run 22 was later.
 * ``routing.rst``: runs 9 and 10, the gap between stacked macros that cleared the router's shorts, global route
   against real capacity, and the repairs on routed wires.
 * ``signoff_base.rst``: the whole sign-off runs 11, 14, 15, 17 and 18, their misses and how they were closed; runs
@@ -64,6 +67,9 @@ Records
 * ``release.rst``: the release runs of both revisions.
 * ``write_rotator.rst``: the worst path of runs 18 and 20, the write rotator's steps held once per lane, and the
   detailed route that now follows the global route; the wire estimate against the extraction.
+* ``wire_estimate.rst``: the estimate's wire values fitted to the extraction of run 21, their check on run 22,
+  and global against detailed route and the tree's estimate against its routed figures before and after, up to
+  runs 23 and 24.
 
 Run 12 is the next RTL with the clock gates moved to their registers, run 13 the frozen RTL in the outline of
 884 rows, and run 16 the first layout of the bins drop in that outline. Run 18 is the frozen RTL with the degree
@@ -72,7 +78,8 @@ its DRC count the router's markers when it stopped. Run 20 is the bins drop with
 global routes, signed off from a clean clone of d8992cc. From run 18 on, the flow's final timing reads the SPEF
 back (``eco.rst``). Runs 21 and 22 are both revisions with the write rotator's steps held once per lane and the
 scan enable tree repaired in the ECO stage, signed off one after the other by ``make signoff`` from one clean
-clone (``revisions.rst``).
+clone (``revisions.rst``). Runs 23 and 24 are both revisions with the fitted wire estimate, the tap tree and 10 ps
+of hold kept in the routed repairs, signed off the same way from a clean clone at ed94813.
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an

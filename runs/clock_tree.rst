@@ -2,18 +2,23 @@
 Clock tree
 ==========
 
-``core_clk`` enters at the south-west corner and must reach 15,376 registers, about 900 clock gates after
-copying and 22 fakeram clock pins with at most 350 ps of insertion delay and 80 ps of skew at SS. The tree
-(``flow/08_cts.tcl``) is built in four parts:
+``core_clk`` enters at the south-west corner and must reach about 17,200 register clock pins behind some 250
+clock gates, and 22 fakeram clock pins, with at most 350 ps of insertion delay and 80 ps of skew at SS. From
+release 1.2 the tree (``flow/08_cts.tcl`` with ``flow/clock_taps.tcl``) is built in five parts:
 
 * a trunk of three BUFx16f buffers, one beside the pin, one in the channel halfway and one at the middle of the
   main channel (186.5, 120.4 um), on double-width and double-spaced M6 and M7 wires;
-* the register tree below the last trunk buffer, built by the tree builder with the SRAM clock pins off the net,
-  SLVT buffers (BUFx4f to BUFx12f), copies of the clock gates at their leaves and a sink slew of 45 ps;
+* ten taps: the registers are split into ten regions, and each region gets a BUFx16f tap at its centre, fed
+  from a driver beside the last trunk buffer through a repeater halfway, on the trunk's rule and layers;
+* a copy of each clock gate in every region that holds its registers, placed at the middle of them;
+* the trees of the tree builder, with SLVT buffers (BUFx4f to BUFx12f) and a sink slew of 45 ps: first below
+  the clock gates of both clocks, then below the taps, then ``pclk``;
 * the SRAM branch, a buffer at the root fed from the trunk ahead of its last buffer, with a tree of its own for
-  the 22 macro clock pins, and delay buffers in front until the macros arrive ``sram_clock_offset`` (50 ps)
-  before the mean of the registers, within 6 ps;
-* ``pclk``, which the tree builder balances in the APB region (85 sinks, about 140 ps).
+  the 22 macro clock pins, and delay buffers in front until the macros arrive ``sram_clock_offset`` (25 ps)
+  before the mean of the registers, within 6 ps.
+
+Up to release 1.1 the register tree was built by the tree builder alone below the last trunk buffer, and the SRAM
+offset was 35 ps. The sections below follow the tree's history; the last one covers the present tree.
 
 Insertion delay
 ===============
@@ -333,7 +338,8 @@ and the SRAMs came 45.6 ps early. The routed clock slew reached 185 ps, against 
 leaves below them routed slower than their guides. The taps were taken out again, and the flow keeps the tree of
 run 18.
 
-The trial's tree script is not kept in the repository. Not checked: the tap wires' matched lengths after detailed
+The trial's tree script was not kept; it is now ``flow/clock_taps.tcl``, written again with the change that the
+last section describes. Not checked in this trial: the tap wires' matched lengths after detailed
 routing, and whether fewer, stronger taps route
 better. ``pclk`` arrived at 158 to 166 ps (146 to 148 ps before). The tree had 1,070 more buffers, whose area and
 power were not counted.
@@ -347,3 +353,149 @@ needs 31 ps off every late register on run 18. Of the six kinds of attempt, the 
 the netlist before the padded tables, and the base of run 21, 366.0 ps) are still 16 to 18 ps over, and the bins
 of run 22 reads 398.1 ps with the same tree. The insertion delay stays in ``signoff/pending`` with the figures of
 the signed-off layouts.
+
+Trees on the fitted estimate
+============================
+
+Release 1.2 prices wires with values fitted to the extraction (``wire_estimate.rst``), and the trees were built
+again on them. Each figure below is from ``scripts/signoff/clock_tree.tcl`` on the routed layout, SS, one corner a
+session; the runs at four threads are marked, the others ran at eight like the release.
+
+=================================================  ==========  ==========  ===========  ==========
+tree                                               insertion   skew over   SRAMs early  largest
+                                                   (ps)        every sink  (ps)         clock slew
+                                                               (ps)                     (ps)
+=================================================  ==========  ==========  ===========  ==========
+base run 21, platform values (release 1.1)         366.0       61.2        ..           95.6
+bins run 22, platform values (release 1.1)         398.1       76.9        ..           153.7
+base, flow's tree                                  388.4       84.3        41.7         121.5
+bins, flow's tree                                  410.4       94.5        46.7         108.3
+base, flow's tree, BUFx8 and BUFx12f only (4)      419.0       116.1       48.9         130.3
+base, flow's tree, platform values on the clock    384.6       88.1        51.0         125.4
+layers (4)
+base, taps with drivers in place of the third      382.1       89.5        44.5         188.0
+trunk buffer
+base, taps behind the third trunk buffer           364.3       83.5        37.6         83.2
+bins, the same                                     376.0       84.5        37.3         105.3
+base, the same, SRAM offset 25 ps                  364.2       66.7        21.7         83.7
+bins, the same                                     370.1       65.0        23.8         86.6
+base run 23, the same, pclk's gates with the       366.0       68.9        22.4         86.3
+others (release 1.2)
+bins run 24, the same (release 1.2)                374.4       70.1        21.9         87.2
+=================================================  ==========  ==========  ===========  ==========
+
+The tree with the clock layers at the tree's per-layer values (rather than its values by direction) was not
+routed: its global route overflowed real capacity by one track at four threads.
+
+The flow's tree
+---------------
+
+On the fitted estimate the tree builder made 620 copies of clock gates on the base where it had made 825, and left
+the gates high in the tree with three levels below them. The latest register of the base::
+
+     arrival  slew  pin                                               fanout  wire (um)  driver
+      96.9    82.5  clock_trunk_2/A                                   2       152.8      BUFx16f
+     136.0    34.2  clkbuf_1_1__f_clock_trunk_2_net/A                 2       140.1      BUFx16f
+     169.8    41.2  clkbuf_leaf_3_clock_trunk_2_net/A                 3       178.7      BUFx12f
+     201.6    45.1  clone_1_..._g_kind_5__g_group_0__u_gate_u_icg/CLK 5       229.6      BUFx12f
+     252.0    74.9  clkbuf_1_1_0__021749_/A                           1       31.6       ICGx1 (LVT)
+     304.9    80.2  clkbuf_2_3__f__021749_/A                          3       164.1      BUFx4f
+     355.3    61.1  clkbuf_leaf_9__021749_/A                          3       107.5      BUFx4f
+     388.4    29.5  u_dec.u_array.g_lane[5].u_lane.new_operand[3]/CLK 4       38.5       BUFx4f
+
+Below the gate, small buffers drive 108 to 164 um at 61 to 80 ps of slew, against the 45 ps that the tree is
+built for at its sinks; the builder holds only the sink slew. The estimate of the same path was 436.6 ps, and 197.1
+ps at the root against 136.0 ps routed: the trunk's double-width wires are priced at the tree's resistance. Below
+the root the estimate was 13 ps early. A tree of BUFx8 and BUFx12f alone was later still (419.0 ps).
+
+The taps
+--------
+
+The tap tree of the earlier trial is now ``flow/clock_taps.tcl`` (``CLOCK_TREE=taps``, and the flow's setting
+``clock_tree_style``). The registers are split into ten regions by k-means over their clock pins, seeded from the
+register nearest the root outwards; each region gets a BUFx16f tap at its centre, fed by a driver at the root and
+a repeater halfway on the trunk's rule; each clock gate gets a copy in each region that holds its registers (137
+copies of 245 gates on the base); the tree builder builds below the gates first and the taps second. The wires are
+not matched in length, as they were in the earlier trial.
+
+With the drivers in place of the third trunk buffer, as in that trial, the halfway buffer drove eleven BUFx16f
+inputs over 158 um, and the routed slew at the drivers was 188 ps (``clock_tap_driver_4/A`` at 130.9 ps). This
+was the cause of the earlier trial's routed slew of 185 ps. Hung behind the third trunk buffer, the drivers see
+29 ps of slew, and the base's latest register came 18 ps earlier. The first taps run left the nets behind ``pclk``'s clock gates
+out of the tree builder's lists, so one gate drove its 44 registers with no tree, at 235 ps of slew in the
+estimate and 189 ps routed at TT (sign-off's clocks check allows 60 ps there); they are now built with the
+``core_clk`` gates, and ``pclk``'s registers see at most 34 ps in the estimate.
+
+The SRAMs then came 37.6 ps early against the 35 ps aimed at, and the fakerams spread by 42 ps among themselves
+(19 ps in the estimate), so the skew over every sink was 83.5 ps on the base and 84.5 ps on the bins. The aim is
+now 25 ps, which the delay buffers reach at 17.5 ps in the estimate and which routes at about 22 ps.
+
+The latest register of the base with the taps (offset 35 ps)::
+
+     arrival  slew  pin                                                fanout  wire (um)  driver
+      91.9    71.8  clock_trunk_2/A                                    2       153.3      BUFx16f
+     127.7    29.0  clock_tap_driver_8/A                               10      7.5        BUFx16f
+     160.1    32.8  clock_tap_repeater_8/A                             1       83.7       BUFx16f
+     184.1    12.9  clock_tap_8/A                                      1       16.3       BUFx16f
+     212.4    31.6  clkbuf_1_1__f_clock_tap_8_net/A                    3       109.8      BUFx16f
+     241.3    31.4  clkbuf_3_5__f_clock_tap_8_net/A                    3       69.6       BUFx6f
+     270.5    15.9  clkbuf_leaf_5_clock_tap_8_net/A                    1       14.1       BUFx8
+     291.1    17.7  clock_tap_gate_35_..._u_data_gate_u_icg/CLK        3       13.5       BUFx12f
+     318.6    32.8  clkbuf_0_clock_tap_gate_35_..._gclk/A              1       0.4        ICGx1 (LVT)
+     345.1    23.2  clkbuf_leaf_3_clock_tap_gate_35_..._gclk/A         6       21.0       BUFx12f
+     364.3    11.9  u_dec.u_q.g_bank[1].g_half[0].data[75]/CLK         10      8.0        BUFx12f
+
+Every level is now within about 35 ps of slew; the time goes to the number of stages. The trunk brings the edge to
+the root at 128 ps, the tap's three buffers take 85 ps, the tap tree 79 ps and the gate with its two levels 73 ps.
+The copies keep the cell that synthesis gave their gate, here an ICGx1 in LVT.
+
+The bins tree
+-------------
+
+With the flow's tree of release 1.1 the bins read 398.1 ps against 366.0 ps on the base. Timed at SS on both
+routed layouts, the bins registers arrive 20 ps later on average. Of that, 3 ps is in the trunk; the branches below
+the gates take the same time in both (54.2 and 55.9 ps on average), and the rest lies in the tree builder's upper
+levels, where 273 gates of the bins hang one level deeper (104 on the base). The estimate after the tree already
+showed all of it (390.6 ps on the bins against 376.7 ps with the platform's values), so the tree builder built it
+so; routing only made some long nets slower.
+
+The cause is the placement of the bins, which spreads the registers of some clock gates further: the gate
+``u_dec.u_array.g_kind[2].g_group[5]`` has 48 registers over 397 um (dx + dy) on the bins and 291 um on the base,
+and the eight ``u_grader.u_worst.g_entry[*]`` gates about 120 against 65 um. The tree builder answers with long
+nets. The largest slew of the bins (153.7 ps, 121.5 ps in the estimate) is on ``_022074_``, the output of that gate
+(ICGx8DC), which drives six leaf buffers along a band from x = 96 to 257 um on 286.6 um of M6 and M7 (57 vias,
+no sign of a detour); on the base the same gate drives two leaves over 34 um at 52 ps. The latest register of the
+bins hangs on the ``u_dec.u_min.g_part[3]`` data gate (256 registers, no copies), which the placement put at (179,
+171) um instead of beside the root, so that its clock comes 40 ps later than on the base.
+
+Limiting the span of the tree builder's clusters to 80 um took the bins to 381.6 ps but the base to 381.8 ps, later
+than before; at 60 um the bins read 407.4 ps. The taps fix it at the cause: each gate gets a copy in every region
+that holds its registers, at their middle, so no gate's branch spans more than a region, and the bins now reads
+374.4 ps with the same tree as the base (366.0 ps).
+
+What limits it now
+------------------
+
+The latest registers of both revisions are still over 350 ps: 366.0 ps on the base of run 23 and 374.4 ps on
+the bins of run 24, with 68.9 and 70.1 ps of skew. Listing ``pclk``'s gates changed the placement of the repairs
+behind the tree, and the base came 1.8 ps later than the run before it; the routed insertion moves by this much
+and more between runs of nearly the same tree (18 ps between two runs of the flow's tree at four and eight
+threads). On the base the latest register now hangs on ``u_dec.u_read_rotator.g_group[0]`` behind tap 4::
+
+     arrival  slew  pin                                                fanout  wire (um)  driver
+      92.8    74.8  clock_trunk_2/A                                    2       153.3      BUFx16f
+     129.1    29.2  clock_tap_driver_4/A                               10      7.5        BUFx16f
+     187.1    21.6  clock_tap_4/A                                      1       50.4       BUFx16f
+     215.2    26.8  clkbuf_leaf_1_clock_tap_4_net/A                    4       131.4      BUFx16f
+     295.1    15.0  u_dec.u_read_rotator.g_group[0].u_gate.u_icg/CLK   1       0.3        BUFx6f
+     341.6    41.8  clkbuf_leaf_1__021882_/A                           6       138.2      BUFx12f
+     366.0    16.7  u_dec.u_read_rotator.g_group[0].part[13]/CLK       3       34.0       BUFx12f
+
+The trunk takes 129 to 135 ps to the root, the taps' three buffers about 80 ps, the tap tree 80 ps, and the gated
+branch 70 ps, each at slews within 50 ps except on the trunk and the bins' gate copies (80 ps behind
+``clock_tap_gate_176``). Every copy of a gate (137 on the base, 214 on the bins) is still the ICGx1 in LVT
+that synthesis gave the gate, while the originals were sized up to ICGx5p33DC to ICGx8DC in SLVT by the time the
+layout was finished; sizing the copies like their gates is the first thing to try next. Meeting the limit needs 16 ps off the base and 24 ps
+off the bins, on every late branch rather than one. Not tried: the copies sized like their gates, fewer stages to the near taps (a repeater only past
+120 um), tap wires matched in length, more or fewer taps on the fitted
+estimate, and a fit per revision.
