@@ -74,6 +74,13 @@ routed repairs keep 10 ps; the worst hold ends are a scan input on the base and 
     setup/func/SS  0.026971 ns, u_dec.u_sched.u3_shift[276]$_DFF_P_/QN to u_dec.u_post.word_inverted[96]$_DFF_P_/D
     hold/func/FF   0.00833 ns, apb_pwdata[25] to u_apb.wdata_q[25]$_DFF_P_/D
 
+In release 1.1 every stage after the first hold repair reported at least +5.0 ps at FF on the bins (5.03 to 5.09
+ps from the repair behind the tree to the finish), and only the sign-off read 0.8 ps. The margin was not lost in a
+stage but between two extractions of the same DEF: at the worst input, ``u_dec.u_min.u_min0.u_ram/wd_in[40]``,
+the flow's SPEF gave +6.2 ps and the sign-off's +0.9 ps, with the fakeram's clock arriving 10.8 ps later there
+against 7.0 ps at the launching register. The base lost 2.8 ps the same way. The flow now keeps 10 ps of hold in
+its routed repairs (``routed_hold_margin``), which cost 149 hold buffers on the base.
+
 The fakeram timing views are typical only, so the macro paths are estimates at SS and FF, as the sign-off notes.
 
 Layout and power
