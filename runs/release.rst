@@ -9,6 +9,34 @@ on the layouts that ``make signoff`` built, both revisions unless ``REV`` names 
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
+Release 1.2
+===========
+
+Release 1.2 takes the layouts of runs 23 and 24, built and signed off by ``make signoff RECORD=1`` in a clean
+clone at ed94813 (``revisions.rst``). Its release runs followed in the same clone, brought up to 4d29c08, the
+commit that carries the record of both runs in ``runs/signoff.csv``, with ``make release SIGNOFF_JOBS=10``. No
+flow input changed between the two, so the layouts were not built again. The clone stood beside the project's
+checkout, so the lock check ran.
+
+Both pass, in 48 minutes for the two at ten checks side by side::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-base: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-bins: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Lock and record ran on both, and nothing is open in the command's own checks.
+
+The project's own clock tree script is not among the command's checks. It fails both layouts on the insertion
+delay (366.0 ps for the base, 374.4 ps for the bins, against 350 ps), so the release is not a sign-off of either.
+
+Three earlier sign-off runs in the same clone failed and were stopped. The first still had the committed views of
+release 1.1, so ``rebuilt`` failed. The second failed ``clocks`` on the base, on the registers of a ``pclk`` gate
+that had no tree (189 ps of slew at TT against 60 ps), which the flow then fixed (``clock_tree.rst``). The third, with the clone's build folder kept, signed off a GDS streamed
+before the base was built again: the GDS rule named the DEF, which the finish stage writes beside its database,
+so make did not see it change, and LVS failed on 1.4 million shapes. The rule names the database too since
+ed94813, and runs 23 and 24 are the run after that.
+
 Release 1.1
 ===========
 
