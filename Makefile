@@ -56,7 +56,7 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 .PHONY: synth floorplan tapcell pdn scan-swap global-place scan-stitch place congestion image \
         cts cts-repair global-route route eco eco-reports finish final gds layout-image timing-reports signoff signoff-scripts \
         check-floorplan check-floorplan-test check-modes equivalence early ci-flow candidates ci clean-flow \
-        views update-views fit-rc check-rc fit-rc-test compare-layouts compare-layouts-test signoff-scripts-test cell-report release unit-image FORCE
+        views update-views fit-rc check-rc fit-rc-test clock-bound clock-bound-test clock-branches compare-layouts compare-layouts-test signoff-scripts-test cell-report release unit-image FORCE
 .DELETE_ON_ERROR:
 
 # Content hashes of each step's inputs. A hash file is rewritten only when its
@@ -276,6 +276,8 @@ candidates: $(NETLIST)
 ci:
 	$(run_signoff_ci)
 	$(MAKE) fit-rc-test
+	$(MAKE) clock-bound-test
+	$(MAKE) signoff-scripts-test
 	$(MAKE) ci-flow
 
 # The whole sign-off of one revision, on a layout built to GDS from this
@@ -312,15 +314,16 @@ release: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DI
 	$(run_release)
 endif
 
-# The SS and FF sessions read the same parasitics, because the kit has one
-# set of extraction rules.
+# The clock tree is measured on the sign-off command's own extraction of this
+# layout, which reads the latest register 2 to 3 ps later than the flow's.
+SIGNOFF_PARASITICS := $(BUILD)/signoff/groyne-$(REV)/parasitics
 signoff-scripts: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF)
 	@mkdir -p $(SCRIPTS_DIR)
 	@status=0; \
 	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/signoff/clock_tree.tcl --design $(ROUTED_DB) \
 	    --liberty-ss $(LIB_SS) --liberty-ff $(LIB_FF) \
 	    --sdc-func $(SDC_FUNC) --sdc-scan_shift $(SDC_SHIFT) \
-	    --spef-ss $(FINAL_SPEF) --spef-ff $(FINAL_SPEF) \
+	    --spef-ss $(SIGNOFF_PARASITICS)/SS.spef --spef-ff $(SIGNOFF_PARASITICS)/FF.spef \
 	    --clock core_clk --max-latency 350 --max-skew 80 || status=1; \
 	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/signoff/utilization.tcl --design $(FLOW_DIR)/07_repair.odb \
 	    --halo 4.0 1.5 --freeze --target $(UTILIZATION_TARGET) --band 2 || status=1; \
@@ -372,6 +375,40 @@ fit-rc-test:
 	    echo "$$case: $$(tail -1 $(BUILD)/fit-rc-test.log)"; \
 	done
 	@echo "PASS fit-rc-test"
+
+# The least insertion delay that the floorplan allows, against both routed
+# revisions and their sign-off extraction.
+clock-bound:
+	ROUTER=$(ROUTER) THREADS=$(THREADS) python3 scripts/clock_bound.py \
+	    --def $(BUILD)/flow-base/final/groyne.def --spef $(BUILD)/signoff/groyne-base/parasitics/SS.spef \
+	    --rc $(PLATFORM_DIR)/setRC.tcl --fitted flow/fitted_rc.tcl --lef $(TECH_LEF) $(SC_LEF) \
+	    --liberty-ss $(LIB_SS) --liberty-tt $(subst _SS_,_TT_,$(LIB_SS)) --sdc $(SDC_FUNC) \
+	    --layout base $(BUILD)/flow-base/13_finish.odb $(BUILD)/signoff/groyne-base/parasitics/SS.spef \
+	    --layout bins $(BUILD)/flow-bins/13_finish.odb $(BUILD)/signoff/groyne-bins/parasitics/SS.spef \
+	    --work $(BUILD)/clock-bound
+
+# The bound must refuse too few trunk nets and an unparsed extraction.
+clock-bound-test:
+	@mkdir -p $(BUILD)
+	@for spef in trunk broken; do \
+	    if python3 scripts/clock_bound.py --def tests/cases/clock_bound/trunk.def \
+	        --spef tests/cases/clock_bound/$$spef.spef --rc $(PLATFORM_DIR)/setRC.tcl --fitted flow/fitted_rc.tcl \
+	        --lef $(TECH_LEF) --liberty-ss $(LIB_SS) --liberty-tt $(LIB_SS) --sdc $(SDC_FUNC) \
+	        --work $(BUILD)/clock-bound-test > $(BUILD)/clock-bound-test.log 2>&1; then \
+	        echo "FAIL clock-bound-test: $$spef passed"; exit 1; fi; \
+	    grep -q "could not run" $(BUILD)/clock-bound-test.log || \
+	        { echo "FAIL clock-bound-test: $$spef"; cat $(BUILD)/clock-bound-test.log; exit 1; }; \
+	done
+	@echo "PASS clock-bound-test"
+
+# Late core_clk sinks of the routed $(REV), grouped by the branch that they
+# share, on the sign-off extraction at SS.
+clock-branches:
+	@mkdir -p $(FLOW_DIR)/reports
+	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/clock_branches.tcl --design $(ROUTED_DB) --liberty $(LIB_SS) \
+	    --sdc $(SDC_FUNC) --spef $(SIGNOFF_PARASITICS)/SS.spef --clock core_clk \
+	    --above $(or $(ABOVE),330) > $(FLOW_DIR)/reports/clock_branches.txt
+	@tail -1 $(FLOW_DIR)/reports/clock_branches.txt
 
 compare-layouts:
 	python3 scripts/compare_layouts.py --reference $(BUILD)/flow-base/final/groyne.def \

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Each sign-off script must fail on its bad input in tests/cases/scripts.
+# Each own script must fail on its bad input in tests/cases/scripts.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -57,6 +57,12 @@ expect vt_share "SLVT 85.71%" \
     scripts/signoff/vt_share.tcl $block --max 32
 expect vt_share_missing "could not run: no such file" \
     scripts/signoff/vt_share.tcl --design $cases/layout/missing.odb --max 32
+expect clock_branches "could not run: no such file" \
+    scripts/clock_branches.tcl $block --liberty $lib_ss --sdc $cases/layout/small_block.sdc \
+    --spef $cases/layout/missing.spef --clock core_clk --above 340
+expect clock_branches_unrouted "could not run: .* has no routed net" \
+    scripts/clock_branches.tcl $block --liberty $lib_ss --sdc $cases/layout/small_block.sdc \
+    --spef $cases/layout/small_block.spef --clock core_clk --above 0
 expect scan_shift "chain 1 [0-9]+ of [0-9]+ bits wrong" \
     python3 scripts/signoff/scan_shift.py --design $cases/scan_shift/scan_block.v --lef $lefs \
     --liberty $lib_ss --netlist $cases/scan_shift/scan_block.v --top scan_block \
