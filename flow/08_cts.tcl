@@ -61,8 +61,9 @@ puts [format "main channel %d: %.2f to %.2f um, tree root at %.2f %.2f" $main $m
 
 # trunk
 # core_clk enters at the south-west corner. One buffer beside the pin, one in
-# the channel halfway and one at the root carry it on double-width M6 and M7
-# wires, which cross the macros, to the middle of the main channel.
+# the channel halfway and one at the root carry it on wide M6 and M7 wires,
+# which cross the macros, to the middle of the main channel. The tap tree
+# takes the one at the root out again (clock_taps.tcl).
 set clock_net [[block] findNet core_clk]
 set port [[block] findBTerm core_clk]
 lassign [center_of [[lindex [$port getBPins] 0] getBBox]] pin_x pin_y
@@ -115,7 +116,12 @@ foreach term $sinks {
 # The SRAM branch is fed from the net into the last trunk buffer.
 set branch_source [[[[block] findInst clock_trunk_[expr {[llength $points] - 1}]] findITerm A] getNet]
 
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# The trunk rule widens M6 and M7 to 0.16 um, the kit's first width above the
+# least. At twice the least width (0.064 um), which the kit lacks, the router
+# drew every trunk wire at the least width (DRT-9973), and the rule did
+# nothing. M4 and M5 keep that fate, because their cuts would have to be as
+# wide as the metal.
+create_ndr -name clock_trunk -width {M4:M5 *2 M6:M7 0.16} -spacing {M4:M7 *2}
 if {$tree_style eq "taps"} {
     source [file join [file dirname [info script]] clock_taps.tcl]
 }
@@ -126,7 +132,7 @@ run_hook trunk_layers
 detailed_placement
 set_dont_touch [get_cells clock_trunk_*]
 if {$tree_style eq "taps"} {
-    set_dont_touch [get_cells {clock_tap_*}]
+    set_dont_touch [get_cells [concat [lmap net $tap_nets {string range $net 0 end-4}] clock_tap_root_* clock_tap_repeater_*]]
     set_dont_touch [get_nets $trunk_nets]
 } else {
     set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
@@ -189,6 +195,74 @@ clock_tree_synthesis -clk_nets pclk -buf_list $clock_buffers {*}$env(CTS_ARGS)
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# tap balance
+# The registers below one tap lie within some 15 ps of each other, but the
+# taps differ by up to 60 ps. A tap whose latest register comes more than
+# tap_window before the latest of all gets delay buffers ahead of it.
+proc clock_pins_below {net} {
+    set pins {}
+    set todo [list $net]
+    while {[llength $todo] > 0} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            switch -glob [[$inst getMaster] getName] {
+                ICG* { set output [$inst findITerm GCLK] }
+                BUF* { set output [$inst findITerm Y] }
+                default { set output NULL }
+            }
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend todo [$output getNet]
+            } else {
+                lappend pins [get_pins [$inst getName]/[[$term getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+proc latest {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+}
+
+if {$tree_style eq "taps"} {
+    set tap_pins {}
+    foreach name $tap_nets {
+        dict set tap_pins $name [clock_pins_below [[block] findNet $name]]
+    }
+    set latest_of_all [tcl::mathfunc::max {*}[lmap name $tap_nets {latest [dict get $tap_pins $name]}]]
+    set pads 0
+    foreach name $tap_nets {
+        set tap [[[block] findNet $name] getFirstOutput]
+        set tap_inst [$tap getInst]
+        set added 0
+        while {[latest [dict get $tap_pins $name]] < $latest_of_all - $tap_window && $added < 4} {
+            set input [[$tap_inst findITerm A] getNet]
+            unset_dont_touch [get_nets [$input getName]]
+            unset_dont_touch [get_cells [$tap_inst getName]]
+            [$tap_inst findITerm A] disconnect
+            lassign [$tap_inst getLocation] x y
+            set net [new_buffer $sram_delay_buffer [$tap_inst getName]_delay_$added [microns $x] \
+                [expr {[microns $y] + 0.27 * ($added + 1)}] $input]
+            [$tap_inst findITerm A] connect $net
+            set_dont_touch [get_nets [$input getName]]
+            set_dont_touch [get_cells [list [$tap_inst getName] [$tap_inst getName]_delay_$added]]
+            estimate_parasitics -placement
+            incr added
+            incr pads
+        }
+        puts [format "%s: latest register %.1f ps, %d delay buffers" [$tap_inst getName] \
+            [latest [dict get $tap_pins $name]] $added]
+    }
+    puts "tap delay buffers: $pads"
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # SRAM branch
 # Every fakeram input needs 50 ps of hold, so the SRAM clock pins hang on a

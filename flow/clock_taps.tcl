@@ -1,10 +1,9 @@
-# Taps at the register clusters, sourced by the clock tree stage behind the
-# last trunk buffer. The registers split into tap_count regions; each region
-# gets a tap buffer at its centre, fed from a driver at the root and a
-# repeater halfway on the trunk's rule and layers, and each clock gate gets a
-# copy in every region that holds its registers. The drivers hang on the last
-# trunk buffer rather than in its place: eleven BUFx16f inputs on the 158 um
-# net from the halfway buffer gave a routed slew of 188 ps.
+# Taps at the register clusters, sourced by the clock tree stage in place of
+# the last trunk buffer. The registers split into tap_count regions; each
+# region gets a tap buffer at its centre, fed from a root buffer of its sector
+# on the trunk's rule and layers, and each clock gate gets a copy for every
+# part of its registers in a region. Root buffers for a few taps each, rather
+# than a driver for each tap behind the last trunk buffer, save a stage.
 
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
@@ -107,20 +106,74 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # taps
-set tap_nets {}
-set index 0
+# The taps are shared out by angle round the root into root_buffers sectors of
+# about equal wire. A tap past tap_repeater_distance gets a repeater halfway.
+set taps {}
 foreach centre $centres group $members {
     lassign $centre x y
-    set driver [new_buffer $trunk_buffer clock_tap_driver_$index $root_x $root_y $root_net]
-    set repeater [new_buffer $trunk_buffer clock_tap_repeater_$index \
-        [expr {($root_x + $x) / 2}] [expr {($root_y + $y) / 2}] $driver]
-    set tap [new_buffer $trunk_buffer clock_tap_$index $x $y $repeater]
-    lappend trunk_nets [$driver getName] [$repeater getName]
-    lappend tap_nets [$tap getName]
-    puts [format "tap %d at %.1f %.1f um: %d clock pins, %.1f um from the root" \
-        $index $x $y [llength $group] [distance $centre $root]]
+    set angle [expr {atan2($y - $root_y, $x - $root_x)}]
+    set reach [distance $centre $root]
+    set first [expr {$reach > $tap_repeater_distance ? $reach / 2 : $reach}]
+    lappend taps [list [llength $taps] $angle $first]
+}
+set sectors {}
+set load [tcl::mathop::+ {*}[lmap tap $taps {lindex $tap 2}]]
+set sector {}
+set fed 0
+foreach tap [lsort -real -index 1 $taps] {
+    lappend sector [lindex $tap 0]
+    set fed [expr {$fed + [lindex $tap 2]}]
+    if {$fed >= $load * ([llength $sectors] + 1) / $root_buffers && [llength $sectors] < $root_buffers - 1} {
+        lappend sectors $sector
+        set sector {}
+    }
+}
+if {[llength $sector] > 0} {
+    lappend sectors $sector
+}
+
+# The halfway buffer gets root_feeds - 1 twins beside it, and the root
+# buffers share their nets. Four root buffers and the SRAM branch on the
+# halfway buffer alone saw 130 ps of slew. Eleven BUFx16f inputs on that net,
+# a driver for each tap, gave 188 ps.
+set last_trunk [[$root_net getFirstOutput] getInst]
+set halfway_buffer [[$branch_source getFirstOutput] getInst]
+lassign [$halfway_buffer getLocation] halfway_x halfway_y
+set feed_nets [list $branch_source]
+for {set i 1} {$i < $root_feeds} {incr i} {
+    set net [new_buffer $trunk_buffer clock_trunk_feed_$i [microns $halfway_x] \
+        [expr {[microns $halfway_y] + 0.54 * $i}] [[$halfway_buffer findITerm A] getNet]]
+    lappend trunk_nets [$net getName]
+    lappend feed_nets $net
+}
+
+set tap_nets {}
+set feeds {}
+set index 0
+foreach sector $sectors {
+    set feed_net [lindex $feed_nets [expr {($index + 1) % $root_feeds}]]
+    set feed [new_buffer $trunk_buffer clock_tap_root_$index $root_x [expr {$root_y - 0.54 * $index}] $feed_net]
+    lappend trunk_nets [$feed getName]
+    foreach k $sector {
+        dict set feeds $k $feed
+    }
     incr index
 }
+for {set k 0} {$k < $tap_count} {incr k} {
+    lassign [lindex $centres $k] x y
+    set input [dict get $feeds $k]
+    set reach [distance [lindex $centres $k] $root]
+    if {$reach > $tap_repeater_distance} {
+        set input [new_buffer $trunk_buffer clock_tap_repeater_$k \
+            [expr {($root_x + $x) / 2}] [expr {($root_y + $y) / 2}] $input]
+        lappend trunk_nets [$input getName]
+    }
+    set tap [new_buffer $trunk_buffer clock_tap_$k $x $y $input]
+    lappend tap_nets [$tap getName]
+    puts [format "tap %d at %.1f %.1f um: %d clock pins, %.1f um from the root%s" \
+        $k $x $y [llength [lindex $members $k]] $reach [expr {$reach > $tap_repeater_distance ? ", repeated" : ""}]]
+}
+puts "root buffers: [llength $sectors], taps by sector: $sectors"
 
 foreach term $plain_sinks {
     set k [nearest [location $term] $centres]
@@ -129,8 +182,36 @@ foreach term $plain_sinks {
 }
 
 # gate copies
-# Each gate keeps its largest group of registers and is copied for the rest,
-# with the copy's enables on the gate's own nets.
+# A gate's registers are grouped by region, and a group wider than gate_span
+# (dx + dy) or larger than gate_registers is halved across its longer side
+# until each part fits, so that a gate can drive its part with one level or
+# none below it. Each gate keeps its largest part and is copied for the rest,
+# with the copy's enables on the gate's own nets. Every gate and copy then
+# takes the strong SLVT cell, because the tree builder sizes a gate only
+# after it has built the tree below it.
+proc span {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_by_span {sinks limit most} {
+    set points [lmap sink $sinks {location $sink}]
+    if {[llength $sinks] < 2 || ([span $points] <= $limit && [llength $sinks] <= $most)} {
+        return [list $sinks]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index 0 [lmap sink $sinks point $points {list [lindex $point $axis] $sink}]]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set high [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+    return [concat [split_by_span $low $limit $most] [split_by_span $high $limit $most]]
+}
+
 set gated_nets {}
 set copies 0
 foreach gate $gates {
@@ -141,11 +222,23 @@ foreach gate $gates {
             dict lappend groups [nearest [location $sink] $centres] $sink
         }
     }
-    set keep [lindex [lsort -integer -decreasing -stride 2 -index 0 \
-        [concat {*}[lmap k [dict keys $groups] {list [llength [dict get $groups $k]] $k}]]] 1]
+    set clusters {}
     dict for {k sinks} $groups {
+        foreach part [split_by_span $sinks $gate_span $gate_registers] {
+            lappend clusters [list $k $part]
+        }
+    }
+    set keep 0
+    for {set i 1} {$i < [llength $clusters]} {incr i} {
+        if {[llength [lindex $clusters $i 1]] > [llength [lindex $clusters $keep 1]]} {
+            set keep $i
+        }
+    }
+    set i 0
+    foreach cluster $clusters {
+        lassign $cluster k sinks
         lassign [middle [lmap sink $sinks {location $sink}]] x y
-        if {$k == $keep} {
+        if {$i == $keep} {
             set inst $gate
             set net $output
         } else {
@@ -165,11 +258,22 @@ foreach gate $gates {
             }
             incr copies
         }
+        $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
         [$inst findITerm CLK] disconnect
         [$inst findITerm CLK] connect [[block] findNet [lindex $tap_nets $k]]
         $inst setLocation [dbu $x] [dbu $y]
         $inst setPlacementStatus PLACED
         lappend gated_nets [$net getName]
+        incr i
     }
 }
 puts "clock gates: [llength $gates], copies at the taps: $copies"
+
+# The last trunk buffer now drives nothing.
+set idle_net [[$last_trunk findITerm Y] getNet]
+if {[llength [$idle_net getITerms]] != 1} {
+    stop_flow "[$last_trunk getName] still drives [expr {[llength [$idle_net getITerms]] - 1}] pins"
+}
+set trunk_nets [lsearch -all -inline -not -exact $trunk_nets [$idle_net getName]]
+odb::dbInst_destroy $last_trunk
+odb::dbNet_destroy $idle_net

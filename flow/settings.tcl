@@ -79,11 +79,22 @@ set route_adjustment 0.25
 # clock tree
 # The tree's nets are estimated with values fitted to the extraction
 # (price_wires in common.tcl). The style is trunk (three trunk buffers to the
-# middle of the main channel and the tree builder below) or taps (drivers at
-# the root feeding a tap in each register cluster, clock_taps.tcl); make's
-# CLOCK_TREE overrides it for a trial. Times in ps.
+# middle of the main channel and the tree builder below) or taps (root
+# buffers feeding a tap in each register cluster, clock_taps.tcl); make's
+# CLOCK_TREE overrides it for a trial. Lengths in um, times in ps.
 set clock_tree_style taps
 set tap_count 10
+set root_buffers 4
+set root_feeds 2
+set tap_repeater_distance 120
+set tap_window 30
+
+# Each clock gate is copied for every part of its registers that spans more
+# than gate_span or holds more than gate_registers, so that it drives its part
+# directly. At 24 registers and 40 um an ICGx5p33DC needs no buffer below it.
+set gate_span 40
+set gate_registers 24
+set clock_gate_cell ICGx5p33DC_ASAP7_75t_SL
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_layers {M6 M7}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
