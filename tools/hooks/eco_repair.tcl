@@ -3,7 +3,7 @@
 # not route in the crowded M6 and are all taken back, so -all_gains also lets
 # the router try small gains and shorter ways for late nets that go round.
 unset_dont_use $::hold_cells
-repair_routed_timing -setup_margin $::setup_margin -hold_margin $::routed_hold_margin -all_gains \
+repair_routed_timing -setup_margin $::setup_margin -hold_margin $::eco_hold_margin -all_gains \
     -design_args [list -slew_margin $::slew_margin] \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 set_dont_use $::hold_cells
