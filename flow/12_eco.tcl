@@ -26,6 +26,10 @@ report_to eco_slew_before.txt {report_check_types -max_slew -violators}
 # Whatever the first repair left. The router's repair extracts, repairs,
 # routes the changed nets and extracts again in each round, and takes back a
 # round that loses. Hold repair may use the kit's delay cells here too.
+# This repair keeps 15 ps of hold. The sign-off extraction prices the trunk's
+# 0.16 um wires at the least width, which makes the far taps later, and read
+# one scan path of the base 12 ps worse than the flow's extraction does.
+set eco_hold_margin 15
 run_hook eco_repair
 report_to eco_slew_after.txt {report_check_types -max_slew -violators}
 set_case_analysis 0 [get_ports scan_en]
