@@ -315,7 +315,9 @@ release: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DI
 endif
 
 # The clock tree is measured on the sign-off command's own extraction of this
-# layout, which reads the latest register 2 to 3 ps later than the flow's.
+# layout and on the flow's. The sign-off extraction prices the trunk's 0.16 um
+# wires at the least width, which the GDS does not have, so the flow's
+# extraction, which reads the drawn width, must pass too.
 SIGNOFF_PARASITICS := $(BUILD)/signoff/groyne-$(REV)/parasitics
 signoff-scripts: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF)
 	@mkdir -p $(SCRIPTS_DIR)
@@ -324,6 +326,10 @@ signoff-scripts: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF)
 	    --liberty-ss $(LIB_SS) --liberty-ff $(LIB_FF) \
 	    --sdc-func $(SDC_FUNC) --sdc-scan_shift $(SDC_SHIFT) \
 	    --spef-ss $(SIGNOFF_PARASITICS)/SS.spef --spef-ff $(SIGNOFF_PARASITICS)/FF.spef \
+	    --clock core_clk --max-latency 350 --max-skew 80 || status=1; \
+	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/signoff/clock_tree.tcl --design $(ROUTED_DB) \
+	    --liberty-ss $(LIB_SS) --liberty-ff $(LIB_FF) --sdc-func $(SDC_FUNC) \
+	    --spef-ss $(FINAL_SPEF) --spef-ff $(FINAL_SPEF) \
 	    --clock core_clk --max-latency 350 --max-skew 80 || status=1; \
 	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/signoff/utilization.tcl --design $(FLOW_DIR)/07_repair.odb \
 	    --halo 4.0 1.5 --freeze --target $(UTILIZATION_TARGET) --band 2 || status=1; \
