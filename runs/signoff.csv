@@ -2,34 +2,34 @@ name,figure,value
 groyne-base,bench_iteration_cycles,1728
 groyne-base,bench_rows_per_cycle,64
 groyne-base,bench_sector_load_cycles,4608
-groyne-base,cell_area_um2,12636.9
+groyne-base,cell_area_um2,12952.9
 groyne-base,core_area_um2,85452.2
 groyne-base,die_area_um2,88573.5
 groyne-base,excepted_endpoints,328
 groyne-base,exceptions,20
-groyne-base,hold_slack_ns,0.008627
+groyne-base,hold_slack_ns,0.003076
 groyne-base,iteration_edges,110592
 groyne-base,max_delays_ns,10.8888
 groyne-base,period_ns,0.8888
-groyne-base,power_mw,127.357
-groyne-base,setup_slack_ns,0.048314
+groyne-base,power_mw,131.974
+groyne-base,setup_slack_ns,0.025248
 groyne-base,synth_cells,52003
-groyne-base,timed_endpoints,79561
-groyne-base,wire_length_um,1.54589e+06
+groyne-base,timed_endpoints,81343
+groyne-base,wire_length_um,1.54037e+06
 groyne-bins,bench_iteration_cycles,1728
 groyne-bins,bench_rows_per_cycle,64
 groyne-bins,bench_sector_load_cycles,4608
-groyne-bins,cell_area_um2,13294.4
+groyne-bins,cell_area_um2,13906.7
 groyne-bins,core_area_um2,85452.2
 groyne-bins,die_area_um2,88573.5
 groyne-bins,excepted_endpoints,336
 groyne-bins,exceptions,20
-groyne-bins,hold_slack_ns,0.00833
+groyne-bins,hold_slack_ns,0.004428
 groyne-bins,iteration_edges,110592
 groyne-bins,max_delays_ns,10.8888
 groyne-bins,period_ns,0.8888
-groyne-bins,power_mw,128.619
-groyne-bins,setup_slack_ns,0.026971
+groyne-bins,power_mw,134.128
+groyne-bins,setup_slack_ns,0.01026
 groyne-bins,synth_cells,55958
-groyne-bins,timed_endpoints,81051
-groyne-bins,wire_length_um,1.61732e+06
+groyne-bins,timed_endpoints,82959
+groyne-bins,wire_length_um,1.61663e+06
