@@ -70,21 +70,22 @@ Clock
 
 ``core_clk`` enters at the south-west corner (y = 3.036 um on the west edge) and should be driven from the read
 channel's clock generator beside it. The constraints assume a BUFx4 driver at the pin. The tree inside the block
-(trunk to the middle of the main channel, ten taps at the register clusters, an early branch for the fakerams)
-gives:
+(a trunk of 0.16 um M6 and M7 wires to the middle of the main channel, ten taps at the register clusters, an
+early branch for the fakerams) gives, on the sign-off extraction:
 
 =====================  ==============  ==============  ==============  ==============
 figure                 base, SS        base, FF        bins, SS        bins, FF
 =====================  ==============  ==============  ==============  ==============
-insertion delay (ps)   366.0           255.2           374.4           266.0
-skew, every sink (ps)  68.9            49.8            70.1            55.2
-SRAMs early (ps)       22.4            18.1            21.9            19.2
-pin load (fF)          2.93            3.42            3.10            3.60
+insertion delay (ps)   323.1           236.7           332.1           242.3
+skew, every sink (ps)  55.3            44.8            48.0            41.9
+SRAMs early (ps)       32.1            22.6            18.3            15.7
+pin load (fF)          3.30            3.79            3.64            4.13
 =====================  ==============  ==============  ==============  ==============
 
-The insertion delay is over the specification's 350 ps in both revisions (listed as open). The figures are those
-of run 23 (base) and run 24 (bins), the pin loads those of the Liberty models. ``pclk`` is a separate,
-asynchronous clock of 100 MHz with its own small tree in the APB region.
+The figures are those of run 25 (base) and run 26 (bins), the pin loads those of the Liberty models. The sign-off
+extraction prices the trunk's wide wires at the least width, so these insertion delays are pessimistic; on the
+drawn widths they are 304.4 ps (base) and 307.9 ps (bins) at SS. ``pclk`` is a separate, asynchronous clock of 100
+MHz with its own small tree in the APB region.
 
 Port timing
 ===========
@@ -92,8 +93,8 @@ Port timing
 The port budgets of the specification are counted from the mean clock arrival at the block's registers, not from
 the clock pin, so the insertion delay is inside the block's own budget. The Liberty models (``views/REV``) carry
 the resulting checks and arcs against ``core_clk`` and ``pclk`` at the pins. To use the budgets as written, the top
-must balance its own registers on the detector and grade streams to the block's mean register arrival (314.2 ps
-at SS in run 23, 52 ps before the latest register). Every port was signed off with a BUFx4 driver and a 5 fF load.
+must balance its own registers on the detector and grade streams to the block's mean register arrival (287.4 ps
+at SS in run 25, 36 ps before the latest register, and 291.6 ps in run 26). Every port was signed off with a BUFx4 driver and a 5 fF load.
 
 =====================  =================  ========================================
 ports                  budget             at the top
@@ -146,6 +147,7 @@ are only built.
 Open items
 ==========
 
-The ``core_clk`` insertion delay is over the specification's 350 ps in both revisions, and the block is therefore
-not signed off. The chip team should allow for the figure above when it balances its own tree. Everything else
-that the specification sets is met in the sign-off runs listed in ``runs/revisions.rst``.
+Every target of the specification is met in the sign-off runs listed in ``runs/revisions.rst``. One item stands in
+``signoff/pending``: the sign-off extraction prices wires of a non-default rule at the layer's least width, so
+its timing of the clock trunk is pessimistic. The chip team's own extraction should read the trunk's 0.16 um
+wires as drawn, and will then see the block's clock arrive earlier than the figures above.

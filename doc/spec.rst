@@ -441,12 +441,13 @@ Signals use M1 to M7. The grid has M1 and M2 rails, straps on M5 to M7, and the 
 straps are the block's supply pins. Static drop is at most 3% per rail at SS, with 1.5 mW per 256x256 macro and
 0.6 mW per other macro.
 
-``core_clk`` enters at the south-west corner and runs on a planned trunk of three buffers on M6 and M7 to the
-middle of the main channel. From there ten drivers feed a tap in each of ten register regions, each clock gate
-has a copy in every region that holds its registers, and the tree builder builds below the gates and the taps. Insertion delay is at most 350 ps and skew at most
-80 ps over every core_clk sink, macros included. A sink's latency is the late arrival of the rising edge at its
-clock pin at SS with the 5% derates, less the arrival at the ``core_clk`` port, so that it counts from the block's
-clock pin. The port's own arrival is 0 ps, because the driving cell of the constraints sets only the slew at the
+``core_clk`` enters at the south-west corner and runs on a planned trunk of 0.16 um M6 and M7 wires to the
+middle of the main channel. There four root buffers feed a tap in each of ten register regions, each clock gate
+has a copy for every group of up to 24 of its registers within 40 um, and the tree builder builds below the
+gates and the taps. Insertion delay is at most 350 ps and skew at most 80 ps over every core_clk sink, macros
+included. A sink's latency is the late arrival of the rising edge at its clock pin at SS with the 5% derates,
+on the sign-off extraction, less the arrival at the ``core_clk`` port, so that it counts from the block's clock
+pin. The port's own arrival is 0 ps, because the driving cell of the constraints sets only the slew at the
 pin, and that slew stays in the figure. Insertion delay is the largest latency, and skew the largest less the
 smallest.
 

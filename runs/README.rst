@@ -38,6 +38,8 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 22    bins      A       884   55,980  sign-off      +20.4     0         +0.8       0         0      11,610    47.2%
 23    base      A       884   52,025  sign-off      +48.3     0         +8.6       0         0      10,973    44.6%
 24    bins      A       884   55,980  sign-off      +27.0     0         +8.3       0         0      11,596    47.1%
+25    base      A       884   52,003  sign-off      +25.2     0         +3.1       0         0      10,973    44.6%
+26    bins      A       884   55,958  sign-off      +10.3     0         +4.4       0         0      11,596    47.1%
 ====  ========  ======  ====  ======  ============  ========  ========  =========  ========  =====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
@@ -52,7 +54,9 @@ Records
 * ``clock_tree.rst``: the trunk, the register tree and the early SRAM branch, sized by the hold at the macro
   inputs at FF; the clock gates moved to their registers; the insertion delay and skew of runs 9 to 17; the
   attempts since, the last of them ten taps at the register clusters, routed beside runs 21 and 22; the trees
-  on the fitted estimate, the taps of runs 23 and 24, and why the bins tree of run 22 was later.
+  on the fitted estimate, the taps of runs 23 and 24, and why the bins tree of run 22 was later; the bound that
+  the floorplan allows, the late sinks of runs 23 and 24, the tree built to a stage budget in runs 25 and 26,
+  and the sign-off extraction's reading of the wide trunk.
 * ``routing.rst``: runs 9 and 10, the gap between stacked macros that cleared the router's shorts, global route
   against real capacity, and the repairs on routed wires.
 * ``signoff_base.rst``: the whole sign-off runs 11, 14, 15, 17 and 18, their misses and how they were closed; runs
@@ -79,7 +83,11 @@ global routes, signed off from a clean clone of d8992cc. From run 18 on, the flo
 back (``eco.rst``). Runs 21 and 22 are both revisions with the write rotator's steps held once per lane and the
 scan enable tree repaired in the ECO stage, signed off one after the other by ``make signoff`` from one clean
 clone (``revisions.rst``). Runs 23 and 24 are both revisions with the fitted wire estimate, the tap tree and 10 ps
-of hold kept in the routed repairs, signed off the same way from a clean clone at ed94813.
+of hold kept in the routed repairs, signed off the same way from a clean clone at ed94813. Runs 25 and 26 are both
+revisions with the clock tree built to a stage budget (a wide trunk, root buffers, a gate copy per part of 24
+registers and delay buffers ahead of early taps) and 15 ps of hold kept in the ECO, signed off the same way from a
+clean clone at 6d85062; their setup and hold are read on the sign-off's extraction, which prices the trunk's wide
+wires at the least width.
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an

@@ -9,6 +9,31 @@ on the layouts that ``make signoff`` built, both revisions unless ``REV`` names 
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
+Release 1.3
+===========
+
+Release 1.3 takes the layouts of runs 25 and 26, built and signed off by ``make signoff RECORD=1`` in a clean
+clone at 6d85062 (``revisions.rst``). Its release runs followed in the same clone, brought up to 4ff6be2, the
+commit that carries the record of both runs in ``runs/signoff.csv``, with ``make release SIGNOFF_JOBS=10``. No
+flow input changed between the two, so the layouts were not built again. The clone stood beside the project's
+checkout, so the lock check ran.
+
+Both pass, in 62 minutes for the two at ten checks side by side::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-base: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-bins: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Lock and record ran on both, and nothing is open in the command's own checks. The own scripts pass on both
+layouts, the clock tree script on the sign-off's extraction (323.1 and 332.1 ps of insertion delay) and on the
+flow's (304.4 and 307.9 ps), so the release is a sign-off of both revisions.
+
+One earlier sign-off run in the same clone was stopped: on the layouts before the ECO kept 15 ps of hold, the
+base failed ``slack`` on one scan path at FF (-2.0 ps), which the sign-off's extraction of the wide trunk reads
+12 ps worse than the flow's (``clock_tree.rst``). Its other checks passed up to ``ir``. The bins passed ``slack``
+on a probe of its own (``--only parasitics,slack,clocks``) on those layouts.
+
 Release 1.2
 ===========
 

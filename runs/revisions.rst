@@ -4,10 +4,11 @@ The two revisions compared
 
 ``base`` and ``bins`` are built from one RTL tree (``bins`` with the define ``GROYNE_BINS``) by one flow, in one
 outline, pin placement, macro placement and power grid. The flow differs in one setting: the global routes of
-``bins`` keep a tenth of M6 free (``routing_bins.rst``). Runs 23 and 24 are one ``make signoff RECORD=1`` in a
-clean clone at ed94813, which built and signed off the base, then the bins, and then compared the layouts. The
-clone stood beside the project's checkout, so the lock check ran. The final DEFs were byte for byte those of the
-same flow in the working checkout, so the flow repeats at 8 threads. Release 1.1 had runs 21 and 22.
+``bins`` keep a tenth of M6 free (``routing_bins.rst``). Runs 25 and 26 are one ``make signoff RECORD=1`` in a
+clean clone at 6d85062, which built and signed off the base, then the bins, and then compared the layouts. The
+clone stood beside the project's checkout, so the lock check ran. Before the sign-off, the clock tree script
+read the clone's layouts exactly as those of the same flow in the working checkout, so the flow repeats at 8
+threads. Release 1.2 had runs 23 and 24, release 1.1 runs 21 and 22.
 
 Runs
 ====
@@ -15,10 +16,10 @@ Runs
 =========================  =====================================  =====================================
                            base                                   bins
 =========================  =====================================  =====================================
-run                        23 (21 in release 1.1)                 24 (22 in release 1.1)
-commit                     ed94813                                ed94813
+run                        25 (23 in release 1.2)                 26 (24 in release 1.2)
+commit                     6d85062                                6d85062
 sign-off command           SIGNOFF PASS, 29 checks                SIGNOFF PASS, 29 checks
-own scripts                clock_tree fails, the rest pass        clock_tree fails, the rest pass
+own scripts                all pass                               all pass
 release run                ``release.rst``                        ``release.rst``
 =========================  =====================================  =====================================
 
@@ -30,56 +31,59 @@ Cells by kind on the routed database, without taps, fillers and decaps (``make c
 =========================  ==============  ==============
 kind                       base            bins
 =========================  ==============  ==============
-after synthesis            52,025          55,980
-logic                      33,159          36,865
+after synthesis            52,003          55,958
+logic                      33,013          36,837
 registers                  17,257          17,563
-clock gates                384             469
-clock tree                 2,057           2,146
-hold cells                 12,909          12,201
-repair buffers             10,870          12,147
-total                      76,636          81,391
+clock gates                1,275           1,423
+clock tree                 821             827
+hold cells                 11,929          12,964
+repair buffers             11,243          12,983
+total                      75,538          82,597
 standard-cell area         10,973 um2      11,596 um2
 utilization                44.59%          47.13%
-SLVT share                 10.15%          11.95%
+SLVT share                 10.26%          14.37%
 =========================  ==============  ==============
 
 The utilization is the placed standard-cell area over the 24,607 um2 of core left free by the macros and their
-keep-outs (``scripts/signoff/utilization.tcl``). Against release 1.1 the clock gates count their copies at the
-taps, and the hold cells grew by about 2,500 on the base, of which the routed repair added 149; which of the
-earlier repairs added the rest was not taken apart. The SLVT share rose from 5.3% and 10.3%.
+keep-outs (``scripts/signoff/utilization.tcl``), at placement. The clock gates count their copies, one for each
+part of up to 24 registers within 40 um (``clock_tree.rst``), and the tree builder's buffers fell from 2,057 to
+821 on the base because each copy drives its registers directly. The ECO keeps 15 ps of hold since this release,
+for the sign-off extraction's reading of the wide trunk, and added about 3,100 hold cells on the base. The base
+still ends with 693 fewer hold cells than run 23, whose finish database ``make cell-report`` now counts at 12,622
+hold cells and 76,006 cells in all (the record of release 1.2 gave 12,909 and 76,636, from an earlier build);
+the stages were not taken apart this time. The sign-off's cell area rose from 12,637 to 12,953 um2 on the base.
 
 Timing
 ======
 
 ==============================  ==============================  ==============================
-figure, sign-off                base, run 23                    bins, run 24
+figure, sign-off                base, run 25                    bins, run 26
 ==============================  ==============================  ==============================
-setup, func, SS, TT, FF         +48.3, +186.9, +217.7 ps        +27.0, +125.9, +165.3 ps
-hold, func, SS, TT, FF          +23.5, +14.5, +8.6 ps           +24.5, +14.9, +8.3 ps
-setup, scan_shift, SS           +5.10 ns                        +5.12 ns
-insertion delay, SS and FF      366.0 ps, 255.2 ps              374.4 ps, 266.0 ps
-skew over every sink, SS, FF    68.9 ps, 49.8 ps                70.1 ps, 55.2 ps
-SRAMs early against registers   22.4 ps at SS, 18.1 ps at FF    21.9 ps at SS, 19.2 ps at FF
+setup, func, SS, TT, FF         +25.2, +184.2, +212.3 ps        +10.3, +142.6, +183.2 ps
+hold, func, SS, TT, FF          +32.4, +17.8, +3.1 ps           +29.0, +16.5, +4.4 ps
+setup, scan_shift, SS           +5.12 ns                        +5.11 ns
+insertion delay, SS and FF      323.1 ps, 236.7 ps              332.1 ps, 242.3 ps
+the same on the drawn widths    304.4 ps, 195.8 ps              307.9 ps, 202.7 ps
+skew over every sink, SS, FF    55.3 ps, 44.8 ps                48.0 ps, 41.9 ps
+SRAMs early against registers   32.1 ps at SS, 22.6 ps at FF    18.3 ps at SS, 15.7 ps at FF
 slew over the limit             none                            none
 ==============================  ==============================  ==============================
 
-The insertion delay and skew are those of ``scripts/signoff/clock_tree.tcl``. The worst setup path of the base at
-SS is now inside a row lane, from the Q word into the second minimum; that of the bins still runs from the
-scheduler's steps into the posterior write word, through the data of the rotator's six levels
-(``write_rotator.rst``). Hold at FF now holds 8 ps in both, where release 1.1 had 2.5 and 0.8 ps, because the
-routed repairs keep 10 ps; the worst hold ends are a scan input on the base and an APB input on the bins::
+The insertion delay and skew are those of ``scripts/signoff/clock_tree.tcl``, on the sign-off's extraction and,
+in the second row, on the flow's, which reads the trunk's wires at their drawn width (``clock_tree.rst``). The
+sign-off's extraction times the trunk as a least-width wire, and setup and hold above are read on it. Setup fell
+against release 1.2 (+48.3 and +27.0 ps), because the repairs behind the new tree started from other clock
+arrivals; it still meets the clock with 25 ps of uncertainty on top. The worst setup path of the base runs from
+the scheduler's steps into the posterior write word, that of the bins into a row lane's message; the worst hold
+ends are a scan input between two lanes on the base and a detector input on the bins::
 
-    setup/func/SS  0.048314 ns, u_dec.u_array.g_lane[37].u_lane.q_word_inverted[1]$_DFF_P_/QN to u_dec.u_array.g_lane[37].u_lane.min2[4]$_DFF_P_/D
-    hold/func/FF   0.008627 ns, u_dec.u_sched.u_columns.g_slot[35].entry[6]$_DFF_P_/QN to u_dec.u_sched.u_columns.g_slot[3].entry[4]$_DFF_P_/SI
-    setup/func/SS  0.026971 ns, u_dec.u_sched.u3_shift[276]$_DFF_P_/QN to u_dec.u_post.word_inverted[96]$_DFF_P_/D
-    hold/func/FF   0.00833 ns, apb_pwdata[25] to u_apb.wdata_q[25]$_DFF_P_/D
+    setup/func/SS  0.025248 ns, u_dec.u_sched.u3_shift[216]$_DFF_P_/QN to u_dec.u_post.word_inverted[18]$_DFF_P_/D
+    hold/func/FF   0.003076 ns, u_dec.u_array.g_lane[50].u_lane.min1[0]$_DFF_P_/QN to u_dec.u_array.g_lane[49].slot1[3]$_DFF_P_/SI
+    setup/func/SS  0.01026 ns, u_dec.u_array.offsets[20]$_DFF_P_/QN to u_dec.u_array.g_lane[37].u_lane.message[0]$_DFF_P_/D
+    hold/func/FF   0.004428 ns, det_llr[31] to u_stream.g_slot[17].slot_q[31]$_DFF_P_/D
 
-In release 1.1 every stage after the first hold repair reported at least +5.0 ps at FF on the bins (5.03 to 5.09
-ps from the repair behind the tree to the finish), and only the sign-off read 0.8 ps. The margin was not lost in a
-stage but between two extractions of the same DEF: at the worst input, ``u_dec.u_min.u_min0.u_ram/wd_in[40]``,
-the flow's SPEF gave +6.2 ps and the sign-off's +0.9 ps, with the fakeram's clock arriving 10.8 ps later there
-against 7.0 ps at the launching register. The base lost 2.8 ps the same way. The flow now keeps 10 ps of hold in
-its routed repairs (``routed_hold_margin``), which cost 149 hold buffers on the base.
+The base's worst hold end is one of the 13 that the sign-off's extraction read under 8 ps before the ECO margin,
+at +3.1 ps then as now: the flow's extraction already read it over 15 ps, so the margin did not touch it.
 
 The fakeram timing views are typical only, so the macro paths are estimates at SS and FF, as the sign-off notes.
 
@@ -87,19 +91,202 @@ Layout and power
 ================
 
 ==============================  ==============================  ==============================
-figure, sign-off                base, run 23                    bins, run 24
+figure, sign-off                base, run 25                    bins, run 26
 ==============================  ==============================  ==============================
-static drop, VDD and VSS        2.32%, 2.58%                    2.30%, 2.52%
-power on the workload, SS       127.4 mW                        128.6 mW
-of it in the clock network      10.3 mW                         11.1 mW
-wire length                     1.55 m                          1.62 m
+static drop, worst rail         2.81%                           2.28%
+power on the workload, SS       132.0 mW                        134.1 mW
+of it in the clock network      15.1 mW                         16.2 mW
+wire length                     1.54 m                          1.62 m
 routing, DRC, LVS               clean                           clean
 ==============================  ==============================  ==============================
 
-On the base of run 21 the drop was 2.73% and 2.81% and the clock network took 7.7 mW of 124.1 mW. The tap tree
-and its gate copies add 2.7 mW to the clock, and the static drop of the base fell to 2.58%, below the 2.59%
-of run 18; the drop's worst spot moved with the cells around it, which this record does not take apart. The clock
-power of run 22 was not kept.
+In run 23 the base dropped 2.58% and its clock network took 10.3 mW of 127.4 mW (bins, run 24: 2.52%, 11.1 mW of
+128.6 mW). The gate copies, the wide trunk and the taps' delay buffers add about 5 mW to the clock. The drop's
+worst spot was not taken apart.
+
+Hold at the detector inputs and the hold cells of release 1.2
+=============================================================
+
+The detector inputs
+-------------------
+
+The detector inputs count their budget from the mean clock arrival at the block's registers (integration notes,
+Port timing). The constraints name the register clock pin that lies nearest that mean as the reference of the
+input delay. Hold then takes the early arrival at that pin against the late arrival at the capturing stream
+slot, with 8 ps of uncertainty and no common-path credit (the reports show 0.0 for reconvergence pessimism). The
+worst input of the base is ``det_llr[17]`` into ``u_stream.g_slot[1].slot_q[17]``, behind the BUFx4 driver of
+the SDC, the port buffer ``input12762`` (BUFx3) and the inverter ``rebuffer12542`` (INVx1, SLVT).
+
+Every analysis of run 23 at FF meets hold on this path. The flow's own FF report before the ECO reads 9.7 ps and
+sign-off reads 8.9 ps::
+
+       0.0  202.7 ^ input external delay
+       0.6  203.3 ^ det_llr[17] (in)
+              9.7   slack (MET)
+
+    reference  core_clk  u_inbuf.data_q[90]$_DFF_P_/CLK  0.222214
+    slack  min  hold  0  0.008874  u_stream.g_slot[1].slot_q[17]$_DFF_P_/D  det_llr[17]
+
+We timed the same path one corner a session, with the FF libraries, the functional constraints and each SPEF in
+turn. The flow's tool reads its own stage database; OpenROAD reads the final DEF. Times are in ps at FF.
+
+=========================================  ======================  =========  =====  =======  =======  ======
+session                                    reference pin           reference  mean   capture  port to  slack
+                                                                   (early)           (late)   D pin
+=========================================  ======================  =========  =====  =======  =======  ======
+flow, stage 11 database and SPEF           g_slot[1].slot_q[30]    202.67     219.6  237.24   54.57    +9.66
+OpenROAD, flow's final SPEF                g_part[3].data[191]     203.11     219.6  237.24   54.63    +10.17
+OpenROAD, sign-off SPEF                    u_inbuf.data_q[90]      206.06     222.2  240.87   53.96    +8.87
+OpenROAD, sign-off SPEF, hand-off SDC      word_inverted[225]      204.72     222.2  240.87   53.96    +7.54
+OpenROAD, sign-off SPEF, SDC before SPEF   lane 24 changed_pass2   198.21     222.2  240.87   53.96    +1.03
+=========================================  ======================  =========  =====  =======  =======  ======
+
+The sign-off's own figure is reproduced to the hundredth of a ps, and its libraries (which add the RVT views and
+a copy of the sequential ones) change nothing on this path. Each analysis picks a different pin, but each pin's
+midpoint of early and late sits within 0.1 ps of its own mean. So most of the difference between the flow and
+sign-off lies in the extraction, and up to 0.5 ps in how far below its midpoint each pin's early arrival sits. On
+the same DEF the flow's SPEF holds 317.5 pF of wire capacitance and sign-off's 300.7 pF, and sign-off sets the
+via resistances before it extracts (17.2 ohm on V1 to V3 down to 6.3 ohm on V8 and V9), which puts 1.4% more
+resistance into its nets. Its tree is slower, so the mean moves 2.6 ps later and the capturing clock 3.6 ps
+later, while the data path gets 0.7 ps faster. The flow reads 0.8 to 1.3 ps more hold than sign-off.
+
+We take the sign-off figure (+8.9 ps) as the right one. The chip team balances its own registers to the block's
+mean register arrival as sign-off gives it (314.2 ps at SS in run 23, integration notes), and that mean is
+measured on the extraction with via resistance, at the corner being timed, after the parasitics are read. The
+reference pin moves the result far more than the extraction does. The hand-off SDC names a pin picked at SS,
+which is 1.3 ps early at FF, and an SDC read before the parasitics picks a pin that is 7.8 ps early on the
+extracted tree, which leaves 1.0 ps (2.7 ps on the flow's SPEF). None of these fail.
+
+The hold cells
+--------------
+
+The base of run 23 has 12,622 hold cells on its finish database (``flow/cell_report.tcl``), against 10,427 in run
+21, so 2,195 more. A hold cell is an HB delay cell or a cell that hold repair named. Counted on every stage
+database:
+
+=====================  ========  ========  ========  ========
+stage database         run 21    run 23    run 22    run 24
+                       base      base      bins      bins
+=====================  ========  ========  ========  ========
+07_repair, 08_cts      0         0         0         0
+09_cts_repair          5,890     6,429     5,402     5,492
+10_global_route        10,365    12,376    8,624     11,797
+11_detailed_route      10,423    12,618    8,676     12,061
+12_eco, 13_finish      10,427    12,622    8,680     12,066
+=====================  ========  ========  ========  ========
+
+By the end that each cell guards, the fakeram inputs account for the growth. Cells of the finish database by
+the stage that added them:
+
+==================  ===================  ========  ========
+stage               end                  run 21    run 23
+==================  ===================  ========  ========
+09_cts_repair       fakeram inputs       2,775     2,832
+                    scan inputs (SI)     2,504     3,037
+                    register D pins      483       381
+                    ports and other      126       142
+10_global_route     fakeram inputs       167       2,496
+                    scan inputs (SI)     3,030     2,833
+                    register D pins      893       212
+                    ports and other      386       443
+11_detailed_route   all, SI among them   58 (6)    242 (176)
+12_eco              all                  4         4
+==================  ===================  ========  ========
+
+**Global route, fakeram inputs (+2,329).** The repair after global route runs with the 5 ps margin, as in release
+1.1. In run 23 its first hold rounds, inside the setup repair, end at the fakerams::
+
+    [INFO RSZ-0046] Found 417 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -33.819 | -4887.116 | u_dec.u_code.u_ram/wd_in[41]
+    [INFO RSZ-0032] Inserted 1021 hold buffers.
+
+Of the 5,900 cells this stage inserted in run 23, 2,495 sit in front of fakeram inputs, against 165 of 4,400 in
+run 21. The global route estimate of the tap tree puts the fakeram clock only 3 ps ahead of the registers at FF,
+where the extraction of the same tree after routing puts it 15 ps ahead. We opened the database behind the
+tree of each run, priced it both ways, routed it globally and counted the hold ends under 5 ps at FF:
+
+=======================  =================  =============  ==============  ==========  ========
+tree                     wire values        fakerams       fakeram ends    deficit     worst
+                                            ahead, FF      under 5 ps      (ns)        (ps)
+=======================  =================  =============  ==============  ==========  ========
+run 21 (trunk)           platform (as run)  17.0 ps        46              0.23        -21.6
+run 21 (trunk)           fitted             14.1 ps        38              0.17        -18.9
+run 23 (taps)            platform           4.9 ps         729             9.34        -34.2
+run 23 (taps)            fitted (as run)    3.2 ps         670             7.79        -33.8
+run 21, extracted        after routing      14.6 ps
+run 23, extracted        after routing      14.8 ps
+=======================  =================  =============  ==============  ==========  ========
+
+The wire values make no difference; the tree does. On both trees the global route estimate prices the SRAM
+branch below ``sram_clock_root`` about 16 ps slower than the extraction (109.9 against 93.8 ps on run 23). On the
+trunk tree of run 21 the register leaves were priced 7 ps slow as well, which hid it. The taps' registers come
+out within 2 ps of the extraction, so on run 23 the error shows in full. The bins show the same (5.0 ps ahead
+at global route and 16.1 ps extracted in run 24, 23.1 and 19.2 ps in run 22). Routed, the fakeram inputs of run
+23 keep far more hold than they need. At sign-off, FF, the worst of the 4,760 is 11.8 ps and 28 are under 20 ps,
+where run 21 had 2.5 ps and 425.
+
+**Repair behind the tree, scan inputs (+539).** This repair runs on the placement estimate with 5 ps of margin.
+The hold ends at the scan inputs of the tree's database at FF, before the repair:
+
+=======================  =================  ================  ===========
+tree                     wire values        SI ends under     deficit
+                                            5 ps              (ns)
+=======================  =================  ================  ===========
+run 21                   platform (as run)  1,716             11.7
+run 21                   fitted             1,999             24.6
+run 23                   platform           1,483             7.0
+run 23                   fitted (as run)    1,734             14.8
+=======================  =================  ================  ===========
+
+Here the fitted values double the deficit on either tree and the tap tree takes two fifths off it, so the new
+wire estimate drives the 533 extra cells at the scan inputs.
+
+**Routed repair (+164 hold buffers).** The 10 ps of ``routed_hold_margin`` added 181 hold buffers in the
+detailed-route stage, 176 of them at scan inputs, where run 21 added 17 at 5 ps. The same stage added 61 slew
+and setup buffers as HB1xp67, since the hold cells are allowed during that repair, and they count as hold cells
+too (42 in run 21). The ECO added no hold buffers in either run, only 4 slew buffers on HB cells.
+
+In both runs the last hold call of the global-route stage inserts far more cells than there are failing ends
+(3,913 for 114 ends in run 23, 3,596 in run 21, where the log says why)::
+
+    [INFO RSZ-9495] 3338 endpoints meet hold too narrowly for coupling and variation. They are padded for up to
+    0.6 % of the area (3 % under skew on purpose); ...
+
+This padding, about 70% of it at scan inputs, is the largest block of hold cells in either run, and it is much
+the same in both.
+
+What the hold cells cost, from the cells' LEF area and the sign-off power report at SS on the workload:
+
+==============================  ===========  ===========  ==========================
+figure                          run 21       run 23       of it, global-route cells
+                                                          at fakerams, run 23
+==============================  ===========  ===========  ==========================
+hold cells                      10,427       12,622       2,496
+area                            726.7 um2    900.1 um2    196.9 um2
+leakage at SS                   31.9 uW      55.7 uW      18.0 uW
+power on the workload at SS     0.47 mW      0.91 mW
+==============================  ===========  ===========  ==========================
+
+The 173 um2 more is 1.4% of the 12,637 um2 of placed cells, and the 24 uW more is 0.5% of the block's 5.04 mW of
+leakage. Run 23 uses far more BUFx2 and BUFx4 cells as hold buffers (2,681 against 675), which leak two to five
+times as much as an HB cell. The routed margin's 164 HB1xp67 cells take 9.6 um2 and about 0.4 uW.
+
+Not checked. No flow run was made for this, so it is open whether the fakeram cells of the global-route stage can go
+without losing hold at sign-off, and why the global route estimate prices the SRAM branch slow was not taken
+apart. The padding is read from the router's messages only, and run 23's log prints no reason for its 3,913
+cells. The port hold was timed at FF in the functional mode only, on the base only. The sign-off's leakage per
+cell is the mean of all the Liberty's leakage groups, VSS rows of 0 included. Counting the VDD rows alone, the
+hold cells leak twice as much (98.3 uW in run 23, 54.8 uW in run 21, by the Liberty values).
+
+The counts come from sessions that walk each stage database and each cell's output to the end it guards; these
+analysis scripts are not kept in the repository. The size table of release 1.2 gave 12,909 hold cells and 76,636
+cells for the base, and 149 hold buffers from the routed repair; the finish database holds 12,622 hold cells and
+76,006 cells (the sign-off's placed cells agree), and the routed repair's log reports 181 hold buffers. The
+figures above for runs 25 and 26 are counted with ``make cell-report``.
+
+Earlier records named a hold miss of 2.3 ps on ``det_llr`` in the router's one-corner FF sessions. No report or
+log of runs 23 and 24 shows it, and none of the sessions above reproduces it; the nearest is the SDC read before
+the parasitics, which leaves 1.0 ps. Where that figure came from is not known.
 
 One outline and pin placement
 =============================
@@ -108,7 +295,7 @@ One outline and pin placement
 shapes and placement, the supply pins and every macro's master, location and orientation. Its self-test
 (``make compare-layouts-test``) shows it failing on a pin moved by one track, a flipped macro, a moved supply
 shape, a missing row and a miscounted pin list, and it fails when either DEF is missing. ``make signoff`` runs it
-after both revisions; in run 24::
+after both revisions; in run 26::
 
     PASS compare_layouts: die 364.50 x 243.00 um, 4271 rows, 341 pins, 22 macros equal
 
