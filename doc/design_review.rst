@@ -57,7 +57,8 @@ plusargs (``test=NAME``).
      - Clock tree runs (run record "Clock tree"): the branch aimed 35 ps early at SS; on the routed base of run 18,
        36.6 ps at SS and 24.0 ps at FF, skew over every sink 72.4 ps at SS and 62.9 ps at FF (within 80 ps), hold
        met at FF in sign-off; on the bins of run 20, 28.1 and 14.7 ps early, skew 65.7 and 62.2 ps. Hold repair with the kit's delay cells puts 11,523 hold cells into the base (2,549 of
-       them in front of macro inputs after the tree's repair); the specification's cell count tables them.
+       them in front of macro inputs after the tree's repair). No committed script reproduces these counts, and
+       the specification's cell count tables those of run 21.
    * - 7
      - An APB write to the offset, limit or scaling in mid-sector changed the decode at a point set by the crossing's
        latency; code writes while "disabled" could meet the scheduler's reads.

@@ -26,7 +26,8 @@ release run                ``release.rst``                        ``release.rst`
 Size
 ====
 
-Cells by kind on the routed database, without taps, fillers and decaps (``make cell-report``).
+Cells by kind on the finished databases of runs 25 and 26, without taps, fillers and decaps (``flow/cell_report.tcl``,
+``make cell-report``).
 
 =========================  ==============  ==============
 kind                       base            bins
@@ -48,10 +49,14 @@ The utilization is the placed standard-cell area over the 24,607 um2 of core lef
 keep-outs (``scripts/signoff/utilization.tcl``), at placement. The clock gates count their copies, one for each
 part of up to 24 registers within 40 um (``clock_tree.rst``), and the tree builder's buffers fell from 2,057 to
 821 on the base because each copy drives its registers directly. The ECO keeps 15 ps of hold since this release,
-for the sign-off extraction's reading of the wide trunk, and added about 3,100 hold cells on the base. The base
-still ends with 693 fewer hold cells than run 23, whose finish database ``make cell-report`` now counts at 12,622
-hold cells and 76,006 cells in all (the record of release 1.2 gave 12,909 and 76,636, from an earlier build);
-the stages were not taken apart this time. The sign-off's cell area rose from 12,637 to 12,953 um2 on the base.
+for the sign-off extraction's reading of the wide trunk. In run 25 it inserted 3,126 hold buffers, and 3,177 hold
+cells with its slew buffers on HB cells (``scripts/hold_cells/hold_batches.py``, ``make hold-batches``). Counted
+on every stage database (``scripts/hold_cells/hold_summary.py``, ``make hold-cells``), the base of run 25 holds
+5,510 hold cells behind the tree, 8,262 after the global route, 8,752 after detailed routing and 11,929 after the
+ECO, and the bins of run 26 hold 5,422, 9,101, 9,697 and 12,964. The base still ends with 693 fewer hold cells
+than run 23, whose finish database ``flow/cell_report.tcl`` counts at 12,622 hold cells and 76,006 cells in all.
+The record of release 1.2 gave 12,909 and 76,636 from an earlier build, and no committed script reproduces those
+two. The sign-off's cell area rose from 12,637 to 12,953 um2 on the base.
 
 Timing
 ======
@@ -114,11 +119,11 @@ The detector inputs count their budget from the mean clock arrival at the block'
 Port timing). The constraints name the register clock pin that lies nearest that mean as the reference of the
 input delay. Hold then takes the early arrival at that pin against the late arrival at the capturing stream
 slot, with 8 ps of uncertainty and no common-path credit (the reports show 0.0 for reconvergence pessimism). The
-worst input of the base is ``det_llr[17]`` into ``u_stream.g_slot[1].slot_q[17]``, behind the BUFx4 driver of
-the SDC, the port buffer ``input12762`` (BUFx3) and the inverter ``rebuffer12542`` (INVx1, SLVT).
+worst input of the base of run 23 is ``det_llr[17]`` into ``u_stream.g_slot[1].slot_q[17]``, behind the BUFx4
+driver of the SDC, the port buffer ``input12762`` (BUFx3) and the inverter ``rebuffer12542`` (INVx1, SLVT).
 
-Every analysis of run 23 at FF meets hold on this path. The flow's own FF report before the ECO reads 9.7 ps and
-sign-off reads 8.9 ps::
+The flow's own FF report of run 23 before the ECO (``flow/corner_report.tcl``, ``make eco-reports``) reads 9.7 ps
+on this path, and the sign-off's timing table of run 23 at FF reads 8.9 ps::
 
        0.0  202.7 ^ input external delay
        0.6  203.3 ^ det_llr[17] (in)
@@ -127,42 +132,55 @@ sign-off reads 8.9 ps::
     reference  core_clk  u_inbuf.data_q[90]$_DFF_P_/CLK  0.222214
     slack  min  hold  0  0.008874  u_stream.g_slot[1].slot_q[17]$_DFF_P_/D  det_llr[17]
 
-We timed the same path one corner a session, with the FF libraries, the functional constraints and each SPEF in
-turn. The flow's tool reads its own stage database; OpenROAD reads the final DEF. Times are in ps at FF.
+We timed the same path of run 23 one corner a session in the flow's tool, with the FF libraries, the functional
+constraints and each SPEF in turn (``scripts/hold_cells/port_hold.tcl``, ``make hold-ports``). Times are in ps at
+FF.
 
 =========================================  ======================  =========  =====  =======  =======  ======
 session                                    reference pin           reference  mean   capture  port to  slack
                                                                    (early)           (late)   D pin
 =========================================  ======================  =========  =====  =======  =======  ======
-flow, stage 11 database and SPEF           g_slot[1].slot_q[30]    202.67     219.6  237.24   54.57    +9.66
-OpenROAD, flow's final SPEF                g_part[3].data[191]     203.11     219.6  237.24   54.63    +10.17
-OpenROAD, sign-off SPEF                    u_inbuf.data_q[90]      206.06     222.2  240.87   53.96    +8.87
-OpenROAD, sign-off SPEF, hand-off SDC      word_inverted[225]      204.72     222.2  240.87   53.96    +7.54
-OpenROAD, sign-off SPEF, SDC before SPEF   lane 24 changed_pass2   198.21     222.2  240.87   53.96    +1.03
+stage 11 database and SPEF                 g_slot[1].slot_q[30]    202.67     219.6  237.24   54.57    +9.66
+finished database, flow's SPEF             g_slot[1].slot_q[30]    202.67     219.6  237.24   54.57    +9.66
+finished database, sign-off SPEF           g_slot[23].slot_q[11]   205.85     222.2  240.86   53.91    +8.62
+sign-off SPEF, hand-off SDC                word_inverted[225]      204.73     222.2  240.86   53.91    +7.50
+sign-off SPEF, SDC before SPEF             u_inbuf.word_q[134]     189.65     222.2  240.86   53.90    -7.58
+flow's SPEF, SDC before SPEF               u_inbuf.word_q[134]     189.57     219.6  237.24   54.58    -3.43
 =========================================  ======================  =========  =====  =======  =======  ======
 
-The sign-off's own figure is reproduced to the hundredth of a ps, and its libraries (which add the RVT views and
-a copy of the sequential ones) change nothing on this path. Each analysis picks a different pin, but each pin's
-midpoint of early and late sits within 0.1 ps of its own mean. So most of the difference between the flow and
-sign-off lies in the extraction, and up to 0.5 ps in how far below its midpoint each pin's early arrival sits. On
-the same DEF the flow's SPEF holds 317.5 pF of wire capacitance and sign-off's 300.7 pF, and sign-off sets the
-via resistances before it extracts (17.2 ohm on V1 to V3 down to 6.3 ohm on V8 and V9), which puts 1.4% more
-resistance into its nets. Its tree is slower, so the mean moves 2.6 ps later and the capturing clock 3.6 ps
-later, while the data path gets 0.7 ps faster. The flow reads 0.8 to 1.3 ps more hold than sign-off.
+Where the constraints pick their pin after the parasitics are read, the pin's midpoint of early and late sits
+within 0.1 ps of the session's mean. The flow reads 1.0 ps more hold than sign-off, and most of it lies in the
+extraction. On the same layout the flow's SPEF holds 317.5 pF of wire capacitance and the sign-off's 300.7 pF,
+and the sign-off's nets sum to 1.4% more resistance (``scripts/hold_cells/spef_totals.py``,
+``make hold-ports``). Its tree is slower, so the mean moves 2.6 ps later and the capturing clock 3.6 ps later,
+while the data path gets 0.7 ps faster. The pins give 0.6 ps of it back, because the flow's pin sits 16.9 ps below its
+midpoint and the sign-off's 16.4 ps. Earlier sessions put the extra resistance down to the via resistances that
+sign-off sets before it extracts (17.2 ohm on V1 to V3 down to 6.3 ohm on V8 and V9), and no committed script
+reproduces those values.
+
+Sessions of OpenROAD itself on the final DEF picked ``u_inbuf.data_q[90]`` on the sign-off SPEF and read a
+slack of +8.87 ps, the sign-off's own figure to the hundredth of a ps, also with the sign-off's libraries (which
+add the RVT views and a copy of the sequential ones). With the SDC read before the SPEF they picked a lane
+register 7.8 ps early and read +1.03 ps. The project's layout scripts run in the flow's tool, which picks other pins on
+the same files, so no committed script reproduces these OpenROAD figures.
 
 We take the sign-off figure (+8.9 ps) as the right one. The chip team balances its own registers to the block's
 mean register arrival as sign-off gives it (314.2 ps at SS in run 23, integration notes), and that mean is
 measured on the extraction with via resistance, at the corner being timed, after the parasitics are read. The
 reference pin moves the result far more than the extraction does. The hand-off SDC names a pin picked at SS,
-which is 1.3 ps early at FF, and an SDC read before the parasitics picks a pin that is 7.8 ps early on the
-extracted tree, which leaves 1.0 ps (2.7 ps on the flow's SPEF). None of these fail.
+which is 1.1 ps early at FF and leaves 7.5 ps. An SDC read before the parasitics picks its pin on the tree
+without wires. In the flow's tool that pin is 16.2 ps early on the extracted tree, and hold fails by 7.6 ps
+(3.4 ps on the flow's SPEF). The flow does not read the constraints that way, since its stages read them after
+the wire estimate and its corner reports after the SPEF, and the sign-off's reference pin of run 23 is the one
+that OpenROAD picks after the SPEF.
 
 The hold cells
 --------------
 
-The base of run 23 has 12,622 hold cells on its finish database (``flow/cell_report.tcl``), against 10,427 in run
-21, so 2,195 more. A hold cell is an HB delay cell or a cell that hold repair named. Counted on every stage
-database:
+The base of run 23 has 12,622 hold cells on its finish database, against 10,427 in run 21, so 2,195 more
+(``flow/cell_report.tcl``). A hold cell is an HB delay cell or a cell that hold repair named.
+``scripts/hold_cells/hold_cells.tcl`` lists them on every stage database with the end that each one guards, and
+``scripts/hold_cells/hold_summary.py`` counts them (``make hold-cells``):
 
 =====================  ========  ========  ========  ========
 stage database         run 21    run 23    run 22    run 24
@@ -176,7 +194,7 @@ stage database         run 21    run 23    run 22    run 24
 =====================  ========  ========  ========  ========
 
 By the end that each cell guards, the fakeram inputs account for the growth. Cells of the finish database by
-the stage that added them:
+the stage that added them (``hold_summary.py``):
 
 ==================  ===================  ========  ========
 stage               end                  run 21    run 23
@@ -189,27 +207,29 @@ stage               end                  run 21    run 23
                     scan inputs (SI)     3,030     2,833
                     register D pins      893       212
                     ports and other      386       443
-11_detailed_route   all, SI among them   58 (6)    242 (176)
+11_detailed_route   all, SI among them   59 (6)    242 (176)
 12_eco              all                  4         4
 ==================  ===================  ========  ========
 
 **Global route, fakeram inputs (+2,329).** The repair after global route runs with the 5 ps margin, as in release
-1.1. In run 23 its first hold rounds, inside the setup repair, end at the fakerams::
+1.1. In run 23 its first hold rounds, inside the setup repair, end at the fakerams (the stage's log)::
 
     [INFO RSZ-0046] Found 417 endpoints with hold violations.
             0 |       0 |       0 |            0 |    +0.0% | -33.819 | -4887.116 | u_dec.u_code.u_ram/wd_in[41]
     [INFO RSZ-0032] Inserted 1021 hold buffers.
 
-Of the 5,900 cells this stage inserted in run 23, 2,495 sit in front of fakeram inputs, against 165 of 4,400 in
-run 21. The global route estimate of the tap tree puts the fakeram clock only 3 ps ahead of the registers at FF,
-where the extraction of the same tree after routing puts it 15 ps ahead. We opened the database behind the
-tree of each run, priced it both ways, routed it globally and counted the hold ends under 5 ps at FF:
+Of the 5,900 hold buffers that this stage inserted in run 23, 2,495 sit in front of fakeram inputs, against 165
+of 4,400 in run 21. ``scripts/hold_cells/hold_batches.py`` (``make hold-batches``) cuts a stage's new hold
+buffers into the repair calls that its log reports. The global route estimate of the tap tree puts the fakeram
+clock only 3 ps ahead of the registers at FF, where the extraction of the same tree after routing puts it 15 ps
+ahead. We opened the database behind the tree of each run, priced it both ways, routed it globally and counted
+the hold ends under 5 ps at FF (``scripts/hold_cells/hold_estimate.tcl``, ``make hold-estimate``):
 
 =======================  =================  =============  ==============  ==========  ========
 tree                     wire values        fakerams       fakeram ends    deficit     worst
                                             ahead, FF      under 5 ps      (ns)        (ps)
 =======================  =================  =============  ==============  ==========  ========
-run 21 (trunk)           platform (as run)  17.0 ps        46              0.23        -21.6
+run 21 (trunk)           platform (as run)  17.1 ps        46              0.23        -21.6
 run 21 (trunk)           fitted             14.1 ps        38              0.17        -18.9
 run 23 (taps)            platform           4.9 ps         729             9.34        -34.2
 run 23 (taps)            fitted (as run)    3.2 ps         670             7.79        -33.8
@@ -217,16 +237,17 @@ run 21, extracted        after routing      14.6 ps
 run 23, extracted        after routing      14.8 ps
 =======================  =================  =============  ==============  ==========  ========
 
-The wire values make no difference; the tree does. On both trees the global route estimate prices the SRAM
-branch below ``sram_clock_root`` about 16 ps slower than the extraction (109.9 against 93.8 ps on run 23). On the
-trunk tree of run 21 the register leaves were priced 7 ps slow as well, which hid it. The taps' registers come
-out within 2 ps of the extraction, so on run 23 the error shows in full. The bins show the same (5.0 ps ahead
-at global route and 16.1 ps extracted in run 24, 23.1 and 19.2 ps in run 22). Routed, the fakeram inputs of run
-23 keep far more hold than they need. At sign-off, FF, the worst of the 4,760 is 11.8 ps and 28 are under 20 ps,
-where run 21 had 2.5 ps and 425.
+The wire values make no difference, but the tree does. On both trees the global route estimate prices the SRAM
+branch below ``sram_clock_root`` about 16 ps slower than the extraction (109.9 against 93.8 ps on run 23, 104.7
+against 88.7 ps on run 21). On the trunk tree of run 21 the register leaves were priced 7 ps slow as well, which
+hid it. The taps' registers come out within 2 ps of the extraction, so on run 23 the error shows in full. The
+bins show the same (5.0 ps ahead at global route and 16.1 ps extracted in run 24, 23.1 and 19.2 ps in run 22).
+Routed, the fakeram inputs of run 23 keep far more hold than they need. In the sign-off's timing table at FF the
+worst of the 4,760 is 11.8 ps and 28 are under 20 ps, where run 21 had 2.5 ps and 425
+(``scripts/hold_cells/fakeram_hold.py``, ``make hold-cost``).
 
-**Repair behind the tree, scan inputs (+539).** This repair runs on the placement estimate with 5 ps of margin.
-The hold ends at the scan inputs of the tree's database at FF, before the repair:
+**Repair behind the tree, scan inputs (+533).** This repair runs on the placement estimate with 5 ps of margin.
+The hold ends at the scan inputs of the tree's database at FF, before the repair (``hold_estimate.tcl``):
 
 =======================  =================  ================  ===========
 tree                     wire values        SI ends under     deficit
@@ -242,20 +263,23 @@ Here the fitted values double the deficit on either tree and the tap tree takes 
 wire estimate drives the 533 extra cells at the scan inputs.
 
 **Routed repair (+164 hold buffers).** The 10 ps of ``routed_hold_margin`` added 181 hold buffers in the
-detailed-route stage, 176 of them at scan inputs, where run 21 added 17 at 5 ps. The same stage added 61 slew
-and setup buffers as HB1xp67, since the hold cells are allowed during that repair, and they count as hold cells
-too (42 in run 21). The ECO added no hold buffers in either run, only 4 slew buffers on HB cells.
+detailed-route stage of run 23, 176 of them at scan inputs, where run 21 added 17 at 5 ps (``hold_batches.py``).
+The same stage added 61 slew and setup buffers as HB1xp67, since the hold cells are allowed during that repair,
+and they count as hold cells too (42 in run 21). The ECO added no hold buffers in either run, only 4 slew buffers
+on HB cells (``hold_summary.py``).
 
 In both runs the last hold call of the global-route stage inserts far more cells than there are failing ends
-(3,913 for 114 ends in run 23, 3,596 in run 21, where the log says why)::
+(3,913 for 114 ends in run 23, and 3,596 in run 21 after no end failed), and the log of run 21 says why
+(``hold_batches.py`` reads these lines)::
 
     [INFO RSZ-9495] 3338 endpoints meet hold too narrowly for coupling and variation. They are padded for up to
     0.6 % of the area (3 % under skew on purpose); ...
 
-This padding, about 70% of it at scan inputs, is the largest block of hold cells in either run, and it is much
-the same in both.
+This padding, about 70% of it at scan inputs (2,776 cells in run 23, 2,511 in run 21), is the largest block of
+hold cells in either run, and it is much the same in both.
 
-What the hold cells cost, from the cells' LEF area and the sign-off power report at SS on the workload:
+What the hold cells cost, from the cells' LEF area and the sign-off power report at SS on the workload
+(``scripts/hold_cells/hold_cost.py``, ``make hold-cost``):
 
 ==============================  ===========  ===========  ==========================
 figure                          run 21       run 23       of it, global-route cells
@@ -267,26 +291,32 @@ leakage at SS                   31.9 uW      55.7 uW      18.0 uW
 power on the workload at SS     0.47 mW      0.91 mW
 ==============================  ===========  ===========  ==========================
 
-The 173 um2 more is 1.4% of the 12,637 um2 of placed cells, and the 24 uW more is 0.5% of the block's 5.04 mW of
-leakage. Run 23 uses far more BUFx2 and BUFx4 cells as hold buffers (2,681 against 675), which leak two to five
-times as much as an HB cell. The routed margin's 164 HB1xp67 cells take 9.6 um2 and about 0.4 uW.
+The 173 um2 more is 1.4% of the 12,637 um2 of placed cells that sign-off reads in run 23, and the 24 uW more is
+0.5% of the block's 5.04 mW of leakage. Run 23 uses far more BUFx2 and BUFx4 cells as hold buffers (2,681
+against 675), and by the Liberty these leak three to six times as much as the HB cell of the same area. The
+routed margin's 164 HB1xp67 cells take 9.6 um2 and about 0.4 uW.
 
 Not checked. No flow run was made for this, so it is open whether the fakeram cells of the global-route stage can go
 without losing hold at sign-off, and why the global route estimate prices the SRAM branch slow was not taken
 apart. The padding is read from the router's messages only, and run 23's log prints no reason for its 3,913
 cells. The port hold was timed at FF in the functional mode only, on the base only. The sign-off's leakage per
 cell is the mean of all the Liberty's leakage groups, VSS rows of 0 included. Counting the VDD rows alone, the
-hold cells leak twice as much (98.3 uW in run 23, 54.8 uW in run 21, by the Liberty values).
+hold cells leak twice as much (98.3 uW in run 23 and 54.8 uW in run 21 by the Liberty, ``hold_cost.py``).
 
-The counts come from sessions that walk each stage database and each cell's output to the end it guards; these
-analysis scripts are not kept in the repository. The size table of release 1.2 gave 12,909 hold cells and 76,636
-cells for the base, and 149 hold buffers from the routed repair; the finish database holds 12,622 hold cells and
-76,006 cells (the sign-off's placed cells agree), and the routed repair's log reports 181 hold buffers. The
-figures above for runs 25 and 26 are counted with ``make cell-report``.
+The scripts read the build folders that the releases left behind. ``make hold-cells``, ``hold-batches``,
+``hold-cost`` and ``hold-estimate`` run with ``HOLD_BUILD`` set to the folder of release 1.2 and ``HOLD_OLD`` to
+that of release 1.1 (``HOLD_REVS=base`` for the batches), ``make hold-ports`` with ``HOLD_BUILD`` alone, and the
+figures of runs 25 and 26 come from ``make hold-batches HOLD_STAGES=12_eco`` on the folder of release 1.3.
+``make hold-cells`` also runs ``flow/cell_report.tcl`` on each finish database and fails unless both count the
+same hold cells, and ``make hold-cells-test`` shows every script failing on its bad inputs. The size table of
+release 1.2 gave 12,909 hold cells and 76,636 cells for the base, and 149 hold buffers from the routed repair.
+Those came from an earlier build, and no committed script reproduces them. The finish database
+of run 23 holds 12,622 hold cells and 76,006 cells (``flow/cell_report.tcl``), and the routed repair's log
+reports 181 hold buffers (``hold_batches.py``).
 
 Earlier records named a hold miss of 2.3 ps on ``det_llr`` in the router's one-corner FF sessions. No report or
-log of runs 23 and 24 shows it, and none of the sessions above reproduces it; the nearest is the SDC read before
-the parasitics, which leaves 1.0 ps. Where that figure came from is not known.
+log of runs 23 and 24 shows it, and none of the sessions above reproduces it. The nearest is the flow's SPEF
+with the SDC read before it, which misses by 3.4 ps. Where the 2.3 ps came from is not known.
 
 One outline and pin placement
 =============================

@@ -56,7 +56,8 @@ router markers after clean-up                 0                0
 
 The figures before extraction come from sessions with both corners loaded and estimated wires; the last three
 from one corner a session. Hold repair on the global route added as many buffers again as after the tree, because
-the routed clock wires moved the registers' arrivals apart (the worst hold there was -38 ps).
+the routed clock wires moved the registers' arrivals apart (the worst hold there was -38 ps). No committed script
+reproduces the hold buffer counts of runs 9 and 10.
 
 The first SS path of run 9 ran from a row processor's ``min_edge`` through six full adders to the write rotator's
 ``part_inverted`` register, with two AO32x1 cells of 190 and 144 ps driving long routed wires. The repair on

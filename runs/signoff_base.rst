@@ -110,7 +110,8 @@ power on the workload at SS         123.2 mW, of which 93.1 mW in the macros (es
 cells                               52,038 after synthesis, 73,094 placed (taps, fill and decaps aside),
                                     12,149 um2
 wire and vias                       1.53 m, 997,977 vias; no router or DRC marker
-hold cells behind the tree          5,104, of which 2,267 in front of macro inputs
+hold cells behind the tree          5,104, of which 2,267 in front of macro inputs (no committed
+                                    script reproduces these two)
 ==================================  ===================================================================
 
 The flow took about five minutes from synthesis to GDS on 8 threads (detailed route 101 s, the repair on
