@@ -59,14 +59,15 @@ nothing.
 =========  ===============  ======  =========  ============================================================
 address    name             access  reset      fields
 =========  ===============  ======  =========  ============================================================
-0x000      ID               RO      see field  [31:16] 0x6C64, [15:8] ROWS_PER_CYCLE (64), [7:0] revision
-                                               (0 base, 1 bins)
+0x000      ID               RO      see field  [31:16] 0x6C64, [15:8] ROWS_PER_CYCLE (64), [7:4] change
+                                               level (see below), [3:0] revision (0 base, 1 bins)
 0x004      CTRL             RW      0          [0] ENABLE: 1 starts validation; 0 stops taking sectors;
                                                reads as written, and 0 after a failed validation
 0x008      STATUS           RO      0          [0] ENABLED, [1] CODE_ERROR, [2] BUSY (validation, copy,
                                                decode or readout; falls when the record enters the
                                                output register), [3] BUFFER_FULL,
-                                               [4] RECORD_PENDING (grd_valid)
+                                               [4] RECORD_PENDING (grd_valid), [8:5] WORST_COUNT
+                                               (valid entries of the eight-worst table, 0 to 8)
 0x00C      OFFSET           RW      1          [4:0] min-sum offset
 0x010      ITER_LIMIT       RW      16         [7:0] iteration limit, 0 acts as 1
 0x014      LLR_SCALE        RW      2          [3:0] k, posterior = floor(llr x k / 2)
@@ -92,6 +93,16 @@ CTRL: writing ENABLE = 1 while disabled and not busy starts validation (STATUS.B
 ENABLED = 1, or with CODE_ERROR = 1 and ENABLED = 0. A CTRL write while busy and disabled (validating or finishing a
 sector) ends with PSLVERR. Writing ENABLE = 0 clears ENABLED at once; a sector in progress completes.
 
+STATUS.WORST_COUNT is the number of valid entries in the eight-worst table, so software can read WORST_COUNT and
+then only those entries, rather than all 24 words. It follows the table's valid flags. It rises by one when a record
+enters a table that is not full, stays at 8 when a record displaces the last entry, and is 0 after a core reset and
+after WORST_CLEAR.
+
+The change level in ID[7:4] tells software whether the block has WORST_COUNT. It reads 0 on the frozen RTL, on the
+layouts of earlier releases and on the base layers of release 1.4, where STATUS[8:5] reads 0 as well. It reads 1 on
+the ECO'd layouts of release 1.4, which carry WORST_COUNT, so ID[7:0] reads 0x10 on the ECO'd base revision and 0x11
+on the ECO'd bins revision.
+
 Where requests meet
 ===================
 
@@ -111,7 +122,14 @@ Grade stream stalled                                   the record waits in its r
                                                        taken; the stream stops one sector later
 Eight-worst table updated while software reads         words 1 and 2 come from the snapshot taken by word 0;
 an entry                                               an update in the snapshot's cycle is seen after it
-WORST_CLEAR in the cycle a record enters               the clear wins; the table is empty
+STATUS read whose data is taken in the cycle a record  WORST_COUNT reads the count before the record; a later
+enters the table                                       read includes it
+WORST_CLEAR in the cycle a record enters               the clear wins; the table is empty and WORST_COUNT reads
+                                                       0 (the record still leaves on the grade stream)
+STATUS read and a clear                                accesses are served one at a time, so no read shares the
+                                                       clear's cycle; the WORST_CLEAR write returns PRDATA 0,
+                                                       and a later read counts only the records that entered
+                                                       after the clear's cycle
 STALL_COUNT write in a stall cycle                     the write wins; the counter reads 0
 Any APB access while the core is in reset              PSLVERR, PRDATA 0
 APB access in the first pclk cycle after core reset    PSLVERR (the core is still seen in reset)

@@ -305,6 +305,12 @@ Software reads an entry as three words. Reading word 0 of entry ``k`` copies the
 returns its first word; words 1 and 2 return the snapshot. An update of the table between the reads does not
 tear the entry. An update in the same cycle as the snapshot is seen after it.
 
+With the late change (`Late change`_), STATUS.WORST_COUNT gives the number of valid entries, 0 to 8, so that
+software reads only those. It follows the valid flags. It counts up as records enter a table that is not full,
+stays at 8 while records displace the last entry, and is 0 after a core reset and after WORST_CLEAR. A clear in the
+cycle in which a record enters wins, so the table is then empty and the count 0. A read whose data is taken in
+the cycle in which a record enters sees the count before the record.
+
 Code description
 ----------------
 
@@ -481,12 +487,13 @@ Cell count
 ----------
 
 The plan expected about 46,000 placed cells. The base netlist has 52,025 cells after synthesis, and the routed
-base of run 21 has 73,152 standard cells without taps, fillers and decaps. The register count sets most of the
+base of run 21 has 73,152 standard cells before its ECO, without taps, fillers and decaps. The register count sets most of the
 difference in synthesis: the 64 row processors keep their check state, two messages and a pipeline of Q and sign
 per lane, and the posterior and Q paths are registered on both sides of the rotators, 17,257 flops in all. Layout
 then adds the clock tree, hold cells at FF (most of them in front of fakeram inputs, which need 50 ps of hold)
 and buffers for setup, slew and load. Synthesis cells of logic count for the unit whose nearest register they feed
-(``make cell-report``):
+(``flow/cell_report.tcl`` on the detailed-route database of run 21; on its finished database, which
+``make cell-report`` reads, the ECO's slew buffers make 10,427 hold cells and 73,161 cells):
 
 ======================  ======  =========  ======  =====  ======  ======  ======
 unit                    logic   registers  clock   clock  hold    repair  total
@@ -514,6 +521,35 @@ groups of 64 lanes for a 192-row layer, and 48 rows would need four banks. The i
 The size over the plan's estimate is what these functions and the layout's repairs take, and nothing is padded
 or cut to reach a figure.
 
+Late change
+===========
+
+After the base layers of release 1.4 were fixed, two read-only fields were added to the register block, and the
+change is made in metal on those layers with the spare cells placed for it:
+
+==============  ====================================================================================
+field           content
+==============  ====================================================================================
+STATUS[8:5]     WORST_COUNT, the number of valid entries of the eight-worst table, 0 to 8
+ID[7:4]         change level, 0 without this change and 1 with it
+==============  ====================================================================================
+
+Reading the whole table takes 24 APB reads of five pclk cycles each. With the count, software reads only the
+valid entries, and the change level tells it whether a block has the count, since STATUS[8:5] reads 0 on a block
+without the change.
+
+A metal fix cannot add a register, so the count is decoded from the table's valid flags as they are stored. The
+flags always fill from entry 0 up, and the count is written in the RTL as an encoder of where they end, not as a
+population count. The two give the same value for every code that the table can hold, but the equivalence and RTL
+checks compare register by register from any matching state, so the RTL must state the logic that the spares build.
+The count and the change level are ORed into the register block's read data register at its input, for STATUS and ID
+reads only, so writes to those addresses still return 0.
+
+The frozen RTL, its testbench and its model are left as they were, so that the base layers are rebuilt from them,
+and the change is a patch that make applies to a copy of the sources (``make eco-source``). The base layers of both
+revisions in release 1.4 carry the frozen RTL and read change level 0, as release 1.3 did. The ECO'd layouts of both
+revisions carry the change and read ID[7:0] = 0x10 (base) and 0x11 (bins).
+
 Verification
 ============
 
@@ -524,3 +560,11 @@ and expected records to ``tests/cases/``. The self-checking testbench in ``tb/``
 the interface description; the workload run prints ``FIGURE sector_load_cycles``, ``FIGURE rows_per_cycle`` and
 ``FIGURE iteration_cycles``, the last measured from two decodes of one sector at two iteration limits, less the
 stall counter's difference, divided by the difference of the limits.
+
+The testbench of the patched copy has one more run, ``worst_count``, on both revisions. It reads the count as the
+table fills from 0 to 8, as records displace an entry and as one is kept out of a full table, after WORST_CLEAR and
+after a core reset, and it reads ID. The cycle of a clear is not visible at the ports, so for a clear in the cycle
+in which a record enters, the run holds a sector's last beat, releases it at a different core cycle in each trial,
+always from the same phase of the two clocks, and finds the earliest release at which the record enters after the
+clear. Released one cycle earlier, the record enters in the clear's cycle, and the count must read 0. The frozen
+testbench expects STATUS[8:5] and ID[7:4] to read 0.
