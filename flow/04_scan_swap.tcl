@@ -1,4 +1,5 @@
 # Scan flop swap: each DFFHQN becomes the SDFH of its size, with SE on scan_en.
+# A spare flop stays plain, in no chain.
 
 source [file join [file dirname [info script]] common.tcl]
 open_stage 03_pdn
@@ -20,7 +21,7 @@ set enable [port_net scan_en]
 set swapped 0
 foreach inst [[block] getInsts] {
     set name [[$inst getMaster] getName]
-    if {![dict exists $scan_masters $name]} {
+    if {![dict exists $scan_masters $name] || [string match spare_* [$inst getName]]} {
         continue
     }
     set scan_master [[ord::get_db] findMaster [dict get $scan_masters $name]]
@@ -50,7 +51,8 @@ puts "scan swap: $swapped flops"
 # Every flop must now be a scan flop.
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+    if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]
+            && ![string match spare_* [$inst getName]]} {
         stop_flow "[$inst getName] is a [$master getName], which has no scan twin"
     }
 }

@@ -44,7 +44,7 @@ proc center {inst} {
 # scan flops by clock
 set flops {}
 foreach inst [[block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         set clock [clock_port [$inst findITerm CLK]]
         if {$clock eq ""} {
             stop_flow "no clock port behind [$inst getName]"
@@ -166,7 +166,8 @@ proc output_net {inst} {
 }
 
 # The RTL ties scan_out low. Its port leaves the tie net, and the buffers and
-# tie cells that then drive nothing go.
+# tie cells that then drive nothing go. Spare cells, whose outputs are open by
+# design, are never swept.
 proc free_output {name} {
     set term [[block] findBTerm $name]
     if {[$term getNet] ne "NULL"} {
@@ -202,6 +203,9 @@ proc sweep_constants {} {
         set found 0
         foreach inst [[block] getInsts] {
             set master [[$inst getMaster] getName]
+            if {[string match spare_* [$inst getName]]} {
+                continue
+            }
             if {([string match TIE* $master] || [string match BUF* $master]) && [drives_nothing $inst]} {
                 foreach pin [$inst getITerms] {
                     set net [$pin getNet]

@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 06_scan_stitch
 set_layers
+
+# spare cells, fixed before any repair
+source [file join $flow_scripts spare_cells.tcl]
 estimate_parasitics -placement
 
 # The scan controls stay free while buffering. Under their case analysis they

@@ -299,17 +299,31 @@ clock_tree_synthesis -clk_nets [$branch_net getName] -buf_list $clock_buffers {*
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A delay buffer stays only if it brings the SRAMs nearer the offset. Each one
+# is worth 15 to 20 ps, so one that overshoots can leave them further off than
+# before, and every picosecond less early costs hold buffers at the fakerams.
 set target [expr {[mean [arrivals $register_pins]] - $sram_clock_offset}]
 set root [[block] findInst sram_clock_root]
 set delays 0
+set error [expr {abs([mean [arrivals $sram_clock_pins]] - $target)}]
 while {[mean [arrivals $sram_clock_pins]] < $target - $sram_offset_tolerance && $delays < 16} {
     set input [[$root findITerm A] getNet]
     [$root findITerm A] disconnect
     set net [new_buffer $sram_delay_buffer sram_delay_$delays $root_x [expr {$root_y + 1.27 + 0.27 * $delays}] $input]
     [$root findITerm A] connect $net
-    incr delays
     detailed_placement
     estimate_parasitics -placement
+    set new_error [expr {abs([mean [arrivals $sram_clock_pins]] - $target)}]
+    if {$new_error >= $error} {
+        [$root findITerm A] disconnect
+        odb::dbInst_destroy [[block] findInst sram_delay_$delays]
+        odb::dbNet_destroy $net
+        [$root findITerm A] connect $input
+        estimate_parasitics -placement
+        break
+    }
+    set error $new_error
+    incr delays
 }
 set_dont_touch [get_cells {clock_trunk_* sram_clock_root sram_delay_*}]
 set_dont_touch [get_nets [$branch_source getName]]

@@ -73,6 +73,60 @@ set place_density 0.60
 set utilization_target {base 44.0 bins 48.0}
 set utilization_tolerance 2.0
 
+# spare cells
+# Clusters of spare gates for metal-only fixes (spare_cells.tcl), placed once
+# the scan chains are stitched. Every register lies within spare_reach of a
+# cluster's centre, which leaves 4 um of the 30 um allowed for the block's own
+# spread. The mix follows the gates that the netlist uses most, with the
+# AO and OAI gates that a change to a read mux or a decoder needs.
+set spare_reach 26
+set spare_grid 2.7
+set spare_row_margin 1.0
+set spare_block_rows 3
+set spare_tie_loads 24
+set spare_mix {
+    inv    INVx2_ASAP7_75t_L     4
+    nand2  NAND2x1_ASAP7_75t_L   3
+    nor2   NOR2x1_ASAP7_75t_L    3
+    nand3  NAND3x1_ASAP7_75t_L   2
+    nor3   NOR3x1_ASAP7_75t_L    2
+    aoi21  AOI21x1_ASAP7_75t_L   2
+    oai21  OAI21x1_ASAP7_75t_L   2
+    aoi22  AOI22x1_ASAP7_75t_L   2
+    oai22  OAI22x1_ASAP7_75t_L   2
+    and2   AND2x2_ASAP7_75t_L    2
+    or2    OR2x2_ASAP7_75t_L     2
+    ao21   AO21x1_ASAP7_75t_L    2
+    oa21   OA21x2_ASAP7_75t_L    1
+    xor2   XOR2x2_ASAP7_75t_L    1
+    xnor2  XNOR2x2_ASAP7_75t_L   1
+    buf    BUFx4f_ASAP7_75t_L    2
+    dff    DFFHQNx1_ASAP7_75t_L  1
+    tiehi  TIEHIx1_ASAP7_75t_L   1
+    tielo  TIELOx1_ASAP7_75t_L   4
+}
+# Clusters keep spare_clearance from the registers of the clock gates whose
+# branches came latest in the layouts of release 1.3 (make clock-branches), so
+# that no block pushes those registers further from their tap.
+set spare_clearance 4.0
+set spare_keep_off {
+    u_dec.u_array.g_kind[5].g_group[0].u_gate.u_icg
+    u_dec.u_array.g_kind[5].g_group[2].u_gate.u_icg
+    u_dec.u_array.g_kind[2].g_group[5].u_gate.u_icg
+    u_dec.u_array.g_kind[4].g_group[3].u_gate.u_icg
+    u_dec.u_min.g_part[3].u_word_gate.u_icg
+    u_dec.u_q.g_bank[0].g_half[1].u_data_gate.u_icg
+    u_dec.u_reader.u_data_gate.u_icg
+    u_dec.u_write_rotator.g_group[6].u_gate.u_icg
+    u_grader.u_worst.u_snapshot_gate.u_icg
+    u_grader.u_worst.g_entry[2].u_entry_gate.u_icg
+    u_grader.u_worst.g_entry[4].u_entry_gate.u_icg
+    u_grader.u_worst.g_entry[5].u_entry_gate.u_icg
+    u_grader.u_worst.g_entry[6].u_entry_gate.u_icg
+    u_inbuf.u_data_gate.u_icg
+    u_stream.u_lba_gate.u_icg
+}
+
 # global route
 set route_adjustment 0.25
 
@@ -106,10 +160,13 @@ set sram_offset_tolerance 6
 # repair behind the tree
 set setup_margin 10
 set hold_margin 5
-# The repairs on routed wires keep 10 ps of hold. The sign-off extraction
-# reads hold at the fakeram inputs 3 to 5 ps worse than the flow's, so 5 ps
-# there left 0.8 ps at sign-off on the bins of release 1.1.
-set routed_hold_margin 10
+# The repairs on routed wires keep 15 ps of hold, as the ECO stage does. The
+# sign-off extraction reads hold at the fakeram inputs 3 to 5 ps worse than
+# the flow's, and the far taps later. At 10 ps here the ECO stage was left to
+# pad the ends between 10 and 15 ps, and where its round moved a neighbouring
+# end it was taken back whole; one scan input then missed hold by 3.4 ps at
+# sign-off.
+set routed_hold_margin 15
 # Slew is repaired at SS with room to spare, because sign-off also holds the
 # typical corner to Liberty's limit, which some pins reached there first.
 set slew_margin 20

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Picture of a DEF with the macros, the main units' registers in colour and the pins, as a PPM
+# Picture of a DEF with the macros, the main units' registers in colour, the spare clusters and the pins, as a PPM
 
 import argparse
 import fnmatch
@@ -23,6 +23,7 @@ OTHER = (95, 95, 95)
 MACRO = (40, 60, 90)
 MACRO_EDGE = (200, 200, 200)
 PIN = (255, 255, 255)
+SPARE = (255, 255, 255)
 SKIP = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -63,7 +64,8 @@ def main():
         right = max(left + 1, int((x + w) * args.scale))
         top = height - int((y + h) * args.scale)
         bottom = max(top + 1, height - int(y * args.scale))
-        image[max(top, 0):bottom, max(left, 0):right] = colour
+        if colour is not None:
+            image[max(top, 0):bottom, max(left, 0):right] = colour
         if edge:
             image[max(top, 0):bottom, [max(left, 0), right - 1]] = edge
             image[[max(top, 0), bottom - 1], max(left, 0):right] = edge
@@ -71,6 +73,7 @@ def main():
     start = text.index("\nCOMPONENTS")
     end = text.index("END COMPONENTS")
     macros = []
+    clusters = {}
     counts = {name: 0 for name, _, _ in UNITS}
     for match in re.finditer(r"- (\S+) (\S+)\s+\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", text[start:end]):
         name, master, x, y, orient = match.groups()
@@ -86,6 +89,10 @@ def main():
             macros.append((x, y, w, h))
             continue
         plain = name.replace("\\", "")
+        cluster = re.match(r"spare_(c\d+)_", plain)
+        if cluster:
+            left, bottom, right, top = clusters.get(cluster.group(1), (x, y, x + w, y + h))
+            clusters[cluster.group(1)] = (min(left, x), min(bottom, y), max(right, x + w), max(top, y + h))
         colour = OTHER
         for unit, unit_colour, patterns in UNITS:
             if any(fnmatch.fnmatchcase(plain, pattern) for pattern in patterns):
@@ -95,6 +102,11 @@ def main():
         box(x, y, w, h, colour)
     for x, y, w, h in macros:
         box(x, y, w, h, MACRO, MACRO_EDGE)
+
+    # spare clusters as rings, which single cells would be too small to show
+    for left, bottom, right, top in clusters.values():
+        for ring in (3.0, 3.5):
+            box(left - ring, bottom - ring, right - left + 2 * ring, top - bottom + 2 * ring, None, SPARE)
 
     start = text.index("\nPINS")
     end = text.index("END PINS")
@@ -107,12 +119,13 @@ def main():
         handle.write(image.tobytes())
     for unit, colour, _ in UNITS:
         print("%-20s %6d registers" % (unit, counts[unit]))
+    print("%-20s %6d" % ("spare clusters", len(clusters)))
 
     # legend
     if args.legend:
         top = round(height * args.legend_width / width) + 6
         entries = [(unit, colour) for unit, colour, _ in UNITS]
-        entries += [("other cells", OTHER), ("macros", MACRO_EDGE), ("pins", PIN)]
+        entries += [("other cells", OTHER), ("macros", MACRO_EDGE), ("pins", PIN), ("spare clusters (rings)", SPARE)]
         column = args.legend_width // 4
         with open(args.legend, "w") as handle:
             handle.write("font-size 11\n")

@@ -35,14 +35,24 @@ proc um {value} {
     return [expr {double($value) / $::units}]
 }
 
+# Spare cells are placed cells, so they count in the utilization and keep
+# the macro keep-outs, but they stay out of every scan check.
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 set macros {}
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
         lappend cells $inst
+        if {[is_spare $inst]} {
+            lappend spares $inst
+        }
     }
 }
 
@@ -68,12 +78,18 @@ check "utilization [format %.0f%% $target] ($revision)" {
         set free [expr {$free + [um [$box dx]] * [um [$box dy]]}]
     }
     set used 0.0
+    set spare_area 0.0
     foreach inst $cells {
         set box [$inst getBBox]
-        set used [expr {$used + [um [$box dx]] * [um [$box dy]]}]
+        set area [expr {[um [$box dx]] * [um [$box dy]]}]
+        set used [expr {$used + $area}]
+        if {[is_spare $inst]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
     set percent [expr {100.0 * $used / $free}]
-    puts [format "utilization %.1f%%: %.0f um2 of cells in %.0f um2 of rows" $percent $used $free]
+    puts [format "utilization %.1f%%: %.0f um2 of cells in %.0f um2 of rows, %.0f um2 of them spares (logic alone %.1f%%)" \
+        $percent $used $free $spare_area [expr {100.0 * ($used - $spare_area) / $free}]]
     if {abs($percent - $target) > $utilization_tolerance} {
         list [format "%.1f%% is not %.1f%% +- %.1f" $percent $target $utilization_tolerance]
     }
@@ -259,7 +275,7 @@ check "scan chains: $scan_chains, one clock each" {
     set failures {}
     set flops {}
     foreach inst $cells {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
             dict set flops [$inst getName] 0
         }
     }
@@ -274,6 +290,10 @@ check "scan chains: $scan_chains, one clock each" {
         set clocks {}
         set length 0
         while {$kind eq "flop"} {
+            if {[is_spare $object]} {
+                lappend failures "chain $index passes the spare [$object getName]"
+                break
+            }
             if {![string match SDFH* [[$object getMaster] getName]]} {
                 lappend failures "chain $index passes [$object getName], which is no scan flop"
                 break
@@ -311,12 +331,111 @@ check "scan chains: $scan_chains, one clock each" {
 check "scan enable on every scan flop" {
     set failures {}
     foreach inst $cells {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
             lassign [source_of [[$inst findITerm SE] getNet]] kind object
             if {$kind ne "port" || $object ne "scan_en"} {
                 lappend failures "[$inst getName]/SE comes from $kind $object"
             }
         }
+    }
+    set failures
+}
+
+# spare cells
+# Every spare is a cell of the planned mix, fixed, with its outputs open and
+# its inputs on a tie cell of its own cluster. The gates are dont_touch and
+# the flop is left free, because a dont_touch flop stops the tree builder.
+proc spare_function {kind master} {
+    if {$kind eq "dff"} {
+        return [string match DFF* $master]
+    }
+    return [string match "[string toupper $kind]x*" $master]
+}
+
+check "spare cells: planned mix, fixed, outputs open, inputs tied" {
+    set failures {}
+    set planned {}
+    foreach {kind master count} $spare_mix {
+        dict set planned $kind $count
+    }
+    set found {}
+    foreach inst $spares {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^spare_(c[0-9]{2,})_([a-z0-9]+)_([0-9]+)$} $name -> cluster kind]} {
+            lappend failures "$name does not follow spare_<cluster>_<kind>_<n>"
+            continue
+        }
+        dict incr found "$cluster $kind"
+        if {![dict exists $planned $kind]} {
+            lappend failures "$name: $kind is not in spare_mix"
+        } elseif {![spare_function $kind $master]} {
+            lappend failures "$name is a $master, not a $kind"
+        }
+        if {[string match SDF* $master]} {
+            lappend failures "$name is a scan flop"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend failures "$name is [$inst getPlacementStatus], not fixed"
+        }
+        if {$kind eq "dff" && [$inst isDoNotTouch]} {
+            lappend failures "$name is dont_touch"
+        } elseif {$kind ne "dff" && ![$inst isDoNotTouch]} {
+            lappend failures "$name is not dont_touch"
+        }
+        set tie [expr {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}}]
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            set pin [[$term getMTerm] getName]
+            if {[$term isOutputSignal]} {
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach load [$net getITerms] {
+                    if {$load ne $term && (!$tie || ![is_spare [$load getInst]])} {
+                        lappend failures "$name/$pin drives [[$load getInst] getName]"
+                    }
+                }
+                if {[llength [$net getBTerms]] > 0} {
+                    lappend failures "$name/$pin drives a port"
+                }
+            } elseif {[$term isInputSignal]} {
+                set driver ""
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set driver [$other getInst]
+                        }
+                    }
+                }
+                if {$driver eq "" || ![string match spare_${cluster}_* [$driver getName]] || \
+                        [[$driver getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} {
+                    set source [expr {$driver eq "" ? "nothing" : [$driver getName]}]
+                    lappend failures "$name/$pin is driven by $source, not a tie cell of $cluster"
+                }
+            }
+        }
+    }
+
+    # every cluster holds the whole mix
+    set clusters [lsort -unique [lmap key [dict keys $found] {lindex $key 0}]]
+    foreach cluster $clusters {
+        dict for {kind count} $planned {
+            set held [expr {[dict exists $found "$cluster $kind"] ? [dict get $found "$cluster $kind"] : 0}]
+            if {$held != $count} {
+                lappend failures "$cluster holds $held $kind, spare_mix plans $count"
+            }
+        }
+    }
+    if {[llength $spare_mix] > 0 && [llength $spares] == 0} {
+        lappend failures "no spare cells, though spare_mix plans them"
+    }
+    puts [format "spares: %d cells in %d clusters" [llength $spares] [llength $clusters]]
+    foreach failure [lrange $failures 0 49] {
+        puts "spare fault: $failure"
+    }
+    if {[llength $failures] > 50} {
+        puts "spare fault: [expr {[llength $failures] - 50}] more"
     }
     set failures
 }

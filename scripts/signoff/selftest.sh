@@ -53,6 +53,9 @@ expect clock_tree_internal "one port as its source" \
     --clock core_clk --max-latency 350 --max-skew 80
 expect utilization "band 42.0% to 46.0%" \
     scripts/signoff/utilization.tcl $block --halo 4.0 1.5 --freeze --target 44 --band 2
+expect utilization_spares "62.72% .*logic alone 61.59%, 6 spares 1 um2" \
+    scripts/signoff/utilization.tcl --design tests/cases/spares/good.def --lef $lefs "$platform/lef/fakeram_256x64.lef" \
+    --halo 4.0 1.5 --freeze --target 44 --band 2
 expect vt_share "SLVT 85.71%" \
     scripts/signoff/vt_share.tcl $block --max 32
 expect vt_share_missing "could not run: no such file" \

@@ -20,9 +20,11 @@ guarded $check {
     }
     set block [load_design $options]
 
-    # standard cells
+    # standard cells, spares apart
     set cell_area 0.0
     set cells 0
+    set spare_area 0.0
+    set spares 0
     set unplaced {}
     foreach inst [$block getInsts] {
         if {![is_standard_cell $inst]} {
@@ -33,9 +35,14 @@ guarded $check {
             continue
         }
         set box [$inst getBBox]
-        set cell_area [expr {$cell_area + [microns $block [expr {[$box xMax] - [$box xMin]}]] * \
+        set area [expr {[microns $block [expr {[$box xMax] - [$box xMin]}]] * \
             [microns $block [expr {[$box yMax] - [$box yMin]}]]}]
+        set cell_area [expr {$cell_area + $area}]
         incr cells
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spares
+        }
     }
     if {[llength $unplaced] > 0} {
         verdict $check 0 "[llength $unplaced] cells are not placed, among them [lindex $unplaced 0]"
@@ -94,16 +101,25 @@ guarded $check {
     if {$free <= 0} {
         error "the macros and their keep-outs cover the core"
     }
+    # Spares are placed standard cells and count in the figure that is judged.
+    # The logic alone is printed beside it.
     set percent [expr {100.0 * $cell_area / $free}]
+    set logic_area [expr {$cell_area - $spare_area}]
+    set logic_percent [expr {100.0 * $logic_area / $free}]
 
     puts [format "core                  %10.1f um2  (%.2f x %.2f um)" $core_area \
         [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}]]
     puts [format "macros and keep-outs  %10.1f um2  (%d macros, keep-out %.2f um in x, %.2f um in y)" \
         $taken $macros $halo_x $halo_y]
     puts [format "free core             %10.1f um2" $free]
-    puts [format "standard cells        %10.1f um2  (%d cells)" $cell_area $cells]
+    puts [format "standard cells        %10.1f um2  (%d cells, %.2f%% of the free core)" $cell_area $cells $percent]
+    puts [format "  logic               %10.1f um2  (%d cells, %.2f%% of the free core)" $logic_area \
+        [expr {$cells - $spares}] $logic_percent]
+    puts [format "  spares              %10.1f um2  (%d cells, %.2f%% of the free core, %.2f%% of the standard cells)" \
+        $spare_area $spares [expr {100.0 * $spare_area / $free}] [expr {100.0 * $spare_area / $cell_area}]]
 
-    set figure [format "%.2f%% (%.0f um2 of standard cells in %.0f um2 of free core)" $percent $cell_area $free]
+    set figure [format "%.2f%% (%.0f um2 of standard cells in %.0f um2 of free core; logic alone %.2f%%, %d spares %.0f um2)" \
+        $percent $cell_area $free $logic_percent $spares $spare_area]
     if {$freeze} {
         set low [expr {$target - $band}]
         set high [expr {$target + $band}]

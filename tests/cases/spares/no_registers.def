@@ -1,0 +1,71 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN spare_block ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 50000 ) ;
+ROW ROW_0 asap7sc7p5t 0 0 FS DO 1851 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 0 270 N DO 1851 BY 1 STEP 54 0 ;
+
+COMPONENTS 51 ;
+    - u_ram fakeram_256x64 + FIXED ( 41634 4050 ) N ;
+    - TAP_0 TAPCELL_ASAP7_75t_L + FIXED ( 1080 1080 ) FS ;
+    - TAP_1 TAPCELL_ASAP7_75t_L + FIXED ( 30024 1080 ) FS ;
+    - TAP_2 TAPCELL_ASAP7_75t_L + FIXED ( 69984 1080 ) FS ;
+    - TAP_3 TAPCELL_ASAP7_75t_L + FIXED ( 98280 1080 ) FS ;
+    - FILLER_0 DECAPx10_ASAP7_75t_L + PLACED ( 5400 48600 ) FS ;
+    - FILLER_4 FILLER_ASAP7_75t_L + PLACED ( 7398 48600 ) FS ;
+    - FILLER_1 DECAPx10_ASAP7_75t_L + PLACED ( 25920 48600 ) FS ;
+    - FILLER_5 FILLER_ASAP7_75t_L + PLACED ( 27918 48600 ) FS ;
+    - FILLER_2 DECAPx10_ASAP7_75t_L + PLACED ( 75600 48600 ) FS ;
+    - FILLER_6 FILLER_ASAP7_75t_L + PLACED ( 77598 48600 ) FS ;
+    - FILLER_3 DECAPx10_ASAP7_75t_L + PLACED ( 90720 48600 ) FS ;
+    - FILLER_7 FILLER_ASAP7_75t_L + PLACED ( 92718 48600 ) FS ;
+    - u_core.gate_0 ICGx8DC_ASAP7_75t_L + PLACED ( 3024 8910 ) N ;
+    - u_core.gate_1 ICGx8DC_ASAP7_75t_L + PLACED ( 7506 8910 ) N ;
+    - u_core.gate_2 ICGx8DC_ASAP7_75t_L + PLACED ( 11988 8910 ) N ;
+    - u_core.gate_3 ICGx8DC_ASAP7_75t_L + PLACED ( 16524 8910 ) N ;
+    - u_core.gate_4 ICGx8DC_ASAP7_75t_L + PLACED ( 21006 8910 ) N ;
+    - u_core.gate_5 ICGx8DC_ASAP7_75t_L + PLACED ( 25488 8910 ) N ;
+    - u_core.gate_6 ICGx8DC_ASAP7_75t_L + PLACED ( 30024 8910 ) N ;
+    - u_core.gate_7 ICGx8DC_ASAP7_75t_L + PLACED ( 34506 8910 ) N ;
+    - u_core.gate_8 ICGx8DC_ASAP7_75t_L + PLACED ( 3024 22950 ) N ;
+    - u_core.gate_9 ICGx8DC_ASAP7_75t_L + PLACED ( 7506 22950 ) N ;
+    - u_core.gate_10 ICGx8DC_ASAP7_75t_L + PLACED ( 11988 22950 ) N ;
+    - u_core.gate_11 ICGx8DC_ASAP7_75t_L + PLACED ( 16524 22950 ) N ;
+    - u_core.gate_12 ICGx8DC_ASAP7_75t_L + PLACED ( 21006 22950 ) N ;
+    - u_core.gate_13 ICGx8DC_ASAP7_75t_L + PLACED ( 25488 22950 ) N ;
+    - u_core.gate_14 ICGx8DC_ASAP7_75t_L + PLACED ( 30024 22950 ) N ;
+    - u_core.gate_15 ICGx8DC_ASAP7_75t_L + PLACED ( 34506 22950 ) N ;
+    - u_core.gate_16 ICGx8DC_ASAP7_75t_L + PLACED ( 61020 15930 ) N ;
+    - u_core.gate_17 ICGx8DC_ASAP7_75t_L + PLACED ( 65502 15930 ) N ;
+    - u_core.gate_18 ICGx8DC_ASAP7_75t_L + PLACED ( 69984 15930 ) N ;
+    - u_core.gate_19 ICGx8DC_ASAP7_75t_L + PLACED ( 74520 15930 ) N ;
+    - u_core.gate_20 ICGx8DC_ASAP7_75t_L + PLACED ( 79002 15930 ) N ;
+    - u_core.gate_21 ICGx8DC_ASAP7_75t_L + PLACED ( 83484 15930 ) N ;
+    - u_core.gate_22 ICGx8DC_ASAP7_75t_L + PLACED ( 88020 15930 ) N ;
+    - u_core.gate_23 ICGx8DC_ASAP7_75t_L + PLACED ( 92502 15930 ) N ;
+    - u_core.gate_24 ICGx8DC_ASAP7_75t_L + PLACED ( 61020 29970 ) N ;
+    - u_core.gate_25 ICGx8DC_ASAP7_75t_L + PLACED ( 65502 29970 ) N ;
+    - u_core.gate_26 ICGx8DC_ASAP7_75t_L + PLACED ( 69984 29970 ) N ;
+    - u_core.gate_27 ICGx8DC_ASAP7_75t_L + PLACED ( 74520 29970 ) N ;
+    - u_core.gate_28 ICGx8DC_ASAP7_75t_L + PLACED ( 79002 29970 ) N ;
+    - u_core.gate_29 ICGx8DC_ASAP7_75t_L + PLACED ( 83484 29970 ) N ;
+    - u_core.gate_30 ICGx8DC_ASAP7_75t_L + PLACED ( 88020 29970 ) N ;
+    - u_core.gate_31 ICGx8DC_ASAP7_75t_L + PLACED ( 92502 29970 ) N ;
+    - spare_c00_tielo_1 TIELOx1_ASAP7_75t_L + PLACED ( 19008 25110 ) N ;
+    - spare_c00_nand2_1 NAND2x1_ASAP7_75t_L + PLACED ( 20196 25110 ) N ;
+    - spare_c00_dff_1 DFFHQNx1_ASAP7_75t_L + PLACED ( 21384 25110 ) N ;
+    - spare_c01_tielo_1 TIELOx1_ASAP7_75t_L + PLACED ( 79002 25110 ) N ;
+    - spare_c01_inv_1 INVx2_ASAP7_75t_L + PLACED ( 79488 25110 ) N ;
+    - spare_c01_nor2_1 NOR2x1_ASAP7_75t_L + PLACED ( 79974 25110 ) N ;
+END COMPONENTS
+
+NETS 2 ;
+- spare_c00_tie_1 ( spare_c00_tielo_1 L ) ( spare_c00_nand2_1 A ) ( spare_c00_nand2_1 B )
+  ( spare_c00_dff_1 D ) ( spare_c00_dff_1 CLK ) + USE SIGNAL ;
+- spare_c01_tie_1 ( spare_c01_tielo_1 L ) ( spare_c01_inv_1 A ) ( spare_c01_nor2_1 A )
+  ( spare_c01_nor2_1 B ) + USE SIGNAL ;
+END NETS
+
+END DESIGN
