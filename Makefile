@@ -16,9 +16,14 @@ SYNTH_DIR := $(BUILD)/flow-$(REV)/synth
 # CLOCK_TREE=taps builds the tap tree in place of the flow's own (the clock
 # tree stage, flow/settings.tcl), in a folder of its own.
 CLOCK_TREE ?=
-FLOW_DIR := $(BUILD)/flow-$(REV)$(if $(filter-out a,$(FLOORPLAN)),-$(FLOORPLAN))$(if $(CLOCK_TREE),-$(CLOCK_TREE))
+BASE_FLOW_DIR := $(BUILD)/flow-$(REV)$(if $(filter-out a,$(FLOORPLAN)),-$(FLOORPLAN))$(if $(CLOCK_TREE),-$(CLOCK_TREE))
+# ECO=worst_count takes the metal-only change of eco/worst_count.tcl on the
+# routed base layers, in a folder of its own. Views, timing reports, sign-off
+# and release then take the changed layout.
+ECO ?=
+FLOW_DIR := $(BASE_FLOW_DIR)$(if $(ECO),-$(ECO))
 NETLIST := $(SYNTH_DIR)/groyne.v
-PLACED_DEF := $(FLOW_DIR)/07_repair.def
+PLACED_DEF := $(BASE_FLOW_DIR)/07_repair.def
 
 FILES_F := rtl/files.f
 RTL_FILES = $(shell grep -v '^[[:space:]]*\(#\|//\|+\|$$\)' $(FILES_F))
@@ -48,15 +53,15 @@ LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 # the pins of M1.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
 
-export REV FLOORPLAN CLOCK_TREE THREADS FLOW_DIR SYNTH_DIR NETLIST FILES_F SDC_FUNC SDC_SHIFT
+export REV FLOORPLAN CLOCK_TREE ECO THREADS FLOW_DIR SYNTH_DIR NETLIST FILES_F SDC_FUNC SDC_SHIFT
 export PLATFORM_DIR LIB_SS LIB_FF TECH_LEF SC_LEF MACRO_LEF DONT_USE
 export FLOW_HOOKS CTS_ARGS ROUTE_ARGS
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 .PHONY: synth floorplan tapcell pdn scan-swap global-place scan-stitch place congestion image \
-        cts cts-repair global-route route eco eco-reports finish final gds layout-image timing-reports signoff signoff-scripts \
+        cts cts-repair global-route route eco eco-reports finish final gds metal-eco eco-compare layout-image timing-reports signoff signoff-scripts \
         check-floorplan check-floorplan-test check-modes equivalence early ci-flow candidates ci clean-flow \
-        views update-views fit-rc check-rc fit-rc-test clock-bound clock-bound-test clock-branches compare-layouts compare-layouts-test signoff-scripts-test cell-report release unit-image FORCE
+        views update-views fit-rc check-rc fit-rc-test clock-bound clock-bound-test clock-branches compare-layouts compare-layouts-test compare-routing-test signoff-scripts-test cell-report release unit-image FORCE
 .DELETE_ON_ERROR:
 
 # Content hashes of each step's inputs. A hash file is rewritten only when its
@@ -87,7 +92,7 @@ $(FLOW_DIR)/03_pdn.sha256: $(FLOW_DIR)/02_tapcell.odb
 $(FLOW_DIR)/04_scan_swap.sha256: $(FLOW_DIR)/03_pdn.odb
 $(FLOW_DIR)/05_global_place.sha256: $(FLOW_DIR)/04_scan_swap.odb
 $(FLOW_DIR)/06_scan_stitch.sha256: $(FLOW_DIR)/05_global_place.odb
-$(FLOW_DIR)/07_repair.sha256: $(FLOW_DIR)/06_scan_stitch.odb
+$(FLOW_DIR)/07_repair.sha256: $(FLOW_DIR)/06_scan_stitch.odb flow/spare_cells.tcl flow/spare_plan.py
 $(FLOW_DIR)/08_cts.sha256: $(FLOW_DIR)/07_repair.odb flow/clock_taps.tcl $(FLOW_HOOKS)/trunk_layers.tcl $(FLOW_DIR)/cts_args.txt
 $(FLOW_DIR)/09_cts_repair.sha256: $(FLOW_DIR)/08_cts.odb
 $(FLOW_DIR)/10_global_route.sha256: $(FLOW_DIR)/09_cts_repair.odb flow/congestion_map.tcl
@@ -127,10 +132,68 @@ FINAL_GDS := $(FINAL_DIR)/groyne.gds
 FINAL_SPEF := $(FINAL_DIR)/groyne.spef
 # The finish stage writes these beside its database. Whatever is made from
 # them also names the database, so that a rebuilt stage brings them along.
+ifndef ECO
 $(FINAL_DEF) $(FINAL_DIR)/groyne.v $(FINAL_DIR)/groyne.spef: $(FLOW_DIR)/13_finish.odb
+else
+$(FINAL_DIR)/groyne.v $(FINAL_DIR)/groyne.spef: $(FLOW_DIR)/13_finish.odb
+endif
 
 $(FINAL_GDS): $(FINAL_DEF) $(FLOW_DIR)/13_finish.odb flow/stream_gds.py
 	$(call stream_gds,$(FINAL_DEF),$@)
+
+include eco/eco.mk
+
+# metal-only change
+# eco/$(ECO).tcl rewires spare cells on the routed base layers and lists the
+# nets that gain or lose a pin. Those nets alone are routed, in a session in
+# which every other net is held as it is (flow/eco_route.tcl), and their
+# wiring is spliced into the DEF of the start, so that no other wire moves.
+# The database, netlist and parasitics of the change come from that DEF.
+SHIPPED_ECO := worst_count
+SIGNOFF_CONFIG := signoff/groyne$(if $(ECO),-eco).toml
+ECO_START := $(BASE_FLOW_DIR)/13_finish.odb
+ECO_LAYERS ?=
+
+ifdef ECO
+$(FLOW_DIR)/change.sha256: $(ECO_START) eco/$(ECO).tcl flow/eco_spares.tcl flow/common.tcl flow/settings.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/connected.def: $(FLOW_DIR)/change.sha256
+	$(call run_stage,eco/$(ECO).tcl,$(FLOW_DIR)/logs/change.log,ECO_START=$(ECO_START))
+
+$(FLOW_DIR)/eco_layers.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_LAYERS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/route.sha256: $(FLOW_DIR)/connected.def $(FLOW_DIR)/eco_layers.txt flow/eco_route.tcl \
+    $(FLOW_HOOKS)/eco_detailed_route.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/routed_changes.def: $(FLOW_DIR)/route.sha256
+	$(call run_stage,flow/eco_route.tcl,$(FLOW_DIR)/logs/route.log,ECO_DEF=$(FLOW_DIR)/connected.def \
+	    ECO_NETS=$(FLOW_DIR)/changed_nets.txt ECO_ROUTED_DEF=$@ ECO_FREED=$(FLOW_DIR)/freed_nets.txt \
+	    ECO_LAYERS=$(ECO_LAYERS))
+
+$(FINAL_DEF): $(FLOW_DIR)/routed_changes.def scripts/def_splice.py
+	@mkdir -p $(@D)
+	python3 scripts/def_splice.py --connectivity $(FLOW_DIR)/connected.def --routed $< \
+	    --nets $(FLOW_DIR)/changed_nets.txt --freed $(FLOW_DIR)/freed_nets.txt --output $@
+
+$(FLOW_DIR)/13_finish.odb: $(FINAL_DEF) flow/eco_finish.tcl
+	$(call run_stage,flow/eco_finish.tcl,$(FLOW_DIR)/logs/finish.log)
+endif
+
+metal-eco: $(FLOW_DIR)/13_finish.odb
+
+# What the change did to the layout of its start: cells, nets and masks.
+eco-compare: $(FINAL_DEF)
+	@mkdir -p $(FLOW_DIR)/reports
+	cat $(FLOW_DIR)/changed_nets.txt $(FLOW_DIR)/freed_nets.txt > $(FLOW_DIR)/rerouted_nets.txt
+	python3 scripts/compare_routing.py --start $(BASE_FLOW_DIR)/final/groyne.def --other $(FINAL_DEF) \
+	    --lef $(TECH_LEF) --allow $(FLOW_DIR)/rerouted_nets.txt > $(FLOW_DIR)/reports/compare_routing.txt \
+	    || { tail -5 $(FLOW_DIR)/reports/compare_routing.txt; exit 1; }
+	@tail -3 $(FLOW_DIR)/reports/compare_routing.txt
 
 floorplan: $(FLOW_DIR)/01_floorplan.odb
 tapcell: $(FLOW_DIR)/02_tapcell.odb
@@ -195,8 +258,8 @@ $(VIEWS_DIR)/groyne_ss.spef $(VIEWS_DIR)/groyne_ff.spef: $(FINAL_SPEF) $(FLOW_DI
 # The committed LEF and Liberty of $(REV), which sign-off compares with the
 # ones just built.
 update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
-	@mkdir -p views/$(REV)
-	cp $^ views/$(REV)/
+	@mkdir -p views/$(REV)$(if $(ECO),-$(ECO))
+	cp $^ views/$(REV)$(if $(ECO),-$(ECO))/
 
 # congestion probe of the placement, before the clock tree
 congestion: $(FLOW_DIR)/07_repair.odb
@@ -253,6 +316,8 @@ check-modes: $(FLOW_DIR)/07_repair.odb
 	$(call run_stage,flow/check_modes.tcl,$(FLOW_DIR)/logs/check_scan_shift.log,MODE_SDC=$(SDC_SHIFT))
 	@grep -h "^mode" $(FLOW_DIR)/logs/check_func.log $(FLOW_DIR)/logs/check_scan_shift.log
 
+equivalence: EQUIVALENCE_SYNTH = $(SYNTH_DIR)
+equivalence: EQUIVALENCE_NETLIST = $(FLOW_DIR)/07_repair.v
 equivalence: $(FLOW_DIR)/07_repair.odb
 	$(run_equivalence)
 
@@ -264,6 +329,7 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-test
+	$(MAKE) check-floorplan-spares-test
 	$(MAKE) check-modes
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -278,6 +344,10 @@ ci:
 	$(MAKE) fit-rc-test
 	$(MAKE) clock-bound-test
 	$(MAKE) signoff-scripts-test
+	$(MAKE) spare-distance-test
+	$(MAKE) hold-cells-test
+	$(MAKE) compare-routing-test
+	$(MAKE) eco-ci
 	$(MAKE) ci-flow
 
 # The whole sign-off of one revision, on a layout built to GDS from this
@@ -292,6 +362,8 @@ signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
 	-$(MAKE) signoff REV=base || echo "base" >> $(BUILD)/signoff.failed
 	-$(MAKE) signoff REV=bins || echo "bins" >> $(BUILD)/signoff.failed
+	-$(MAKE) signoff REV=base ECO=$(SHIPPED_ECO) || echo "base, $(SHIPPED_ECO)" >> $(BUILD)/signoff.failed
+	-$(MAKE) signoff REV=bins ECO=$(SHIPPED_ECO) || echo "bins, $(SHIPPED_ECO)" >> $(BUILD)/signoff.failed
 	-$(MAKE) compare-layouts || echo "layout comparison" >> $(BUILD)/signoff.failed
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "failed:"; cat $(BUILD)/signoff.failed; exit 1; fi
 else
@@ -302,12 +374,13 @@ signoff: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DI
 	@if [ -s $(FLOW_DIR)/signoff.failed ]; then echo "failed:"; cat $(FLOW_DIR)/signoff.failed; exit 1; fi
 endif
 
-# The release bars, on the layout that make signoff judged.
+# The release bars, on the layouts that ship: the base layers with the
+# metal-only change.
 ifdef BOTH_REVISIONS
 release:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/release.failed
-	-$(MAKE) release REV=base || echo "base" >> $(BUILD)/release.failed
-	-$(MAKE) release REV=bins || echo "bins" >> $(BUILD)/release.failed
+	-$(MAKE) release REV=base ECO=$(SHIPPED_ECO) || echo "base, $(SHIPPED_ECO)" >> $(BUILD)/release.failed
+	-$(MAKE) release REV=bins ECO=$(SHIPPED_ECO) || echo "bins, $(SHIPPED_ECO)" >> $(BUILD)/release.failed
 	@if [ -s $(BUILD)/release.failed ]; then echo "failed:"; cat $(BUILD)/release.failed; exit 1; fi
 else
 release: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
@@ -318,7 +391,7 @@ endif
 # layout and on the flow's. The sign-off extraction prices the trunk's 0.16 um
 # wires at the least width, which the GDS does not have, so the flow's
 # extraction, which reads the drawn width, must pass too.
-SIGNOFF_PARASITICS := $(BUILD)/signoff/groyne-$(REV)/parasitics
+SIGNOFF_PARASITICS := $(BUILD)/signoff/groyne-$(REV)$(if $(ECO),-eco)/parasitics
 signoff-scripts: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF)
 	@mkdir -p $(SCRIPTS_DIR)
 	@status=0; \
@@ -331,7 +404,7 @@ signoff-scripts: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF)
 	    --liberty-ss $(LIB_SS) --liberty-ff $(LIB_FF) --sdc-func $(SDC_FUNC) \
 	    --spef-ss $(FINAL_SPEF) --spef-ff $(FINAL_SPEF) \
 	    --clock core_clk --max-latency 350 --max-skew 80 || status=1; \
-	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/signoff/utilization.tcl --design $(FLOW_DIR)/07_repair.odb \
+	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/signoff/utilization.tcl --design $(BASE_FLOW_DIR)/07_repair.odb \
 	    --halo 4.0 1.5 --freeze --target $(UTILIZATION_TARGET) --band 2 || status=1; \
 	ROUTER=$(ROUTER) THREADS=$(THREADS) scripts/signoff/vt_share.tcl --design $(ROUTED_DB) --max 32 || status=1; \
 	ROUTER=$(ROUTER) THREADS=$(THREADS) python3 scripts/signoff/scan_shift.py --design $(ROUTED_DB) \
@@ -341,6 +414,8 @@ signoff-scripts: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF)
 	SIM="$(XCHECK_SIM)" python3 scripts/signoff/xcheck.py --netlist $(FINAL_DIR)/groyne.v \
 	    --cells $(PLATFORM_DIR)/verilog/stdcell --models tb/models/fakeram*.v \
 	    --work $(SCRIPTS_DIR)/xcheck-$(REV) || status=1; \
+	$(SPARE_DISTANCE) || status=1; \
+	$(if $(ECO),$(MAKE) eco-compare || status=1;) \
 	$(if $(filter bins,$(REV)),python3 scripts/compare_layouts.py --reference $(BUILD)/flow-base/final/groyne.def \
 	    --other $(FINAL_DEF) || status=1;) \
 	exit $$status
@@ -420,6 +495,12 @@ compare-layouts:
 	python3 scripts/compare_layouts.py --reference $(BUILD)/flow-base/final/groyne.def \
 	    --other $(BUILD)/flow-bins/final/groyne.def
 
+# The routing comparison of a metal-only change must fail a moved cell, an
+# unlisted net and each bad splice.
+# compare-routing-test ROUTED=1 adds three cases on the routed $(REV).
+compare-routing-test:
+	TECH_LEF=$(TECH_LEF) ROUTED_DEF=$(if $(ROUTED),$(FINAL_DEF)) sh scripts/compare_routing_selftest.sh
+
 compare-layouts-test:
 	PLACED_DEF=$(BUILD)/flow-base/07_repair.def sh scripts/compare_layouts_selftest.sh
 
@@ -431,6 +512,9 @@ cell-report: $(FLOW_DIR)/13_finish.odb flow/cell_report.tcl
 # Each own sign-off script must fail on its bad input.
 signoff-scripts-test:
 	ROUTER=$(ROUTER) SIM="$(XCHECK_SIM)" THREADS=$(THREADS) sh scripts/signoff/selftest.sh
+
+include scripts/signoff/spares.mk
+include scripts/hold_cells/hold_cells.mk
 
 clean-flow:
 	rm -rf $(BUILD)/flow-*

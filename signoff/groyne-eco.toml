@@ -9,28 +9,51 @@ patience = 4
 [vars]
 variant = "base"
 
-# Layout of the metal-only fix. The ECO stage on the routed base layers fills
-# this part: the ECO'd netlist, DEF and GDS, the start that the frozen check
-# compares with, the hand-off views and the targets of the ECO'd revision.
-#
-# [files]
-# synth = "build/eco-$variant/synth/groyne.v"
-# def = "<routed DEF after the ECO>"
-# gds = "<GDS after the ECO>"
-#
-# [frozen]
-# start = "<routed database of the base layers>"
-# keep = ["<items that the fix leaves alone>"]
-# layers = ["<masks that the fix does not touch>"]
-#
-# [[rebuilt]]
-# committed = "<committed view of the ECO'd revision>"
-# built = "<the same view, built>"
-#
-# [[goal]]
-# figure = "cells_added"
-# max = 0
-# (and the same for cells_removed, cells_resized and cells_moved)
+# Layout of the metal-only change: the base layers of the same revision with
+# spare cells rewired and the touched nets routed again (make ECO=worst_count).
+[files]
+synth = "build/eco-$variant/synth/groyne.v"
+def = "build/flow-$variant-worst_count/final/groyne.def"
+gds = "build/flow-$variant-worst_count/final/groyne.gds"
+
+# The start is the routed base layers of the same revision. The change rewires
+# spare cells and routes the nets that it touched, so cells, pins, outline,
+# placement, base layers and clock tree stay; the masks listed are those that
+# no rerouted net reaches.
+[frozen]
+start = "build/flow-$variant/final/groyne.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only change on spare cells: STATUS WORST_COUNT and the ID change level"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# hand-off views of the changed layout, committed and rebuilt by make views ECO=worst_count
+[[rebuilt]]
+committed = "views/$variant-worst_count/groyne.lef"
+built = "build/flow-$variant-worst_count/views/groyne.lef"
+
+[[rebuilt]]
+committed = "views/$variant-worst_count/groyne_ss.lib"
+built = "build/flow-$variant-worst_count/views/groyne_ss.lib"
+
+[[rebuilt]]
+committed = "views/$variant-worst_count/groyne_ff.lib"
+built = "build/flow-$variant-worst_count/views/groyne_ff.lib"
 
 [[mode]]
 name = "func"
