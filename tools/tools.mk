@@ -56,15 +56,16 @@ endef
 
 # Equivalence of the placed netlist with the RTL. The scan outputs come off
 # both sides and scan_en is held low, so that the check sees the function.
+# The netlist and the synthesis that gave the reference are set by the target.
 EQUIVALENCE_DIR = $(realpath $(FLOW_DIR))/equivalence
 
 define run_equivalence
 	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	cp $(SYNTH_DIR)/reference.v $(EQUIVALENCE_DIR)/in/ref.v
+	cp $(EQUIVALENCE_SYNTH)/reference.v $(EQUIVALENCE_DIR)/in/ref.v
 	perl -0777 -pe 's/(module\s+groyne\s*\()([^;]*?)\);/my ($$h, $$p) = ($$1, $$2); $$p =~ s{,\s*scan_out\b|\bscan_out\s*,}{}; "$$h$$p);"/e; \
 	    s/^\s*output\s+\[15:0\]\s+scan_out\s*;/ wire [15:0] scan_out;/m' \
-	    $(FLOW_DIR)/07_repair.v > $(EQUIVALENCE_DIR)/in/layout.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	    $(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_DIR)/in/layout.v
+	cp -r $(EQUIVALENCE_SYNTH)/stages $(EQUIVALENCE_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - 'in/ref.v'"; \
 	  echo "  - 'in/layout.v'"; \
@@ -107,12 +108,12 @@ endef
 SIGNOFF_JOBS ?= 4
 
 define run_signoff
-	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(REV) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 endef
 
 # The release bars of $(REV): the whole sign-off again, with nothing left open.
 define run_release
-	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) -j $(SIGNOFF_JOBS) --release
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(REV) -j $(SIGNOFF_JOBS) --release
 endef
 
 define run_signoff_ci
