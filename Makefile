@@ -287,7 +287,10 @@ $(FLOW_DIR)/units.png: $(FINAL_DEF) flow/unit_picture.py
 	$(SCALER) $(FLOW_DIR)/units.ppm -resize 640x -background black -extent 640x484 -font DejaVu-Sans \
 	    -draw "$$(cat $(FLOW_DIR)/units.mvg)" -colors 64 $@
 
-# timing of the routed design, one corner and mode a session
+# timing of the routed design, one corner and mode a session; REPORT_ENDS
+# names register pins whose paths are reported too (a metal-only change
+# writes changed_ends.txt)
+REPORT_ENDS ?= $(if $(ECO),$(FLOW_DIR)/changed_ends.txt)
 timing-reports: $(FLOW_DIR)/13_finish.odb
 	$(call corner_reports,13_finish,$(FINAL_DIR)/groyne.spef,final)
 
@@ -426,7 +429,7 @@ define corner_reports
 	@mkdir -p $(FLOW_DIR)/logs
 	@for corner in SS FF; do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	    name=$(3)_$$(echo $$corner | tr A-Z a-z)_$$(basename $$sdc .sdc | sed 's/^groyne_//'); \
-	    REPORT_STAGE=$(1) REPORT_SPEF=$(2) REPORT_NAME=$$name CORNER=$$corner MODE_SDC=$$sdc \
+	    REPORT_STAGE=$(1) REPORT_SPEF=$(2) REPORT_NAME=$$name CORNER=$$corner MODE_SDC=$$sdc REPORT_ENDS=$(REPORT_ENDS) \
 	        $(ROUTER) -threads $(THREADS) -exit flow/corner_report.tcl > $(FLOW_DIR)/logs/timing_$$name.log 2>&1 \
 	        || { tail -5 $(FLOW_DIR)/logs/timing_$$name.log; exit 1; }; done; done
 	@grep -H "^worst slack\|^tns" $(FLOW_DIR)/reports/timing_$(3)_*.txt

@@ -68,11 +68,13 @@ for {set bit 5} {$bit <= 8} {incr bit} {
     set joined [eco_gate ao21 eco_rdata_$bit [list A1 $status_read A2 $count([expr {$bit - 5}]) B $next] $point]
     eco_move $term $joined
     eco_note "u_regs.rdata_q\[$bit\]/D moves from [$next getName] to [$joined getName]"
+    lappend eco_ends "[[$term getInst] getName]/D"
 }
 lassign [read_bit 4] term next point
 set joined [eco_gate or2 eco_rdata_4 [list A $next B $id_read] $point]
 eco_move $term $joined
 eco_note "u_regs.rdata_q\[4\]/D moves from [$next getName] to [$joined getName]"
+lappend eco_ends "[[$term getInst] getName]/D"
 
 eco_write $flow_dir
 

@@ -27,3 +27,20 @@ proc corner_reports {corner mode} {
     report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 }
 report_to timing_$env(REPORT_NAME).txt [list corner_reports $corner $mode]
+
+# the paths into the register pins that a metal-only change moved, one a line
+# as instance/pin in REPORT_ENDS
+if {[info exists env(REPORT_ENDS)] && $env(REPORT_ENDS) ne ""} {
+    set handle [open $env(REPORT_ENDS)]
+    set ends [lsearch -all -inline -not [split [string trim [read $handle]] "\n"] ""]
+    close $handle
+    if {[llength $ends] == 0} {
+        stop_flow "$env(REPORT_ENDS) names no pin"
+    }
+    set pins [get_pins $ends]
+    if {[llength $pins] != [llength $ends]} {
+        stop_flow "$env(REPORT_ENDS): [llength $ends] pins named, [llength $pins] found"
+    }
+    report_to changed_$env(REPORT_NAME).txt [list report_checks -to $pins -path_delay min_max \
+        -group_path_count [llength $ends] -format end -digits 1]
+}

@@ -5,6 +5,7 @@
 set eco_changed_nets {}
 set eco_log {}
 set eco_used {}
+set eco_ends {}
 
 proc eco_note {line} {
     lappend ::eco_log $line
@@ -170,6 +171,9 @@ proc eco_write {dir} {
     eco_note "[llength $::eco_changed_nets] nets change, [llength $routed] of them to route"
     set handle [open [file join $dir changed_nets.txt] w]
     puts $handle [join $routed "\n"]
+    close $handle
+    set handle [open [file join $dir changed_ends.txt] w]
+    puts $handle [join $::eco_ends "\n"]
     close $handle
     set handle [open [file join $dir netlist_change.txt] w]
     puts $handle [join $::eco_log "\n"]
