@@ -124,3 +124,56 @@ plusargs (``test=NAME``).
        kit's delay cells for the remainder, since the kit has one speed of scan flop.
      - Clock tree runs at SS and FF (run record "Clock tree"): the offset shrinks by about 17 ps from SS to FF;
        ``scripts/signoff/clock_tree.tcl`` reports it at each corner and mode.
+
+The plan of release 1.4 (spare cells and a metal-only change) had a review of its own before the work, by a
+reviewer who read the requirements, the plan, the sign-off command's notes on the frozen, equivalence and ECO
+checks, and the flow's scan stages. Its findings are numbered on from the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - Spares made before global placement pass through scan stitching, whose sweep deletes every buffer and tie
+       cell that drives nothing, and the scan swap turns a plain spare flop into a scan flop in no chain, which
+       the floorplan check fails. A ``dont_touch`` spare flop stops the tree builder.
+     - high
+     - Spares made after scan stitching, placed and fixed before repair, tree and routing; sweep, scan swap and
+       floorplan check pass over ``spare_*``; gates ``dont_touch``, flop free.
+     - ``make cell-report`` on the routed base layers lists every planned spare by kind and cluster, all as
+       planned (runs 27 and 28, ``runs/spare_cells.rst``); ``make check-floorplan-spares-test``.
+   * - 19
+     - The frozen table's ``layers`` names the masks that the check holds unchanged; listing the masks that may
+       change fails every rerouted net.
+     - high
+     - ``layers`` lists the masks that the fix leaves alone; placement, base layers and goals of 0 cells added,
+       removed, resized and moved carry the metal-only rule.
+     - ``--only frozen`` on each changed revision (runs 29 and 30), figures in ``runs/eco_worst_count.rst``.
+   * - 20
+     - Rerouting on a routed database moves neighbouring nets and the clock trunk, and a metal-only change allows
+       no repair, so hold at FF or insertion delay can be lost with nothing to mend it.
+     - high
+     - Every other net held as special wiring in a session of its own, the changed nets routed and spliced
+       back; worst paths compared with the start.
+     - Worst setup and hold at SS and FF in both modes before and after the change, with the nets rerouted
+       (runs 29 and 30, ``runs/eco_worst_count.rst``).
+   * - 21
+     - Whole sign-offs for each item would come to about ten runs, far over one session.
+     - medium
+     - The base layers and the change are judged on ``--only`` runs with their own output folders; the
+       clean-clone runs of the release are the only whole runs, each record committed as it lands.
+     - Release record naming each whole run and its commit (``runs/release.rst``).
+   * - 22
+     - An allowance of 5 ps for the spares' cost exceeds the bins' insertion margin over the run-to-run spread
+       and the base's hold margin.
+     - medium
+     - No allowance: any loss of insertion delay, skew or hold at FF against runs 25 and 26 is traced and fixed
+       before a whole run; clusters kept off the late tap branches; spares judged at global route and after the
+       tree.
+     - Insertion delay, skew and hold at FF of the base layers beside runs 25 and 26 (``runs/spare_cells.rst``,
+       runs 27 and 28).

@@ -128,6 +128,34 @@ to 14 hold the core_clk flops (1,122 or 1,123 each) and chain 15 the 85 pclk flo
 inverted output, so the data inverts at every flop of a chain, which the test patterns must allow for.
 In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 
+Change level and WORST_COUNT
+============================
+
+Release 1.4 ships each revision with one late change made in metal on its signed-off base layers:
+STATUS[8:5] reads WORST_COUNT, the number of valid entries in the eight-worst table, and ID[7:4] reads the change
+level 1. Software should read ID first. With ID[7:4] = 1 (ID[7:0] = 0x10 on ``base``, 0x11 on ``bins``) it can
+read WORST_COUNT and then only that many table entries; with 0 (the base layers alone, and every earlier
+release) STATUS[8:5] reads 0 and all eight entries must be read. The interface description gives both fields
+and what a read sees when a record enters or the table is cleared in the same cycle.
+
+The shipped layouts are built by ``make metal-eco ECO=worst_count`` on the base layers and signed off under
+``signoff/groyne-eco.toml`` (names ``groyne-base-eco`` and ``groyne-bins-eco``). Their cells, places, pins,
+outline, clock tree and upper supply layers are those of the base layers; only signal wiring and vias differ.
+
+Metal fixes
+===========
+
+Both revisions hold spare cells for later fixes: clusters named ``spare_cNN`` of 33 gates (INV, NAND2/3,
+NOR2/3, AOI21, OAI21, AOI22, OAI22, AND2, OR2, AO21, OA21, XOR2, XNOR2 and BUFx4f), one plain flop and tie cells,
+with every register of the core within 30 um of a cluster (``runs/spare_cells.rst``). A spare's inputs are tied
+low and its outputs open; the flop's clock is tied too, so a fix that uses it must bring the clock in metal. A fix
+is written as a script like ``eco/worst_count.tcl`` with the procedures of ``flow/eco_spares.tcl``: it takes the
+free spare of a kind nearest a point, moves its inputs from the tie net to the logic's nets, and moves register
+pins to the new gates' outputs. ``flow/eco_route.tcl`` then routes only the nets that gained or lost a pin, with
+every other net held as it is, and ``scripts/compare_routing.py`` shows that no cell moved and which nets and
+masks changed. The RTL and bench change goes into ``eco/`` as a patch on a copy of the sources, and the fix gets
+its own sign-off configuration with a frozen table against the base layers.
+
 Power
 =====
 
@@ -139,7 +167,9 @@ Views
 
 ``make views REV=base`` (or ``bins``) builds the hand-off views of a routed revision into
 ``build/flow-REV/views``: GDS, LEF, Liberty at SS and FF, the netlist, SPEF for SS and FF and the SDC of each mode.
-The LEF and Liberty files are committed in ``views/REV`` and compared with the rebuilt ones at sign-off. Each
+``make views REV=base ECO=worst_count`` builds those of the shipped layout into ``build/flow-REV-worst_count/views``.
+The LEF and Liberty files are committed in ``views/REV`` and ``views/REV-worst_count`` and compared with the
+rebuilt ones at sign-off. Each
 Liberty model was written with one corner loaded, from the functional constraints without port drivers. The ASAP7
 kit has one set of extraction rules, so the SS and FF SPEF files hold the same extraction. Netlists, GDS and SPEF
 are only built.

@@ -1,0 +1,121 @@
+===========================
+Spare cells (release 1.4)
+===========================
+
+Both revisions carry spare cells from release 1.4 on, so that a late fix can be made in metal once the base
+layers are fixed. This record gives the plan, how the spares are placed, what they cost the clock tree and hold,
+and the trials that set the flow. The metal-only change that uses them is in ``eco_worst_count.rst``.
+
+The plan
+========
+
+A cluster is a block of three rows with the cells below. The mix follows the cells that the netlist uses most
+(INV, AO/OA gates, AND2, OR2, XOR2, NAND and NOR) and the gates that a change to a read multiplexer or an address
+decoder needs, so AO21 and OAI22 come twice. All cells are LVT.
+
+=========  ======================  =========
+kind       cell                    per block
+=========  ======================  =========
+inv        INVx2                   4
+nand2      NAND2x1                 3
+nor2       NOR2x1                  3
+nand3      NAND3x1                 2
+nor3       NOR3x1                  2
+aoi21      AOI21x1                 2
+oai21      OAI21x1                 2
+aoi22      AOI22x1                 2
+oai22      OAI22x1                 2
+and2       AND2x2                  2
+or2        OR2x2                   2
+ao21       AO21x1                  2
+oa21       OA21x2                  1
+xor2       XOR2x2                  1
+xnor2      XNOR2x2                 1
+buf        BUFx4f                  2
+dff        DFFHQNx1                1
+tiehi      TIEHIx1                 1
+tielo      TIELOx1                 4
+=========  ======================  =========
+
+That is 33 gates, a flop and 5 tie cells, 4.14 um2 in a block about 5.1 um wide. The gates and the ties are
+``dont_touch``. Every gate input sits on one of the block's four low tie nets (24 loads each, ``dont_touch``
+too), and every output is open. The flop is left free, since the tree builder stops on a ``dont_touch`` flop;
+its clock and data pins are tied, so it is in no scan chain and on no clock net. Names are
+``spare_cNN_<kind>_<n>`` and the tie nets ``spare_cNN_tie_<n>``.
+
+The blocks are made in ``flow/spare_cells.tcl`` at the start of the placement repair, that is after scan
+stitching (whose sweep removes buffers and ties that drive nothing) and before any repair, the tree or routing,
+which all work round them. They are ``LOCKED``. ``flow/spare_plan.py`` picks the centres greedily from a 2.7 um
+grid over the rows, each time the one that reaches the most registers not yet within 26 um, until every register
+is. That leaves 4 um of the 30 um that the spare distance check allows for the block's own spread and for
+legalization. Registers that global placement left over a macro count at their nearest row site. Sites within
+4 um of the registers of the clock gates whose branches came latest in runs 25 and 26 (``spare_keep_off`` in
+``flow/settings.tcl``, from ``make clock-branches``) are used only for registers that no other site reaches.
+
+Final DEF of each revision, ``scripts/signoff/spare_distance.py`` (``make spare-distance``):
+
+======================================  ==================  ==================
+figure                                  base                bins
+======================================  ==================  ==================
+clusters                                57                  64
+spare cells                             2,223               2,496
+spare area                              236.0 um2           265.0 um2
+share of the standard-cell area         1.79%               1.88%
+largest register-to-cluster distance    25.89 um            25.76 um
+clusters on kept-off sites              11                  9
+======================================  ==================  ==================
+
+The standard-cell area counts every placed cell but taps, fill and decaps (13,196.5 and 14,132.2 um2). The
+distance runs from a register's centre to the centroid of the nearest cluster. The utilization script counts the
+spares with the logic and prints the logic alone beside them.
+
+Trials
+======
+
+Each revision was built through the whole flow from the frozen RTL with the spares, and judged after the tree and
+at global route before routing it. Four trials set the flow.
+
+**Planned on a legal placement.** The first version legalized the global placement before planning, so that the
+plan saw the registers where they end up. The base then routed 6.2 ps later than run 25 on the flow's extraction
+(310.6 against 304.4 ps). A control run of the same code without spares routed at 309.9 ps, so the extra
+legalization ahead of the repair cost 5.5 ps and the spares 0.7 ps. The plan now reads the global placement.
+
+**SRAM delay buffers.** The tree stage adds delay buffers ahead of the SRAM branch while it comes more than 31 ps
+early. On the first base with spares the branch came a little over that, one buffer took it to 15.3 ps early
+against the 25 ps aimed at, and global-route hold repair then added about 1,100 more hold buffers at the fakeram
+inputs. A buffer now stays only if it brings the branch nearer its offset.
+
+**A wider reach.** At 28 um the base needed 50 clusters instead of 57, but its tap tree for the input buffer came
+out with a chain of BUFx4f stages; the tap balance then added 20 delay buffers and the routed insertion delay was
+333.8 ps. The reach went back to 26 um.
+
+**Hold at FF.** With 10 ps of hold kept by the detailed-route repair, the ECO stage's repair (15 ps) had to pad
+the ends between 10 and 15 ps. On the base every such round moved a neighbouring end from 10.1 to 8.3 ps and was
+taken back whole, with the slew repairs of the same round; 14 scan-enable pins were left over their slew limit and
+the sign-off read hold at FF as -3.4 ps on ``scan_in[10]`` to a posterior register. The detailed-route repair now
+keeps 15 ps, as the ECO does, and the ECO repairs slew, load and setup in rounds of their own before hold.
+
+Against runs 25 and 26
+======================
+
+Both revisions of this release were built at eight threads (``make finish``), as runs 25 and 26 were. After the
+tree the figures are the tree stage's estimate (``reports/clock_tree.txt``), and routed they come from
+``scripts/signoff/clock_tree.tcl`` on the flow's extraction of the final layout.
+
+=========================================  ==========  ===========  ==========  ===========
+figure                                     run 25      base, 1.4    run 26      bins, 1.4
+=========================================  ==========  ===========  ==========  ===========
+after the tree: latest register (ps)       371.7       367.1        376.5       378.0
+after the tree: mean register (ps)         353.2       351.2        359.0       360.8
+after the tree: SRAMs early (ps)           28.8        26.8         19.9        23.4
+global route: hold buffers added           2,963       2,701        3,743       3,127
+routed: insertion delay (ps)               304.4       298.3        307.9       308.6
+routed: skew, all sinks (ps)               59.8        55.4         44.2        57.8
+routed: skew, registers (ps)               41.5        40.5         40.7        37.6
+routed: setup at SS, flow (ps)             +25.95      +65.63       +11.92      +22.21
+routed: hold at FF, flow (ps)              +15.02      +15.04       +15.01      +15.04
+=========================================  ==========  ===========  ==========  ===========
+
+The bins' skew over all sinks rose because its SRAMs now come 25.6 ps early, as aimed, against 16.1 ps in run 26
+on the same extraction; over the registers alone it fell from 40.7 to 37.6 ps. Its insertion delay is 0.7 ps later than run 26's, which lies within the
+run-to-run spread of the tree. The sign-off's own figures of both are in the section below.
