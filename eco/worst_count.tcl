@@ -52,6 +52,23 @@ set low_read [eco_gate nor2 eco_low_read [list A $not_low B $write] $address_mid
 set status_read [eco_gate and2 eco_status_read [list A $low_read B $address(1)] $address_middle]
 set id_read [eco_gate nor3 eco_id_read [list A $not_low B $write C $address(1)] $address_middle]
 
+# Where the table lies far from the read data flops, each count bit gets a
+# second spare buffer half way, which keeps its slew within the limit (a
+# single BUFx4f across 166 um gave 628 ps at SS).
+set read_points {}
+for {set bit 5} {$bit <= 8} {incr bit} {
+    lappend read_points [eco_center [eco_register "u_regs.rdata_q\[$bit\]"]]
+}
+set read_middle [eco_middle $read_points]
+for {set bit 0} {$bit < 4} {incr bit} {
+    lassign [eco_driver_point $count($bit)] x y
+    lassign $read_middle rx ry
+    if {hypot($rx - $x, $ry - $y) > 100.0} {
+        set half [list [expr {($x + $rx) / 2}] [expr {($y + $ry) / 2}]]
+        set count($bit) [eco_gate buf eco_count_${bit}_half [list A $count($bit)] $half]
+    }
+}
+
 # read data: the new fields join each flop's next value
 proc read_bit {bit} {
     set flop [eco_register "u_regs.rdata_q\[$bit\]"]

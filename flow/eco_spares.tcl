@@ -75,6 +75,16 @@ proc eco_net_middle {nets} {
     return [eco_middle $points]
 }
 
+# Where a net's driver stands.
+proc eco_driver_point {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [eco_center [$term getInst]]
+        }
+    }
+    stop_flow "[$net getName] has no driver"
+}
+
 # The free spare of a kind nearest a point. A spare is free while its output
 # is open.
 proc eco_spare {kind point} {
