@@ -60,10 +60,10 @@ def main():
     image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
 
     def box(x, y, w, h, colour, edge=None):
-        left = int(x * args.scale)
-        right = max(left + 1, int((x + w) * args.scale))
-        top = height - int((y + h) * args.scale)
-        bottom = max(top + 1, height - int(y * args.scale))
+        left = max(int(x * args.scale), 0)
+        right = min(max(left + 1, int((x + w) * args.scale)), width)
+        top = max(height - int((y + h) * args.scale), 0)
+        bottom = min(max(top + 1, height - int(y * args.scale)), height)
         if colour is not None:
             image[max(top, 0):bottom, max(left, 0):right] = colour
         if edge:

@@ -119,3 +119,44 @@ routed: hold at FF, flow (ps)              +15.02      +15.04       +15.01      
 The bins' skew over all sinks rose because its SRAMs now come 25.6 ps early, as aimed, against 16.1 ps in run 26
 on the same extraction; over the registers alone it fell from 40.7 to 37.6 ps. Its insertion delay is 0.7 ps later than run 26's, which lies within the
 run-to-run spread of the tree. The sign-off's own figures of both are in the section below.
+
+Sign-off of the base layers
+===========================
+
+Run 27 (base) and run 28 (bins) are ``--only`` runs of the sign-off command on the base layers with spares,
+each with its own output folder: timing (slack, clocks, electrical, corners, parasitics, sdc, constrained,
+exceptions), structure, equiv, rtl, gatesim, placement, macros, grid, routing, antenna, power, ir, drc and lvs.
+Every one of these passes on both, the netlist checks included, so no spare kind had to leave the mix; the
+antenna check has nothing to judge on this kit. ``make signoff-scripts`` passes on both, with the clock tree
+script on both extractions.
+
+=========================================  ==========  ===========  ==========  ===========
+sign-off figure                            run 25      run 27       run 26      run 28
+=========================================  ==========  ===========  ==========  ===========
+setup at SS (ps)                           +25.2       +76.3        +10.3       RUN28_SETUP
+hold at FF (ps)                            +3.1        +0.9         +4.4        RUN28_HOLD
+insertion delay, sign-off extraction (ps)  323.1       334.7        332.1       334.1
+skew, all sinks (ps)                       55.3        68.3         48.0        59.9
+skew, registers (ps)                       35.0        45.8         39.5        37.8
+SRAMs early (ps)                           32.1        33.2         18.3        26.8
+IR drop                                    2.81%       2.90%        2.28%       RUN28_IR
+power at SS (mW)                           132.0       132.5        134.1       RUN28_POWER
+=========================================  ==========  ===========  ==========  ===========
+
+The bins stay within the run-to-run spread of run 26 (insertion 2.0 ps later, register skew 1.7 ps smaller).
+The base does not, on the sign-off's extraction, although on the flow's it routed 6.1 ps earlier than run 25:
+
+* Insertion delay. Tap 9 of the base (the eight-worst table and the input buffer) drives six first-level buffers
+  over 171 um of the tap rule's wide wire, where run 25's drove four over a shorter net. The sign-off extraction
+  prices wires of a non-default rule at the least width (the ``extraction`` row of ``signoff/pending``), so it
+  reads that net about three times as resistive as drawn, and tap 9's latest register comes at 334.7 ps against
+  322.4 ps in run 25 (``make clock-branches``). The tree builder made the wider tap net; the spares shifted the
+  registers' places enough to change its clustering, not by standing in its way.
+* Hold at FF. The worst end is the scan input ``scan_in[10]`` into ``u_dec.u_post.g_bank[0].g_half[1].data[87]``.
+  Its budget counts from a register near the mean clock arrival, and its capture register is on tap 4. On the
+  flow's extraction that reference register clocks 17.5 ps before the capture register and the end keeps 11.5 ps
+  of hold; on the sign-off's the reference (a register on tap 3) clocks 26.6 ps before it, which leaves 0.9 ps.
+
+Both are open against runs 25 and 26 and are to be fixed before the whole sign-off runs of the release: the
+tap nets' rule, and a hold margin for the input ports in the flow's repairs that covers the skew that the sign-off
+extraction adds between taps.
