@@ -198,11 +198,13 @@ for {set round 0} {1} {incr round} {
     if {$round >= $eco_free_rounds || [llength $near] == 0 || [string match "none found*" $near]} {
         stop_flow "$violations router violations, see reports/eco_route_drc.rpt"
     }
+    set freed_now 0
     foreach name $near {
         set net [[block] findNet $name]
         if {[$net getSigType] in {POWER GROUND CLOCK} || [string match clock_trunk* $name]} {
             continue
         }
+        incr freed_now
         foreach special [$net getSWires] {
             odb::dbSWire_destroy $special
         }
@@ -213,7 +215,7 @@ for {set round 0} {1} {incr round} {
         dict set changed $name $net
         lappend freed $name
     }
-    puts "round [expr {$round + 1}]: freed [llength $near] held nets"
+    puts "round [expr {$round + 1}]: freed $freed_now of the [llength $near] held nets there, clock nets kept"
 }
 set handle [open $env(ECO_FREED) w]
 puts -nonewline $handle [join $freed "\n"]

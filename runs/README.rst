@@ -40,6 +40,10 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 24    bins      A       884   55,980  sign-off      +27.0     0         +8.3       0         0      11,596    47.1%
 25    base      A       884   52,003  sign-off      +25.2     0         +3.1       0         0      10,973    44.6%
 26    bins      A       884   55,958  sign-off      +10.3     0         +4.4       0         0      11,596    47.1%
+27    base      A       884   52,003  --only        +76.3     0         +0.9       0         0      11,183    45.5%
+28    bins      A       884   55,958  --only        +29.0     0         +4.3       0         0      11,887    48.3%
+29    base      A       884   52,003  --only, ECO   +44.9     0         +1.2       0         0      11,183    45.5%
+30    bins      A       884   55,958  --only, ECO   +29.0     0         +4.3       0         0      11,887    48.3%
 ====  ========  ======  ====  ======  ============  ========  ========  =========  ========  =====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
@@ -48,6 +52,10 @@ placement repair, global route figures on the routed wires without further repai
 Records
 =======
 
+* ``spare_cells.rst``: the spare-cell plan of release 1.4, the trials that set it, its cost against runs 25
+  and 26, and the sign-off of the base layers (runs 27 and 28).
+* ``eco_worst_count.rst``: the metal-only change of release 1.4, its logic, spares, routing, masks, frozen
+  check, timing against the start and cost (runs 29 and 30).
 * ``placement.rst``: runs 1 to 3, the first placements, timing repair at placement, the outline for 44%, and the
   RTL paths that miss the clock before repair.
 * ``floorplan_candidates.rst``: runs 4 to 7, the two assignments of stores to macro stacks, and why A is kept.
@@ -88,6 +96,12 @@ revisions with the clock tree built to a stage budget (a wide trunk, root buffer
 registers and delay buffers ahead of early taps) and 15 ps of hold kept in the ECO, signed off the same way from a
 clean clone at 6d85062; their setup and hold are read on the sign-off's extraction, which prices the trunk's wide
 wires at the least width.
+Runs 27 and 28 are the base layers of both revisions with spare cells, and runs 29 and 30 the same layouts with
+the metal-only change of release 1.4 (STATUS WORST_COUNT and the ID change level), judged by ``--only`` runs of
+the sign-off command with their own output folders (timing, structure, equiv, rtl, gatesim, placement, macros,
+grid, routing, antenna, power, ir, drc and lvs; frozen too on runs 29 and 30) and the own scripts, in the working
+checkout at c1eadc5. They are not whole runs: the whole sign-off runs of release 1.4 are still to be made from a
+clean clone. Their area and utilization count the spares (``spare_cells.rst``, ``eco_worst_count.rst``).
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an

@@ -67,8 +67,8 @@ Every net that gains or loses a pin loses its wiring and is routed again (67 net
 the tie nets that lose a spare's input are among them). ``flow/eco_route.tcl`` routes them in a session read
 from the DEF, in which every other net is held as special wiring with its exact shapes, so the router can move
 nothing else. On the base the first detailed route left 9 violations at the decode cluster c26, in the crowded
-rows of the register block. The session then freed the 50 held nets with wiring at the violations (clock nets
-are never freed) and routed again, clean; those nets count as rerouted. The bins routed clean at once.
+rows of the register block. The session then freed the 48 held nets with wiring at the violations (two clock nets
+there stayed held; clock nets are never freed) and routed again, clean; those nets count as rerouted. The bins routed clean at once.
 ``scripts/def_splice.py`` puts the routed nets' wiring into the DEF of the start, every other line unchanged,
 and ``scripts/compare_routing.py`` (``make eco-compare``) checks the result against the start.
 
@@ -112,6 +112,35 @@ at FF fell by 0.9 ps on the base, on the APB write data input ``apb_pwdata[3]`` 
 one buffer (an earlier try) it had fallen by 1.9 ps: the rerouted nets run beside the pclk tree's gated branch,
 whose leaf then arrived 7.8 ps later by coupling, and the reference register of the port budget moved with it. No
 clock net is rerouted.
+
+Sign-off of the changed layouts
+===============================
+
+Run 29 (base) and run 30 (bins) are ``--only`` runs of the sign-off command on the changed layouts under
+``signoff/groyne-eco.toml``, with the same checks as runs 27 and 28 of their start and the frozen check against
+it; ``equiv`` takes the patched RTL resynthesised (``make eco-synth``) and ``rtl`` the patched RTL.
+
+=========================================  ==========  ===========  ==========  ===========
+sign-off figure                            run 27      run 29       run 28      run 30
+=========================================  ==========  ===========  ==========  ===========
+checks passed                              20          21           20          21
+frozen: cells added, removed, resized,     --          0, 0, 0, 0   --          0, 0, 0, 0
+moved
+frozen: nets rerouted                      --          114          --          58
+setup at SS, func (ps)                     +76.3       +44.9        +29.0       +29.0
+hold at FF, func (ps)                      +0.9        +1.2         +4.3        +4.3
+insertion delay, sign-off extraction (ps)  334.7       336.4        334.1       334.6
+skew, all sinks (ps)                       68.3        70.1         59.9        60.3
+IR drop                                    2.90%       2.90%        2.41%       334.6R
+power at SS (mW)                           132.5       132.5        134.2       134.3
+=========================================  ==========  ===========  ==========  ===========
+
+The frozen check holds ports, pins and their order, outline, placement, base layers and clock tree unchanged,
+and the masks V7, M8, V8 and M9; its goals of 0 cells added, removed, resized and moved pass. The insertion delay
+of the changed base reads 1.7 ps later than its start on the sign-off's extraction, and that of the bins 0.5 ps,
+with no clock net rerouted:
+the rerouted nets add coupling to clock wires beside them, as on the pclk branch above. Both revisions' own
+scripts pass on the changed layouts, the routing comparison among them (``make signoff-scripts ECO=worst_count``).
 
 Cost
 ====

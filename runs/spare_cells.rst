@@ -133,17 +133,18 @@ script on both extractions.
 =========================================  ==========  ===========  ==========  ===========
 sign-off figure                            run 25      run 27       run 26      run 28
 =========================================  ==========  ===========  ==========  ===========
-setup at SS (ps)                           +25.2       +76.3        +10.3       RUN28_SETUP
-hold at FF (ps)                            +3.1        +0.9         +4.4        RUN28_HOLD
+setup at SS (ps)                           +25.2       +76.3        +10.3       +29.0
+hold at FF (ps)                            +3.1        +0.9         +4.4        +4.3
 insertion delay, sign-off extraction (ps)  323.1       334.7        332.1       334.1
 skew, all sinks (ps)                       55.3        68.3         48.0        59.9
 skew, registers (ps)                       35.0        45.8         39.5        37.8
 SRAMs early (ps)                           32.1        33.2         18.3        26.8
-IR drop                                    2.81%       2.90%        2.28%       RUN28_IR
-power at SS (mW)                           132.0       132.5        134.1       RUN28_POWER
+IR drop                                    2.81%       2.90%        2.28%       2.41%
+power at SS (mW)                           132.0       132.5        134.1       134.2
 =========================================  ==========  ===========  ==========  ===========
 
-The bins stay within the run-to-run spread of run 26 (insertion 2.0 ps later, register skew 1.7 ps smaller).
+The bins stay within the run-to-run spread of run 26 (insertion 2.0 ps later, register skew 1.7 ps smaller, hold
+at FF 0.1 ps less).
 The base does not, on the sign-off's extraction, although on the flow's it routed 6.1 ps earlier than run 25:
 
 * Insertion delay. Tap 9 of the base (the eight-worst table and the input buffer) drives six first-level buffers
