@@ -133,7 +133,7 @@ The final state of a row group whose last edge issued at ``t_last`` is ready fro
 cycle      pass 2
 =========  ===========================================================================================
 u          Q store read (bank ``N mod 2``, address ``e``)
-u+1        macro output registers; each lane picks its |R| from the row's final state
+u+1        macro output registers; each lane picks its ``|R|`` from the row's final state
 u+2        L' = sat7(Q + R); parity and sign-change accumulation
 u+3        write rotation, all six steps
 u+4        posterior write
@@ -269,7 +269,7 @@ Readout
 After the stop decision the readout reads all six posterior macros at each column, 192 bits a cycle, and counts
 the bits whose decision sign(L) differs from the channel decision (the *flips*). In ``bins`` it makes three passes
 over the columns, one for each threshold ``T0``, ``T1``, ``T2``, and counts in each the bits with ``|L| < T``
-(|-64| = 64); the flips are counted in the first pass. One comparator per bit keeps the bins to a few percent of
+(``|-64| = 64``); the flips are counted in the first pass. One comparator per bit keeps the bins to a few percent of
 the logic.
 
 Grader
@@ -520,6 +520,16 @@ Rows per cycle stay at 64. The memory set of 22 fakerams fixes three posterior b
 groups of 64 lanes for a 192-row layer, and 48 rows would need four banks. The iteration then takes 1,728 cycles.
 The size over the plan's estimate is what these functions and the layout's repairs take, and nothing is padded
 or cut to reach a figure.
+
+Spare cells
+===========
+
+From release 1.4 on, both revisions carry spare cells for fixes made in metal after the base layers are fixed.
+They stand in clusters named ``spare_cNN``, each a block of three rows with 33 gates (INV, NAND2 and NAND3, NOR2
+and NOR3, AOI21, OAI21, AOI22, OAI22, AND2, OR2, AO21, OA21, XOR2, XNOR2 and BUFx4f), one plain flop and tie
+cells. Every register of the core must lie within 30 um of a cluster's centre, and the spares take 1% to 2% of the
+placed standard-cell area. A spare's inputs are tied, its outputs are open, and it stays out of the scan chains
+and the clock tree. The clusters keep away from the registers of the clock tree's latest branches.
 
 Late change
 ===========
