@@ -30,6 +30,21 @@ report_to eco_slew_before.txt {report_check_types -max_slew -violators}
 # 0.16 um wires at the least width, which makes the far taps later, and read
 # one scan path of the base 12 ps worse than the flow's extraction does.
 set eco_hold_margin 15
+
+# For this repair alone the input ports' data may come 10 ps earlier than the
+# budget allows. A port's budget counts from the register nearest the mean
+# clock arrival, and the sign-off extraction, which reads the tree's wide wires
+# at the least width, can put that register 9 ps further from the capture
+# register than the flow's extraction does (scan_in[10] of the base read +0.9
+# ps at sign-off with 11.5 ps in the flow; with this margin +5.4 ps).
+set port_hold_margin 10
+set core_inputs [get_ports {det_valid det_llr[*] det_lba[*] det_last grd_ready scan_in[0] scan_in[1] scan_in[2]
+    scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+    scan_in[12] scan_in[13] scan_in[14]}]
+set pclk_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*]
+    scan_in[15]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -$port_hold_margin $core_inputs
+set_input_delay {*}[at_mean_arrival pclk] -min -$port_hold_margin $pclk_inputs
 run_hook eco_repair
 report_to eco_slew_after.txt {report_check_types -max_slew -violators}
 set_case_analysis 0 [get_ports scan_en]

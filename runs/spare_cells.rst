@@ -158,6 +158,9 @@ The base does not, on the sign-off's extraction, although on the flow's it route
   flow's extraction that reference register clocks 17.5 ps before the capture register and the end keeps 11.5 ps
   of hold; on the sign-off's the reference (a register on tap 3) clocks 26.6 ps before it, which leaves 0.9 ps.
 
-Both are open against runs 25 and 26 and are to be fixed before the whole sign-off runs of the release: the
-tap nets' rule, and a hold margin for the input ports in the flow's repairs that covers the skew that the sign-off
-extraction adds between taps.
+Both were open against runs 25 and 26 at the end of these runs. The hold is mended since: the ECO stage now lets
+the input ports' data come 10 ps earlier than the budget for its own repair (``port_hold_margin`` in
+``flow/12_eco.tcl``). Tried on the base layers of run 27 from its detailed-route database, the sign-off's slack
+check (``--only slack``) then read hold at FF as +5.4 ps and setup unchanged at +76.3 ps; the bins have not been
+tried, and runs 27 to 30 were made before the change. The insertion delay of the base stays open for the whole
+runs: the tap nets' rule, or the tree builder's first level below a tap, is the next thing to change.
