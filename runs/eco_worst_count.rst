@@ -43,18 +43,18 @@ That is 29 spares on the base (4 INV, 2 NOR2, 3 OAI22, 2 OR2, 8 BUF, 4 NOR3, 1 N
 on the bins, whose table lies 40 um from the read data flops and needs no buffer half way; the D pins of
 ``u_regs.rdata_q[4]`` to ``[8]`` move to the new gates' outputs. The valid flags are a thermometer code
 from entry 0, so the count is that code's length; on any other code it is what the gates give, and the RTL says
-the same. The count crosses about 180 um from the table to the read data flops on the base. The first base change without
-buffers missed setup by 31.5 ps (a NOR2x1 driving 190 um, 305 ps). With one buffer at the table it met setup by
+the same. The count crosses about 180 um from the table to the read data flops on the base. The first base
+change without buffers missed setup by 31.5 ps (a NOR2x1 driving 190 um, 305 ps). With one buffer at the table it met setup by
 21.5 ps in the flow, but the sign-off read 628 ps of slew at the far AO21 input (limit 320 ps), so the base
 takes a second buffer half way.
 
-Spares taken, ``netlist_change.txt`` of each revision (the anchor is the middle of the pins that a gate joins, or
-of the flop that it feeds):
+Spares taken, from the change log that the stage writes (``netlist_change.txt``), with the distance of each gate
+from its anchor: the middle of the registers that its group reads, or the flop that it feeds.
 
 =======================  ==================================  ==================================
 group                    base                                bins
 =======================  ==================================  ==================================
-count                    c47 (9 gates), c53 (3), 10-21 um;   c26 (6 gates), c02 (7), 20-24 um
+count                    c47 (10 gates), c53 (3), 10-21 um;  c26 (6 gates), c02 (7), 20-24 um
                          c26 and c11 (4 buffers half way)
 decode                   c26 (5 gates), c11 (2), 11-26 um    c02 (5 gates), c26 (2), 21-27 um
 read data                c29 (3 gates), c05 (2), 1-27 um     c02 (3 gates), c28 (2), 15-32 um
@@ -68,7 +68,8 @@ the tie nets that lose a spare's input are among them). ``flow/eco_route.tcl`` r
 from the DEF, in which every other net is held as special wiring with its exact shapes, so the router can move
 nothing else. On the base the first detailed route left 9 violations at the decode cluster c26, in the crowded
 rows of the register block. The session then freed the 48 held nets with wiring at the violations (two clock nets
-there stayed held; clock nets are never freed) and routed again, clean; those nets count as rerouted. The bins routed clean at once.
+there stayed held; clock nets are never freed) and routed again, clean; those nets count as rerouted. The bins
+routed clean at once.
 ``scripts/def_splice.py`` puts the routed nets' wiring into the DEF of the start, every other line unchanged,
 and ``scripts/compare_routing.py`` (``make eco-compare``) checks the result against the start.
 
@@ -106,9 +107,10 @@ changed ends: hold, FF                     +73.0         +68.5         +56.4    
 =========================================  ============  ============  ============  ============
 
 On the base a changed path, from the table's valid flags into ``u_regs.rdata_q[7]``, becomes the worst setup path
-(+29.0 ps): the count crosses the block, and the read data flops and the table lie 180 um apart. On the bins they
-lie 40 um apart, and the worst setup path stays the table's own (``valid[5]`` to ``snapshot_q[6]``, +22.2 ps). The worst hold
-at FF fell by 0.9 ps on the base, on the APB write data input ``apb_pwdata[3]`` to ``u_apb.wdata_q[3]``. With
+(+29.0 ps): the count crosses the block, and the read data flops and the table lie 180 um apart. On the bins
+they lie 40 um apart, and the worst setup path stays the table's own (``valid[5]`` to ``snapshot_q[6]``,
++22.2 ps). The worst hold at FF fell by 0.9 ps on the base, on the APB inputs (``apb_pwdata[3]`` to
+``u_apb.wdata_q[3]`` and an address bit). With
 one buffer (an earlier try) it had fallen by 1.9 ps: the rerouted nets run beside the pclk tree's gated branch,
 whose leaf then arrived 7.8 ps later by coupling, and the reference register of the port budget moved with it. No
 clock net is rerouted.
