@@ -370,7 +370,7 @@ signoff:
 	-$(MAKE) compare-layouts || echo "layout comparison" >> $(BUILD)/signoff.failed
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "failed:"; cat $(BUILD)/signoff.failed; exit 1; fi
 else
-signoff: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+signoff: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(if $(ECO),$(ECO_NETLIST))
 	@rm -f $(FLOW_DIR)/signoff.failed
 	-$(run_signoff) || echo "sign-off command" >> $(FLOW_DIR)/signoff.failed
 	-$(MAKE) signoff-scripts || echo "own scripts" >> $(FLOW_DIR)/signoff.failed
@@ -386,7 +386,7 @@ release:
 	-$(MAKE) release REV=bins ECO=$(SHIPPED_ECO) || echo "bins, $(SHIPPED_ECO)" >> $(BUILD)/release.failed
 	@if [ -s $(BUILD)/release.failed ]; then echo "failed:"; cat $(BUILD)/release.failed; exit 1; fi
 else
-release: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+release: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(if $(ECO),$(ECO_NETLIST))
 	$(run_release)
 endif
 
