@@ -155,6 +155,9 @@ ECO_START := $(BASE_FLOW_DIR)/13_finish.odb
 ECO_LAYERS ?=
 
 ifdef ECO
+$(ECO_START): FORCE
+	$(MAKE) final REV=$(REV) ECO=
+
 $(FLOW_DIR)/change.sha256: $(ECO_START) eco/$(ECO).tcl flow/eco_spares.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(hash_inputs)
 
