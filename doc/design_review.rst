@@ -146,14 +146,16 @@ checks, and the flow's scan stages. Its findings are numbered on from the table 
      - Spares made after scan stitching, placed and fixed before repair, tree and routing; sweep, scan swap and
        floorplan check pass over ``spare_*``; gates ``dont_touch``, flop free.
      - ``make cell-report`` on the routed base layers lists every planned spare by kind and cluster, all as
-       planned (runs 27 and 28, ``runs/spare_cells.rst``); ``make check-floorplan-spares-test``.
+       planned (runs 27 and 28, and the whole runs 31 and 32, ``runs/spare_cells.rst``);
+       ``make check-floorplan-spares-test``.
    * - 19
      - The frozen table's ``layers`` names the masks that the check holds unchanged; listing the masks that may
        change fails every rerouted net.
      - high
      - ``layers`` lists the masks that the fix leaves alone; placement, base layers and goals of 0 cells added,
        removed, resized and moved carry the metal-only rule.
-     - ``--only frozen`` on each changed revision (runs 29 and 30), figures in ``runs/eco_worst_count.rst``.
+     - ``--only frozen`` on each changed revision (runs 29 and 30) and the whole runs 33 and 34, figures in
+       ``runs/eco_worst_count.rst``.
    * - 20
      - Rerouting on a routed database moves neighbouring nets and the clock trunk, and a metal-only change allows
        no repair, so hold at FF or insertion delay can be lost with nothing to mend it.
@@ -161,13 +163,14 @@ checks, and the flow's scan stages. Its findings are numbered on from the table 
      - Every other net held as special wiring in a session of its own, the changed nets routed and spliced
        back; worst paths compared with the start.
      - Worst setup and hold at SS and FF in both modes before and after the change, with the nets rerouted
-       (runs 29 and 30, ``runs/eco_worst_count.rst``).
+       (runs 31 to 34, ``runs/eco_worst_count.rst``).
    * - 21
      - Whole sign-offs for each item would come to about ten runs, far over one session.
      - medium
      - The base layers and the change are judged on ``--only`` runs with their own output folders; the
        clean-clone runs of the release are the only whole runs, each record committed as it lands.
-     - Release record naming each whole run and its commit (``runs/release.rst``).
+     - Release record naming each whole run and its commit (runs 31 to 34 and the release runs of 33 and 34,
+       ``runs/release.rst``).
    * - 22
      - An allowance of 5 ps for the spares' cost exceeds the bins' insertion margin over the run-to-run spread
        and the base's hold margin.
@@ -176,4 +179,5 @@ checks, and the flow's scan stages. Its findings are numbered on from the table 
        before a whole run; clusters kept off the late tap branches; spares judged at global route and after the
        tree.
      - Insertion delay, skew and hold at FF of the base layers beside runs 25 and 26 (``runs/spare_cells.rst``,
-       runs 27 and 28).
+       runs 27, 28, 31 and 32). Hold at FF was mended before the whole runs. The base's insertion delay stays
+       11.6 ps later than in run 25 and its skew 13.0 ps larger, within the limits, and is not mended.

@@ -93,56 +93,69 @@ Timing against the start
 ========================
 
 The flow's timing of each corner and mode on its own extraction (``make timing-reports``, with the changed
-register pins reported apart):
+register pins reported apart), on the layouts of the whole runs: run 31 (base layers of the base) against
+run 33 (its change), and run 32 against run 34 for the bins.
 
 =========================================  ============  ============  ============  ============
-figure (ps)                                base start    base, ECO     bins start    bins, ECO
+figure (ps)                                base, run 31  base, run 33  bins, run 32  bins, run 34
 =========================================  ============  ============  ============  ============
-worst setup, func, SS                      +65.6         +29.0         +22.2         +22.2
-worst setup, scan_shift, SS                +5120.1       +5115.4       +5110.2       +5107.3
-worst hold, func and scan_shift, SS        +22.0         +22.3         +31.9         +31.9
-worst hold, func and scan_shift, FF        +10.8         +9.9          +13.4         +12.4
-changed ends: setup, SS                    +112.1        +29.0         +202.8        +108.2
-changed ends: hold, FF                     +73.0         +68.5         +56.4         +84.3
+worst setup, func, SS                      +65.6         +21.1         +22.2         +22.2
+worst setup, scan_shift, SS                +5119.9       +5113.8       +5110.0       +5107.1
+worst hold, func and scan_shift, SS        +31.0         +31.0         +31.9         +31.9
+worst hold, func and scan_shift, FF        +15.0         +13.7         +15.0         +14.6
+changed ends: setup, SS                    +112.1        +21.1         +202.8        +107.6
+changed ends: hold, FF                     +73.0         +67.7         +56.4         +84.0
 =========================================  ============  ============  ============  ============
 
 On the base a changed path, from the table's valid flags into ``u_regs.rdata_q[7]``, becomes the worst setup path
-(+29.0 ps): the count crosses the block, and the read data flops and the table lie 180 um apart. On the bins
+(+21.1 ps): the count crosses the block, and the read data flops and the table lie 180 um apart. On the bins
 they lie 40 um apart, and the worst setup path stays the table's own (``valid[5]`` to ``snapshot_q[6]``,
-+22.2 ps). The worst hold at FF fell by 0.9 ps on the base, on the APB inputs (``apb_pwdata[3]`` to
-``u_apb.wdata_q[3]`` and an address bit). With
-one buffer (an earlier try) it had fallen by 1.9 ps: the rerouted nets run beside the pclk tree's gated branch,
-whose leaf then arrived 7.8 ps later by coupling, and the reference register of the port budget moved with it. No
-clock net is rerouted.
++22.2 ps). The worst hold at FF fell by 1.3 ps on the base (a row lane into the minima store) and by 0.4 ps on
+the bins (the code reader's queue), on ends that the change does not touch: the rerouted nets couple into
+their neighbours, clock wires among them. In runs 29 and 30, before the ECO stage kept its port hold margin, the
+base's changed path read +29.0 ps and its hold at FF fell by 0.9 ps on the APB inputs, where the rerouted nets
+run beside the pclk tree's gated branch, whose leaf then arrived 7.8 ps later by coupling (one buffer per count
+bit, an earlier try, had lost 1.9 ps there). No clock net is rerouted.
 
 Sign-off of the changed layouts
 ===============================
 
-Run 29 (base) and run 30 (bins) are ``--only`` runs of the sign-off command on the changed layouts under
+Runs 29 (base) and 30 (bins) were ``--only`` runs of the sign-off command on the changed layouts under
 ``signoff/groyne-eco.toml``, with the same checks as runs 27 and 28 of their start and the frozen check against
-it; ``equiv`` takes the patched RTL resynthesised (``make eco-synth``) and ``rtl`` the patched RTL.
+it; ``equiv`` takes the patched RTL resynthesised (``make eco-synth``) and ``rtl`` the patched RTL. Runs 33 and
+34 are the whole sign-off runs of the changed layouts of release 1.4, made by ``make signoff RECORD=1`` in a clean
+clone after runs 31 and 32 of their start (``revisions.rst``).
 
-=========================================  ==========  ===========  ==========  ===========
-sign-off figure                            run 27      run 29       run 28      run 30
-=========================================  ==========  ===========  ==========  ===========
-checks passed                              20          21           20          21
-frozen: cells added, removed, resized,     --          0, 0, 0, 0   --          0, 0, 0, 0
+=========================================  ==========  ==========  ==========  ==========
+sign-off figure                            run 31      run 33      run 32      run 34
+=========================================  ==========  ==========  ==========  ==========
+verdict                                    PASS, 29    PASS, 30    PASS, 29    PASS, 30
+frozen: cells added, removed, resized,     --          0, 0, 0, 0  --          0, 0, 0, 0
 moved
-frozen: nets rerouted                      --          114          --          58
-setup at SS, func (ps)                     +76.3       +44.9        +29.0       +29.0
-hold at FF, func (ps)                      +0.9        +1.2         +4.3        +4.3
-insertion delay, sign-off extraction (ps)  334.7       336.4        334.1       334.6
-skew, all sinks (ps)                       68.3        70.1         59.9        60.3
-IR drop                                    2.90%       2.90%        2.41%       334.6R
-power at SS (mW)                           132.5       132.5        134.2       134.3
-=========================================  ==========  ===========  ==========  ===========
+frozen: nets rerouted                      --          114         --          58
+setup at SS, func (ps)                     +76.3       +37.6       +29.0       +29.0
+hold at FF, func (ps)                      +5.4        +4.7        +4.3        +4.3
+insertion delay, sign-off extraction (ps)  334.7       336.1       334.1       334.6
+skew, all sinks (ps)                       68.3        69.7        59.9        60.3
+IR drop                                    2.90%       2.90%       2.41%       2.41%
+power at SS (mW)                           132.5       132.5       134.2       134.3
+=========================================  ==========  ==========  ==========  ==========
 
 The frozen check holds ports, pins and their order, outline, placement, base layers and clock tree unchanged,
-and the masks V7, M8, V8 and M9; its goals of 0 cells added, removed, resized and moved pass. The insertion delay
-of the changed base reads 1.7 ps later than its start on the sign-off's extraction, and that of the bins 0.5 ps,
-with no clock net rerouted:
-the rerouted nets add coupling to clock wires beside them, as on the pclk branch above. Both revisions' own
-scripts pass on the changed layouts, the routing comparison among them (``make signoff-scripts ECO=worst_count``).
+and the masks V7, M8, V8 and M9; its goals of 0 cells added, removed, resized and moved pass. From the report of
+run 33 (``report.json``, check ``frozen``)::
+
+    PASS  frozen       11 of 11 items passed, 278 s
+      ports, pins, pin_order, outline, placement, base_layers, clock_tree    0 changes
+      layer/V7, layer/M8, layer/V8, layer/M9                                 0 changes
+      cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 114
+
+The insertion delay of the changed base reads 1.4 ps later than its start on the sign-off's extraction, and
+that of the bins 0.5 ps, with no clock net rerouted: the rerouted nets add coupling to clock wires beside
+them. Both revisions' own scripts pass on the changed layouts, the routing comparison among them (``make
+signoff-scripts ECO=worst_count``)::
+
+    PASS compare_routing: 114 nets rerouted, 67 connected otherwise, all allowed; no cell added, removed, resized or moved; masks touched: M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 
 Cost
 ====

@@ -147,11 +147,26 @@ The bins stay within the run-to-run spread of run 26 (insertion 2.0 ps later, re
 at FF 0.1 ps less).
 The base does not, on the sign-off's extraction, although on the flow's it routed 6.1 ps earlier than run 25:
 
-* Insertion delay. Tap 9 of the base (the eight-worst table and the input buffer) drives six first-level buffers
-  over 171 um of the tap rule's wide wire, where run 25's drove four over a shorter net. The sign-off extraction
-  prices wires of a non-default rule at the least width (the ``extraction`` row of ``signoff/pending``), so it
-  reads that net about three times as resistive as drawn, and tap 9's latest register comes at 334.7 ps against
-  322.4 ps in run 25 (``make clock-branches``). The tree builder made the wider tap net; the spares shifted the
+* Insertion delay. Tap 9 of the base (the eight-worst table and the input buffer) is the latest tap on the
+  sign-off's extraction and not on the flow's. ``make clock-branches`` on run 31's base layers (the same tree as
+  run 27's) and on run 25's, with each extraction, gives these arrivals at tap 9:
+
+  ==========================================  ========  ========  ========  ========
+  tap 9 (ps)                                  run 25    run 31    run 25    run 31
+                                              sign-off  sign-off  flow      flow
+  ==========================================  ========  ========  ========  ========
+  arrival at the tap's input                  186.0     192.8     155.9     156.1
+  latest register below the tap               322.4     334.7     291.5     296.7
+  latest register of all taps                 323.1     334.7     304.4     298.3
+  ==========================================  ========  ========  ========  ========
+
+  Of the 12.3 ps, 6.8 ps lie in the trunk ahead of the tap, whose wires are the same as in run 25 to within
+  1 um. The sign-off extraction prices their 0.16 um wires at the least width (the ``extraction`` row of
+  ``signoff/pending``), so a tap's input arrives later on that extraction than on the flow's by 22.8 ps at
+  tap 0 beside the root and by 27 to 37 ps at the others, 36.7 ps at tap 9 (30.1 ps in run 25). On the flow's
+  extraction tap 9's input arrives as in run 25. The other 5.5 ps lie below the tap: the tree builder now drives six
+  first-level buffers over 171 um from the tap (four over 97 um in run 25), so the tap's own stage and the first
+  level take longer on both extractions. The tree builder made the longer net; the spares shifted the
   registers' places enough to change its clustering, not by standing in its way.
 * Hold at FF. The worst end is the scan input ``scan_in[10]`` into ``u_dec.u_post.g_bank[0].g_half[1].data[87]``.
   Its budget counts from a register near the mean clock arrival, and its capture register is on tap 4. On the
@@ -162,5 +177,14 @@ Both were open against runs 25 and 26 at the end of these runs. The hold is mend
 the input ports' data come 10 ps earlier than the budget for its own repair (``port_hold_margin`` in
 ``flow/12_eco.tcl``). Tried on the base layers of run 27 from its detailed-route database, the sign-off's slack
 check (``--only slack``) then read hold at FF as +5.4 ps and setup unchanged at +76.3 ps; the bins have not been
-tried, and runs 27 to 30 were made before the change. The insertion delay of the base stays open for the whole
-runs: the tap nets' rule, or the tree builder's first level below a tap, is the next thing to change.
+tried, and runs 27 to 30 were made before the change. In the whole runs of release 1.4 (run 31, base, and run
+32, bins, ``revisions.rst``), with the margin, hold at FF reads +5.4 ps on the base and +4.3 ps on the bins;
+insertion delay, skew, setup, IR drop and power read as in runs 27 and 28, since the tree did not change.
+
+The insertion delay of the base is not mended. One fix was tried and withdrawn before the whole runs: a twin
+tap for every tap whose first-level buffers spread over more than 120 um (dx + dy), on the same input, each
+driving the half of them on its side (a trial of ``flow/08_cts.tcl``, not kept). After the tree the base's
+latest register came at 389.3 ps against 367.1 ps (the tree stage's report): tap 3, whose repeater shares a
+root buffer with tap 8 and its twin, came 24.5 ps later. The bins' latest register came at 379.3 against
+378.0 ps. The whole runs were made on the tree of run 27, which meets the limit on both extractions (334.7 ps
+on the sign-off's, 298.3 ps on the flow's).
