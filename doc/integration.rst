@@ -76,25 +76,27 @@ early branch for the fakerams) gives, on the sign-off extraction:
 =====================  ==============  ==============  ==============  ==============
 figure                 base, SS        base, FF        bins, SS        bins, FF
 =====================  ==============  ==============  ==============  ==============
-insertion delay (ps)   323.1           236.7           332.1           242.3
-skew, every sink (ps)  55.3            44.8            48.0            41.9
-SRAMs early (ps)       32.1            22.6            18.3            15.7
-pin load (fF)          3.30            3.79            3.64            4.13
+insertion delay (ps)   336.1           245.7           334.6           243.0
+skew, every sink (ps)  69.7            55.2            60.3            40.5
+SRAMs early (ps)       33.4            23.9            26.9            15.2
+pin load (fF)          3.44            3.94            3.11            3.60
 =====================  ==============  ==============  ==============  ==============
 
-The figures are those of run 25 (base) and run 26 (bins), the pin loads those of the Liberty models. The sign-off
-extraction prices the trunk's wide wires at the least width, so these insertion delays are pessimistic; on the
-drawn widths they are 304.4 ps (base) and 307.9 ps (bins) at SS. ``pclk`` is a separate, asynchronous clock of 100
-MHz with its own small tree in the APB region.
+The figures are those of run 33 (base) and run 34 (bins), the layouts that ship, and the pin loads those of their
+Liberty models. The sign-off extraction prices the trunk's wide wires at the least width, so these insertion
+delays are pessimistic; on the drawn widths they are 298.3 ps (base) and 309.1 ps (bins) at SS. ``pclk`` is a
+separate, asynchronous clock of 100 MHz with its own small tree in the APB region.
 
 Port timing
 ===========
 
 The port budgets of the specification are counted from the mean clock arrival at the block's registers, not from
-the clock pin, so the insertion delay is inside the block's own budget. The Liberty models (``views/REV``) carry
-the resulting checks and arcs against ``core_clk`` and ``pclk`` at the pins. To use the budgets as written, the top
-must balance its own registers on the detector and grade streams to the block's mean register arrival (287.4 ps
-at SS in run 25, 36 ps before the latest register, and 291.6 ps in run 26). Every port was signed off with a BUFx4 driver and a 5 fF load.
+the clock pin, so the insertion delay is inside the block's own budget. The Liberty models
+(``views/REV-worst_count`` for the shipped layouts) carry the resulting checks and arcs against ``core_clk`` and
+``pclk`` at the pins. To use the budgets as written, the top must balance its own registers on the detector and
+grade streams to the block's mean register arrival (313.2 ps at SS in run 33, 22.9 ps before the latest register,
+and 316.8 ps in run 34, from the ``SCENE`` line of ``scripts/signoff/clock_tree.tcl`` at SS in the functional mode
+on the sign-off extraction). Every port was signed off with a BUFx4 driver and a 5 fF load.
 
 =====================  =================  ========================================
 ports                  budget             at the top
@@ -139,7 +141,7 @@ release) STATUS[8:5] reads 0 and all eight entries must be read. The interface d
 and what a read sees when a record enters or the table is cleared in the same cycle.
 
 The shipped layouts are built by ``make metal-eco ECO=worst_count`` on the base layers and signed off under
-``signoff/groyne-eco.toml`` (names ``groyne-base-eco`` and ``groyne-bins-eco``). Their cells, places, pins,
+``signoff/groyne-eco.toml`` (names ``groyne-base-eco`` and ``groyne-bins-eco``, runs 33 and 34). Their cells, places, pins,
 outline, clock tree and upper supply layers are those of the base layers; only signal wiring and vias differ.
 
 Metal fixes

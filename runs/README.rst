@@ -44,6 +44,10 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 28    bins      A       884   55,958  --only        +29.0     0         +4.3       0         0      11,887    48.3%
 29    base      A       884   52,003  --only, ECO   +44.9     0         +1.2       0         0      11,183    45.5%
 30    bins      A       884   55,958  --only, ECO   +29.0     0         +4.3       0         0      11,887    48.3%
+31    base      A       884   52,003  sign-off      +76.3     0         +5.4       0         0      11,183    45.5%
+32    bins      A       884   55,958  sign-off      +29.0     0         +4.3       0         0      11,887    48.3%
+33    base      A       884   52,003  ECO sign-off  +37.6     0         +4.7       0         0      11,183    45.5%
+34    bins      A       884   55,958  ECO sign-off  +29.0     0         +4.3       0         0      11,887    48.3%
 ====  ========  ======  ====  ======  ============  ========  ========  =========  ========  =====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
@@ -53,9 +57,9 @@ Records
 =======
 
 * ``spare_cells.rst``: the spare-cell plan of release 1.4, the trials that set it, its cost against runs 25
-  and 26, and the sign-off of the base layers (runs 27 and 28).
+  and 26, and the sign-off of the base layers (runs 27, 28, 31 and 32).
 * ``eco_worst_count.rst``: the metal-only change of release 1.4, its logic, spares, routing, masks, frozen
-  check, timing against the start and cost (runs 29 and 30).
+  check, timing against the start and cost (runs 29, 30, 33 and 34).
 * ``placement.rst``: runs 1 to 3, the first placements, timing repair at placement, the outline for 44%, and the
   RTL paths that miss the clock before repair.
 * ``floorplan_candidates.rst``: runs 4 to 7, the two assignments of stores to macro stacks, and why A is kept.
@@ -100,8 +104,11 @@ Runs 27 and 28 are the base layers of both revisions with spare cells, and runs 
 the metal-only change of release 1.4 (STATUS WORST_COUNT and the ID change level), judged by ``--only`` runs of
 the sign-off command with their own output folders (timing, structure, equiv, rtl, gatesim, placement, macros,
 grid, routing, antenna, power, ir, drc and lvs; frozen too on runs 29 and 30) and the own scripts, in the working
-checkout at c1eadc5. They are not whole runs: the whole sign-off runs of release 1.4 are still to be made from a
-clean clone. Their area and utilization count the spares (``spare_cells.rst``, ``eco_worst_count.rst``).
+checkout at c1eadc5. They are not whole runs. Their area and utilization count the spares (``spare_cells.rst``,
+``eco_worst_count.rst``). Runs 31 to 34 are the whole sign-off runs of release 1.4, from one ``make signoff
+RECORD=1`` in a clean clone at 4bb8bbd: the base layers of both revisions (31 and 32) and their metal-only change
+(33 and 34, frozen against 31 and 32), each SIGNOFF PASS, with the own scripts and the layout comparison passing.
+They differ from runs 27 to 30 in the hold cells of the ECO stage, which since keeps a port hold margin.
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an

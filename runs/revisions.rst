@@ -4,11 +4,13 @@ The two revisions compared
 
 ``base`` and ``bins`` are built from one RTL tree (``bins`` with the define ``GROYNE_BINS``) by one flow, in one
 outline, pin placement, macro placement and power grid. The flow differs in one setting: the global routes of
-``bins`` keep a tenth of M6 free (``routing_bins.rst``). Runs 25 and 26 are one ``make signoff RECORD=1`` in a
-clean clone at 6d85062, which built and signed off the base, then the bins, and then compared the layouts. The
-clone stood beside the project's checkout, so the lock check ran. Before the sign-off, the clock tree script
-read the clone's layouts exactly as those of the same flow in the working checkout, so the flow repeats at 8
-threads. Release 1.2 had runs 23 and 24, release 1.1 runs 21 and 22.
+``bins`` keep a tenth of M6 free (``routing_bins.rst``). Since release 1.4 both hold spare cells
+(``spare_cells.rst``), and each ships with the metal-only change of ``eco_worst_count.rst`` on its base layers.
+Runs 31 to 34 are one ``make signoff RECORD=1`` in a clean clone at 4bb8bbd, which built and signed off the base
+layers of the base (31) and of the bins (32), then their changed layouts (33 and 34), and then compared the
+layouts. The clone stood beside the project's checkout, so the lock check ran. Its final DEFs and hand-off views
+were byte for byte those of the same flow in the working checkout, so the flow repeats at 8 threads. Release 1.3
+had runs 25 and 26, release 1.2 runs 23 and 24, release 1.1 runs 21 and 22.
 
 Runs
 ====
@@ -16,9 +18,12 @@ Runs
 =========================  =====================================  =====================================
                            base                                   bins
 =========================  =====================================  =====================================
-run                        25 (23 in release 1.2)                 26 (24 in release 1.2)
-commit                     6d85062                                6d85062
-sign-off command           SIGNOFF PASS, 29 checks                SIGNOFF PASS, 29 checks
+base layers                run 31                                 run 32
+shipped (metal-only        run 33                                 run 34
+change)
+commit                     4bb8bbd                                4bb8bbd
+sign-off command           SIGNOFF PASS, 29 checks (31) and       SIGNOFF PASS, 29 checks (32) and
+                           30 with frozen (33)                    30 with frozen (34)
 own scripts                all pass                               all pass
 release run                ``release.rst``                        ``release.rst``
 =========================  =====================================  =====================================
@@ -26,88 +31,86 @@ release run                ``release.rst``                        ``release.rst`
 Size
 ====
 
-Cells by kind on the finished databases of runs 25 and 26, without taps, fillers and decaps (``flow/cell_report.tcl``,
-``make cell-report``).
+Cells by kind on the finished databases of runs 31 and 32, without taps, fillers, decaps and spares
+(``flow/cell_report.tcl``, ``make cell-report``). The metal-only change adds no cell, so runs 33 and 34 hold the
+same cells.
 
 =========================  ==============  ==============
 kind                       base            bins
 =========================  ==============  ==============
 after synthesis            52,003          55,958
-logic                      33,013          36,837
+logic                      32,280          36,876
 registers                  17,257          17,563
 clock gates                1,275           1,423
-clock tree                 821             827
-hold cells                 11,929          12,964
-repair buffers             11,243          12,983
-total                      75,538          82,597
-standard-cell area         10,973 um2      11,596 um2
-utilization                44.59%          47.13%
-SLVT share                 10.26%          14.37%
+clock tree                 947             938
+hold cells                 12,436          12,840
+repair buffers             11,424          12,897
+total                      75,619          82,537
+spare cells                2,223           2,496
+standard-cell area         11,183 um2      11,887 um2
+of it, spares              236 um2         265 um2
+utilization                45.45%          48.31%
+SLVT share                 11.62%          12.84%
 =========================  ==============  ==============
 
 The utilization is the placed standard-cell area over the 24,607 um2 of core left free by the macros and their
-keep-outs (``scripts/signoff/utilization.tcl``), at placement. The clock gates count their copies, one for each
-part of up to 24 registers within 40 um (``clock_tree.rst``), and the tree builder's buffers fell from 2,057 to
-821 on the base because each copy drives its registers directly. The ECO keeps 15 ps of hold since this release,
-for the sign-off extraction's reading of the wide trunk. In run 25 it inserted 3,126 hold buffers, and 3,177 hold
-cells with its slew buffers on HB cells (``scripts/hold_cells/hold_batches.py``, ``make hold-batches``). Counted
-on every stage database (``scripts/hold_cells/hold_summary.py``, ``make hold-cells``), the base of run 25 holds
-5,510 hold cells behind the tree, 8,262 after the global route, 8,752 after detailed routing and 11,929 after the
-ECO, and the bins of run 26 hold 5,422, 9,101, 9,697 and 12,964. The base still ends with 693 fewer hold cells
-than run 23, whose finish database ``flow/cell_report.tcl`` counts at 12,622 hold cells and 76,006 cells in all.
-The record of release 1.2 gave 12,909 and 76,636 from an earlier build, and no committed script reproduces those
-two. The sign-off's cell area rose from 12,637 to 12,953 um2 on the base.
+keep-outs (``scripts/signoff/utilization.tcl``), at placement; without the spares it is 44.49% and 47.23%, against
+44.59% and 47.13% in runs 25 and 26. The clock gates count their copies, one for each part of up to 24 registers
+within 40 um (``clock_tree.rst``). Against runs 25 and 26 the base has 733 fewer logic cells and 507 more hold
+cells, the bins 39 more logic cells and 124 fewer hold cells. The ECO stage keeps 15 ps of hold and, since this
+release, lets the input ports' data come 10 ps earlier for its own repair (``spare_cells.rst``).
 
 Timing
 ======
 
 ==============================  ==============================  ==============================
-figure, sign-off                base, run 25                    bins, run 26
+figure, sign-off                base, run 33 (run 31)           bins, run 34 (run 32)
 ==============================  ==============================  ==============================
-setup, func, SS, TT, FF         +25.2, +184.2, +212.3 ps        +10.3, +142.6, +183.2 ps
-hold, func, SS, TT, FF          +32.4, +17.8, +3.1 ps           +29.0, +16.5, +4.4 ps
+setup, func, SS, TT, FF         +37.6, +191.2, +224.7 ps        +29.0, +156.2, +190.0 ps
+                                (+76.3, +192.4, +224.3 ps)      (+29.0, +156.1, +189.1 ps)
+hold, func, SS, TT, FF          +27.8, +13.0, +4.7 ps           +31.5, +20.5, +4.3 ps
+                                (+30.1, +14.8, +5.4 ps)         (the same)
 setup, scan_shift, SS           +5.12 ns                        +5.11 ns
-insertion delay, SS and FF      323.1 ps, 236.7 ps              332.1 ps, 242.3 ps
-the same on the drawn widths    304.4 ps, 195.8 ps              307.9 ps, 202.7 ps
-skew over every sink, SS, FF    55.3 ps, 44.8 ps                48.0 ps, 41.9 ps
-SRAMs early against registers   32.1 ps at SS, 22.6 ps at FF    18.3 ps at SS, 15.7 ps at FF
+insertion delay, SS and FF      336.1 ps, 245.7 ps              334.6 ps, 243.0 ps
+                                (334.7 ps, 245.0 ps)            (334.1 ps, 243.0 ps)
+the same on the drawn widths    298.3 ps, 196.5 ps              309.1 ps, 203.6 ps
+skew over every sink, SS, FF    69.7 ps, 55.2 ps                60.3 ps, 40.5 ps
+SRAMs early against registers   33.4 ps at SS, 23.9 ps at FF    26.9 ps at SS, 15.2 ps at FF
 slew over the limit             none                            none
 ==============================  ==============================  ==============================
 
 The insertion delay and skew are those of ``scripts/signoff/clock_tree.tcl``, on the sign-off's extraction and,
-in the second row, on the flow's, which reads the trunk's wires at their drawn width (``clock_tree.rst``). The
-sign-off's extraction times the trunk as a least-width wire, and setup and hold above are read on it. Setup fell
-against release 1.2 (+48.3 and +27.0 ps), because the repairs behind the new tree started from other clock
-arrivals; it still meets the clock with 25 ps of uncertainty on top. The worst setup path of the base runs from
-the scheduler's steps into the posterior write word, that of the bins into a row lane's message; the worst hold
-ends are a scan input between two lanes on the base and a detector input on the bins::
+in the row below them, on the flow's, which reads the trunk's wires at their drawn width (``clock_tree.rst``).
+The sign-off's extraction times the trunk as a least-width wire, and setup and hold above are read on it. On the
+base the change's own path, from the eight-worst table's valid flags across the block to the read data flops,
+takes the worst setup from +76.3 to +37.6 ps; on the bins the two lie 40 um apart and the worst setup path is not
+the change's (``eco_worst_count.rst``). The worst paths of runs 33 and 34::
 
-    setup/func/SS  0.025248 ns, u_dec.u_sched.u3_shift[216]$_DFF_P_/QN to u_dec.u_post.word_inverted[18]$_DFF_P_/D
-    hold/func/FF   0.003076 ns, u_dec.u_array.g_lane[50].u_lane.min1[0]$_DFF_P_/QN to u_dec.u_array.g_lane[49].slot1[3]$_DFF_P_/SI
-    setup/func/SS  0.01026 ns, u_dec.u_array.offsets[20]$_DFF_P_/QN to u_dec.u_array.g_lane[37].u_lane.message[0]$_DFF_P_/D
-    hold/func/FF   0.004428 ns, det_llr[31] to u_stream.g_slot[17].slot_q[31]$_DFF_P_/D
+    setup/func/SS  0.037559 ns, (run 33, base)
+    setup/func/SS  0.029031 ns, u_dec.u_write_rotator.g_group[6].part_inverted[51]$_DFF_P_/QN to u_dec.u_post.word_inverted[51]$_DFF_P_/D
+    hold/func/FF   0.004317 ns, u_dec.u_post.word_inverted[23]$_DFF_P_/QN to u_dec.u_post.u_bank1_lo.u_ram/wd_in[23]
 
-The base's worst hold end is one of the 13 that the sign-off's extraction read under 8 ps before the ECO margin,
-at +3.1 ps then as now: the flow's extraction already read it over 15 ps, so the margin did not touch it.
-
-The fakeram timing views are typical only, so the macro paths are estimates at SS and FF, as the sign-off notes.
+Against runs 25 and 26 the base's insertion delay is 13.0 ps later on the sign-off's extraction and 6.1 ps
+earlier on the flow's, and its hold at FF is 1.6 ps better (``spare_cells.rst`` has the cause of both); the bins'
+insertion delay is 2.5 ps later. The fakeram timing views are typical only, so the macro paths are estimates at
+SS and FF, as the sign-off notes.
 
 Layout and power
 ================
 
 ==============================  ==============================  ==============================
-figure, sign-off                base, run 25                    bins, run 26
+figure, sign-off                base, run 33                    bins, run 34
 ==============================  ==============================  ==============================
-static drop, worst rail         2.81%                           2.28%
-power on the workload, SS       132.0 mW                        134.1 mW
-of it in the clock network      15.1 mW                         16.2 mW
-wire length                     1.54 m                          1.62 m
+static drop, worst rail         2.90%                           2.41%
+power on the workload, SS       132.5 mW                        134.3 mW
+of it in the clock network      15.4 mW                         16.6 mW
+wire length                     1.55 m                          1.62 m
 routing, DRC, LVS               clean                           clean
 ==============================  ==============================  ==============================
 
-In run 23 the base dropped 2.58% and its clock network took 10.3 mW of 127.4 mW (bins, run 24: 2.52%, 11.1 mW of
-128.6 mW). The gate copies, the wide trunk and the taps' delay buffers add about 5 mW to the clock. The drop's
-worst spot was not taken apart.
+Runs 31 and 32 read 2.90% and 2.41%, and 132.5 and 134.2 mW. In run 25 the base dropped 2.81% and took
+132.0 mW, 15.1 mW of it in the clock network (bins, run 26: 2.28%, 134.1 mW, 16.2 mW). The drop's worst spot was
+not taken apart.
 
 Hold at the detector inputs and the hold cells of release 1.2
 =============================================================
@@ -325,7 +328,8 @@ One outline and pin placement
 shapes and placement, the supply pins and every macro's master, location and orientation. Its self-test
 (``make compare-layouts-test``) shows it failing on a pin moved by one track, a flipped macro, a moved supply
 shape, a missing row and a miscounted pin list, and it fails when either DEF is missing. ``make signoff`` runs it
-after both revisions; in run 26::
+on the base layers of both revisions after the four layouts, here those of runs 31 and 32; the changed layouts
+keep the pins and outline of their start by the frozen check::
 
     PASS compare_layouts: die 364.50 x 243.00 um, 4271 rows, 341 pins, 22 macros equal
 

@@ -52,7 +52,7 @@ legalization. Registers that global placement left over a macro count at their n
 4 um of the registers of the clock gates whose branches came latest in runs 25 and 26 (``spare_keep_off`` in
 ``flow/settings.tcl``, from ``make clock-branches``) are used only for registers that no other site reaches.
 
-Final DEF of each revision, ``scripts/signoff/spare_distance.py`` (``make spare-distance``):
+Final DEF of each revision in runs 31 and 32, ``scripts/signoff/spare_distance.py`` (``make spare-distance``):
 
 ======================================  ==================  ==================
 figure                                  base                bins
@@ -60,12 +60,13 @@ figure                                  base                bins
 clusters                                57                  64
 spare cells                             2,223               2,496
 spare area                              236.0 um2           265.0 um2
-share of the standard-cell area         1.79%               1.88%
+share of the standard-cell area         1.79%               1.87%
 largest register-to-cluster distance    25.89 um            25.76 um
 clusters on kept-off sites              11                  9
 ======================================  ==================  ==================
 
-The standard-cell area counts every placed cell but taps, fill and decaps (13,196.5 and 14,132.2 um2). The
+The standard-cell area counts every placed cell but taps, fill and decaps (13,196.5 and 14,132.2 um2 in the
+builds of runs 27 and 28, where the bins' share read 1.88%; the ECO stage's hold cells have changed it since). The
 distance runs from a register's centre to the centroid of the nearest cluster. The utilization script counts the
 spares with the logic and prints the logic alone beside them.
 
