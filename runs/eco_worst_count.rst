@@ -107,12 +107,15 @@ changed ends: setup, SS                    +112.1        +21.1         +202.8   
 changed ends: hold, FF                     +73.0         +67.7         +56.4         +84.0
 =========================================  ============  ============  ============  ============
 
-On the base a changed path, from the table's valid flags into ``u_regs.rdata_q[7]``, becomes the worst setup path
-(+21.1 ps): the count crosses the block, and the read data flops and the table lie 180 um apart. On the bins
-they lie 40 um apart, and the worst setup path stays the table's own (``valid[5]`` to ``snapshot_q[6]``,
+On the base the register block's own read path into ``u_regs.rdata_q[7]`` becomes the worst setup path
+(+21.1 ps, +37.6 ps at sign-off; it had +176.9 ps before). It runs from the address register
+``address_inverted[8]`` through the old read multiplexer, whose last gate now drives the spare AO21 that merges
+the count (``spare_c05_ao21_1``) at 208 ps of slew, 145 ps through that spare (one ``report_checks`` session on run
+33's final database and the flow's SPEF, not a committed script). On the bins the table and the read data flops lie
+40 um apart, and the worst setup path stays the table's own (``valid[5]`` to ``snapshot_q[6]``,
 +22.2 ps). The worst hold at FF fell by 1.3 ps on the base (a row lane into the minima store) and by 0.4 ps on
-the bins (the code reader's queue), on ends that the change does not touch: the rerouted nets couple into
-their neighbours, clock wires among them. In runs 29 and 30, before the ECO stage kept its port hold margin, the
+the bins (the code reader's queue), on ends that the change does not touch; this was not traced further. In
+runs 29 and 30, before the ECO stage kept its port hold margin, the
 base's changed path read +29.0 ps and its hold at FF fell by 0.9 ps on the APB inputs, where the rerouted nets
 run beside the pclk tree's gated branch, whose leaf then arrived 7.8 ps later by coupling (one buffer per count
 bit, an earlier try, had lost 1.9 ps there). No clock net is rerouted.

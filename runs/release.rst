@@ -9,6 +9,36 @@ on the layouts that ``make signoff`` built, both revisions unless ``REV`` names 
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
+Release 1.4
+===========
+
+Release 1.4 ships the changed layouts of runs 33 (base) and 34 (bins), the base layers of runs 31 and 32 with
+the metal-only change of ``eco_worst_count.rst``. All four were built in a clean clone at 4bb8bbd (``make gds
+views`` of each, two at a time, and ``make eco-synth``) and then signed off there by one ``make signoff
+RECORD=1`` (``revisions.rst``), which found them up to date and took 102 minutes at ten checks side by side. Its release runs followed in the same clone, brought up to
+5d8b2ea, the commit that carries the record of the four runs in ``runs/signoff.csv``, with ``make release
+SIGNOFF_JOBS=10``, which now takes the two changed layouts. No flow input changed between the two, so the
+layouts were not built again. The clone stood beside the project's checkout, so the lock check ran.
+
+Both pass, in 52 minutes for the two::
+
+    PASS  frozen       11 of 11 items passed
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-base-eco: 31 passed; not applicable: antenna, levels, faults
+    PASS  frozen       11 of 11 items passed
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-bins-eco: 31 passed; not applicable: antenna, levels, faults
+
+Lock, frozen and record ran on both, and nothing is open in the command's own checks. The own scripts pass on
+both changed layouts in runs 33 and 34, the clock tree script on the sign-off's extraction (336.1 and 334.6 ps of
+insertion delay) and on the flow's (298.3 and 309.1 ps), and the routing comparison against the base layers, so
+the release is a sign-off of both revisions. The base layers themselves (runs 31 and 32) were signed off but
+are not released, as they do not carry the change.
+
+Before the whole runs, two faults of a clean clone were mended: the sign-off of a changed layout did not build
+the patched copy's netlist, which its equivalence check reads, and a changed layout could not be made alone
+before its base layers. No sign-off run was stopped.
+
 Release 1.3
 ===========
 

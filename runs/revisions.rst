@@ -6,9 +6,9 @@ The two revisions compared
 outline, pin placement, macro placement and power grid. The flow differs in one setting: the global routes of
 ``bins`` keep a tenth of M6 free (``routing_bins.rst``). Since release 1.4 both hold spare cells
 (``spare_cells.rst``), and each ships with the metal-only change of ``eco_worst_count.rst`` on its base layers.
-Runs 31 to 34 are one ``make signoff RECORD=1`` in a clean clone at 4bb8bbd, which built and signed off the base
-layers of the base (31) and of the bins (32), then their changed layouts (33 and 34), and then compared the
-layouts. The clone stood beside the project's checkout, so the lock check ran. Its final DEFs and hand-off views
+Runs 31 to 34 are one ``make signoff RECORD=1`` in a clean clone at 4bb8bbd, which signed off the base layers of
+the base (31) and of the bins (32), then their changed layouts (33 and 34), and then compared the layouts. The
+layouts had been built in the same clone just before by the same make targets. The clone stood beside the project's checkout, so the lock check ran. Its final DEFs and hand-off views
 were byte for byte those of the same flow in the working checkout, so the flow repeats at 8 threads. Release 1.3
 had runs 25 and 26, release 1.2 runs 23 and 24, release 1.1 runs 21 and 22.
 
@@ -82,11 +82,13 @@ slew over the limit             none                            none
 The insertion delay and skew are those of ``scripts/signoff/clock_tree.tcl``, on the sign-off's extraction and,
 in the row below them, on the flow's, which reads the trunk's wires at their drawn width (``clock_tree.rst``).
 The sign-off's extraction times the trunk as a least-width wire, and setup and hold above are read on it. On the
-base the change's own path, from the eight-worst table's valid flags across the block to the read data flops,
-takes the worst setup from +76.3 to +37.6 ps; on the bins the two lie 40 um apart and the worst setup path is not
-the change's (``eco_worst_count.rst``). The worst paths of runs 33 and 34::
+base the register block's read path into the read data flops, which now passes the spare AO21 that merges the
+count, takes the worst setup from +76.3 to +37.6 ps; on the bins the worst setup path is not the change's
+(``eco_worst_count.rst``). The worst paths of runs 33 (base, from its release run, whose figures are the same)
+and 34::
 
-    setup/func/SS  0.037559 ns, (run 33, base)
+    setup/func/SS  0.037559 ns, u_regs.address_inverted[8]$_DFF_P_/QN to u_regs.rdata_q[7]$_DFF_P_/D
+    hold/func/FF   0.004652 ns, u_dec.u_array.g_lane[51].slot0[11]$_DFF_P_/QN to u_dec.u_array.g_lane[55].u_lane.min1[3]$_DFF_P_/SI
     setup/func/SS  0.029031 ns, u_dec.u_write_rotator.g_group[6].part_inverted[51]$_DFF_P_/QN to u_dec.u_post.word_inverted[51]$_DFF_P_/D
     hold/func/FF   0.004317 ns, u_dec.u_post.word_inverted[23]$_DFF_P_/QN to u_dec.u_post.u_bank1_lo.u_ram/wd_in[23]
 
