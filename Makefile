@@ -2,8 +2,8 @@
 
 include tools/tools.mk
 
-# make signoff or make release without REV takes both revisions, one after
-# the other.
+# make signoff or make release without REV takes the all-layer layouts of
+# both revisions, one after the other.
 ifeq ($(origin REV),undefined)
 BOTH_REVISIONS := 1
 endif
@@ -17,9 +17,9 @@ SYNTH_DIR := $(BUILD)/flow-$(REV)/synth
 # tree stage, flow/settings.tcl), in a folder of its own.
 CLOCK_TREE ?=
 BASE_FLOW_DIR := $(BUILD)/flow-$(REV)$(if $(filter-out a,$(FLOORPLAN)),-$(FLOORPLAN))$(if $(CLOCK_TREE),-$(CLOCK_TREE))
-# ECO=worst_count takes the metal-only change of eco/worst_count.tcl on the
-# routed base layers, in a folder of its own. Views, timing reports, sign-off
-# and release then take the changed layout.
+# ECO=NAME takes the metal-only change of eco/NAME.tcl on the routed base
+# layers, in a folder of its own. Views, timing reports, sign-off and release
+# then take the changed layout.
 ECO ?=
 FLOW_DIR := $(BASE_FLOW_DIR)$(if $(ECO),-$(ECO))
 NETLIST := $(SYNTH_DIR)/groyne.v
@@ -141,15 +141,12 @@ endif
 $(FINAL_GDS): $(FINAL_DEF) $(FLOW_DIR)/13_finish.odb flow/stream_gds.py
 	$(call stream_gds,$(FINAL_DEF),$@)
 
-include eco/eco.mk
-
 # metal-only change
 # eco/$(ECO).tcl rewires spare cells on the routed base layers and lists the
 # nets that gain or lose a pin. Those nets alone are routed, in a session in
 # which every other net is held as it is (flow/eco_route.tcl), and their
 # wiring is spliced into the DEF of the start, so that no other wire moves.
 # The database, netlist and parasitics of the change come from that DEF.
-SHIPPED_ECO := worst_count
 SIGNOFF_CONFIG := signoff/groyne$(if $(ECO),-eco).toml
 ECO_START := $(BASE_FLOW_DIR)/13_finish.odb
 ECO_LAYERS ?=
@@ -353,7 +350,6 @@ ci:
 	$(MAKE) spare-distance-test
 	$(MAKE) hold-cells-test
 	$(MAKE) compare-routing-test
-	$(MAKE) eco-ci
 	$(MAKE) ci-flow
 
 # The whole sign-off of one revision, on a layout built to GDS from this
@@ -368,28 +364,26 @@ signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
 	-$(MAKE) signoff REV=base || echo "base" >> $(BUILD)/signoff.failed
 	-$(MAKE) signoff REV=bins || echo "bins" >> $(BUILD)/signoff.failed
-	-$(MAKE) signoff REV=base ECO=$(SHIPPED_ECO) || echo "base, $(SHIPPED_ECO)" >> $(BUILD)/signoff.failed
-	-$(MAKE) signoff REV=bins ECO=$(SHIPPED_ECO) || echo "bins, $(SHIPPED_ECO)" >> $(BUILD)/signoff.failed
 	-$(MAKE) compare-layouts || echo "layout comparison" >> $(BUILD)/signoff.failed
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "failed:"; cat $(BUILD)/signoff.failed; exit 1; fi
 else
-signoff: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(if $(ECO),$(ECO_NETLIST))
+signoff: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@rm -f $(FLOW_DIR)/signoff.failed
 	-$(run_signoff) || echo "sign-off command" >> $(FLOW_DIR)/signoff.failed
 	-$(MAKE) signoff-scripts || echo "own scripts" >> $(FLOW_DIR)/signoff.failed
 	@if [ -s $(FLOW_DIR)/signoff.failed ]; then echo "failed:"; cat $(FLOW_DIR)/signoff.failed; exit 1; fi
 endif
 
-# The release bars, on the layouts that ship: the base layers with the
-# metal-only change.
+# The release bars, on the all-layer layouts of both revisions, or on one
+# revision with a metal-only change when REV and ECO are named.
 ifdef BOTH_REVISIONS
 release:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/release.failed
-	-$(MAKE) release REV=base ECO=$(SHIPPED_ECO) || echo "base, $(SHIPPED_ECO)" >> $(BUILD)/release.failed
-	-$(MAKE) release REV=bins ECO=$(SHIPPED_ECO) || echo "bins, $(SHIPPED_ECO)" >> $(BUILD)/release.failed
+	-$(MAKE) release REV=base || echo "base" >> $(BUILD)/release.failed
+	-$(MAKE) release REV=bins || echo "bins" >> $(BUILD)/release.failed
 	@if [ -s $(BUILD)/release.failed ]; then echo "failed:"; cat $(BUILD)/release.failed; exit 1; fi
 else
-release: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(if $(ECO),$(ECO_NETLIST))
+release: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF) $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	$(run_release)
 endif
 
@@ -397,7 +391,10 @@ endif
 # layout and on the flow's. The sign-off extraction prices the trunk's 0.16 um
 # wires at the least width, which the GDS does not have, so the flow's
 # extraction, which reads the drawn width, must pass too.
-SIGNOFF_PARASITICS := $(BUILD)/signoff/groyne-$(REV)$(if $(ECO),-eco)/parasitics
+# SIGNOFF_OUT names the output folder of the sign-off run whose extraction the
+# scripts read, for a run made with its own --out.
+SIGNOFF_OUT ?= $(BUILD)/signoff/groyne-$(REV)$(if $(ECO),-$(ECO))
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
 signoff-scripts: $(FINAL_GDS) $(FINAL_DIR)/groyne.v $(FINAL_SPEF)
 	@mkdir -p $(SCRIPTS_DIR)
 	@status=0; \

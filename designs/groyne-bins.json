@@ -77,7 +77,8 @@
       "+test=framing",
       "+test=core_reset +seed=5",
       "+test=apb_reset +seed=7",
-      "+test=both_resets +seed=11"
+      "+test=both_resets +seed=11",
+      "+test=worst_count +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

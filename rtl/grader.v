@@ -23,7 +23,8 @@ module grader (
     output wire [47:0]  snapshot_lba,
     output wire [15:0]  snapshot_flips,
     output wire [7:0]   snapshot_iterations,
-    output wire         snapshot_limit
+    output wire         snapshot_limit,
+    output wire [7:0]   worst_valid
 );
 
     wire data_clk;
@@ -77,7 +78,8 @@ module grader (
         .snapshot_lba        (snapshot_lba),
         .snapshot_flips      (snapshot_flips),
         .snapshot_iterations (snapshot_iterations),
-        .snapshot_limit      (snapshot_limit)
+        .snapshot_limit      (snapshot_limit),
+        .valid_flags         (worst_valid)
     );
 
     assign grd_valid = valid_q;

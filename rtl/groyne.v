@@ -72,6 +72,7 @@ module groyne (
     wire [15:0]   snapshot_flips;
     wire [7:0]    snapshot_iterations;
     wire          snapshot_limit;
+    wire [7:0]    worst_valid;
 
     wire          code_req;
     wire          code_write;
@@ -196,6 +197,7 @@ module groyne (
         .snapshot_flips      (snapshot_flips),
         .snapshot_iterations (snapshot_iterations),
         .snapshot_limit      (snapshot_limit),
+        .worst_valid         (worst_valid),
         .code_req            (code_req),
         .code_write          (code_write),
         .code_addr           (code_addr),
@@ -355,7 +357,8 @@ module groyne (
         .snapshot_lba        (snapshot_lba),
         .snapshot_flips      (snapshot_flips),
         .snapshot_iterations (snapshot_iterations),
-        .snapshot_limit      (snapshot_limit)
+        .snapshot_limit      (snapshot_limit),
+        .worst_valid         (worst_valid)
     );
 
     // The layout flow stitches the scan chains and rewires these outputs.

@@ -42,6 +42,7 @@ module reg_file #(
     input  wire [15:0]  snapshot_flips,
     input  wire [7:0]   snapshot_iterations,
     input  wire         snapshot_limit,
+    input  wire [7:0]   worst_valid,
 
     output wire         code_req,
     output wire         code_write,
@@ -127,6 +128,11 @@ module reg_file #(
     wire [1:0]  worst_word;
     wire        code_high;
 
+    wire [3:0]  worst_count;
+    wire        status_read;
+    wire        id_read;
+    wire [31:0] late_fields;
+
     reg [31:0]  read_value;
     integer     entry;
 
@@ -203,11 +209,11 @@ module reg_file #(
 
     always @(posedge rdata_clk) begin
         if (state == RESPOND)
-            rdata_q <= read_value;
+            rdata_q <= read_value | late_fields;
         else if (~write_q)
-            rdata_q <= code_high ? {16'd0, code_rdata[47:32]} : code_rdata[31:0];
+            rdata_q <= (code_high ? {16'd0, code_rdata[47:32]} : code_rdata[31:0]) | late_fields;
         else
-            rdata_q <= 32'd0;
+            rdata_q <= late_fields;
     end
 
     // captured request
@@ -440,6 +446,21 @@ module reg_file #(
         if (error_q | write_q)
             read_value = 32'd0;
     end
+
+    // worst count and change level
+    // The valid flags fill from entry 0 up, so the count is encoded from where
+    // they end. These fields join the read data at the flops' inputs, outside
+    // read_value, where the metal fix of release 1.4 added them on spare
+    // cells, so that both releases compute the same read data.
+    assign worst_count[3] = worst_valid[7];
+    assign worst_count[2] = worst_valid[3] & ~worst_valid[7];
+    assign worst_count[1] = (worst_valid[1] & ~worst_valid[3]) | (worst_valid[5] & ~worst_valid[7]);
+    assign worst_count[0] = (worst_valid[0] & ~worst_valid[1]) | (worst_valid[2] & ~worst_valid[3])
+                          | (worst_valid[4] & ~worst_valid[5]) | (worst_valid[6] & ~worst_valid[7]);
+
+    assign status_read = is_status & ~write_q;
+    assign id_read = is_id & ~write_q;
+    assign late_fields = {23'd0, {4{status_read}} & worst_count, id_read, 4'd0};
 
     assign ack = ack_q;
     assign ack_rdata = rdata_q;

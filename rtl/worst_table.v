@@ -23,7 +23,9 @@ module worst_table (
     output wire [47:0] snapshot_lba,
     output wire [15:0] snapshot_flips,
     output wire [7:0]  snapshot_iterations,
-    output wire        snapshot_limit
+    output wire        snapshot_limit,
+
+    output wire [7:0]  valid_flags
 );
 
     wire [72:0] record;
@@ -136,5 +138,7 @@ module worst_table (
     assign snapshot_flips = snapshot_q[63:48];
     assign snapshot_iterations = snapshot_q[71:64];
     assign snapshot_limit = snapshot_q[72];
+
+    assign valid_flags = valid;
 
 endmodule

@@ -1,20 +1,20 @@
-# Groyne-LDPC with the late change to the register block (STATUS WORST_COUNT,
-# ID change level), made in metal on the base layers of each revision
-# (-D variant=bins for the final RTL drop)
+# Groyne-LDPC with a metal-only change eco/$eco.tcl on the base layers of a
+# revision (-D variant=bins for the final RTL drop, -D eco=NAME)
 include = ["signoff/groyne.limits.toml", "signoff/groyne-$variant.toml"]
-name = "groyne-$variant-eco"
-design = "build/eco/groyne-$variant.json"
+name = "groyne-$variant-$eco"
+design = "designs/groyne-$variant.json"
 patience = 4
 
 [vars]
 variant = "base"
+eco = "none"
 
 # Layout of the metal-only change: the base layers of the same revision with
-# spare cells rewired and the touched nets routed again (make ECO=worst_count).
+# spare cells rewired and the touched nets routed again (make ECO=NAME).
 [files]
-synth = "build/eco-$variant/synth/groyne.v"
-def = "build/flow-$variant-worst_count/final/groyne.def"
-gds = "build/flow-$variant-worst_count/final/groyne.gds"
+synth = "build/flow-$variant/synth/groyne.v"
+def = "build/flow-$variant-$eco/final/groyne.def"
+gds = "build/flow-$variant-$eco/final/groyne.gds"
 
 # The start is the routed base layers of the same revision. The change rewires
 # spare cells and routes the nets that it touched, so cells, pins, outline,
@@ -24,7 +24,7 @@ gds = "build/flow-$variant-worst_count/final/groyne.gds"
 start = "build/flow-$variant/final/groyne.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only change on spare cells: STATUS WORST_COUNT and the ID change level"
+reason = "a metal-only change on spare cells, eco/$eco.tcl"
 
 [[goal]]
 figure = "cells_added"
@@ -42,18 +42,18 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# hand-off views of the changed layout, committed and rebuilt by make views ECO=worst_count
+# hand-off views of the changed layout, committed and rebuilt by make views ECO=NAME
 [[rebuilt]]
-committed = "views/$variant-worst_count/groyne.lef"
-built = "build/flow-$variant-worst_count/views/groyne.lef"
+committed = "views/$variant-$eco/groyne.lef"
+built = "build/flow-$variant-$eco/views/groyne.lef"
 
 [[rebuilt]]
-committed = "views/$variant-worst_count/groyne_ss.lib"
-built = "build/flow-$variant-worst_count/views/groyne_ss.lib"
+committed = "views/$variant-$eco/groyne_ss.lib"
+built = "build/flow-$variant-$eco/views/groyne_ss.lib"
 
 [[rebuilt]]
-committed = "views/$variant-worst_count/groyne_ff.lib"
-built = "build/flow-$variant-worst_count/views/groyne_ff.lib"
+committed = "views/$variant-$eco/groyne_ff.lib"
+built = "build/flow-$variant-$eco/views/groyne_ff.lib"
 
 [[mode]]
 name = "func"
