@@ -108,12 +108,12 @@ endef
 SIGNOFF_JOBS ?= 4
 
 define run_signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(REV) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(REV) $(if $(ECO),-D eco=$(ECO)) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 endef
 
 # The release bars of $(REV): the whole sign-off again, with nothing left open.
 define run_release
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(REV) -j $(SIGNOFF_JOBS) --release
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(REV) $(if $(ECO),-D eco=$(ECO)) -j $(SIGNOFF_JOBS) --release
 endef
 
 define run_signoff_ci
