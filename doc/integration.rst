@@ -4,9 +4,12 @@ Groyne-LDPC: integration
 
 Groyne-LDPC is delivered as one hardened block, ``groyne``, in two revisions (``base`` and ``bins``) that share
 the outline, the pins, the macro placement and the power grid. The top instantiates either one in the same slot.
-This note gives what the chip team needs to place, connect, time and test the block. The function and the
-registers are in the specification and the interface description (Groyne-LDPC interface); the figures below come
-from the sign-off runs named in ``runs/``.
+Release 1.5 ships the all-layer layouts of both revisions, built from the RTL that carries the late change, with
+their LEF and Liberty views in ``views/base`` and ``views/bins``. This note gives what the chip team needs to place,
+connect, time and test the block. The function and the registers are in the specification (Groyne-LDPC decoder:
+specification) and the interface description (Groyne-LDPC interface). The layouts of release 1.5 have no sign-off
+figures yet, so the measured figures below are those of release 1.4 (runs 31 to 34 in the run record *The two
+revisions compared*), and each says so.
 
 Outline
 =======
@@ -20,8 +23,8 @@ Pins
 ====
 
 Every signal pin is a shape of 0.024 x 0.096 um at the die edge, on M4 on the west edge and on M5 on the north and
-south edges. Buses run in index order, bit 0 nearest the south-west corner. Locations are the pin centres of the
-routed layouts, equal in both revisions (``make compare-layouts``).
+south edges. Buses run in index order, bit 0 nearest the south-west corner. Locations are the pin centres of
+release 1.4's routed layouts, equal in both revisions (``make compare-layouts``).
 
 ==============  =====  ======  =====  ==========================  ======================
 pin             width  edge    layer  location (um)               pitch (um)
@@ -61,9 +64,9 @@ Supply
 240.849), on a 21.6 um pitch, VDD centred at x = 16.64 + 21.6 k and VSS at x = 14.04 + 21.6 k. The block's M8
 straps run under them on the same pitch. The top must join every M9 strap of the block to its own mesh.
 
-Static drop was signed off at under 3% per rail with the supply fed at the M9 straps and the macros at 1.5 mW for
-each 256x256 and 0.6 mW for each other fakeram, as the specification sets. The top's own drop up to the block's
-M9 pins comes on top of that, so the chip's budget must share the 3% between the levels.
+In release 1.4 static drop was signed off at under 3% per rail with the supply fed at the M9 straps and the macros
+at 1.5 mW for each 256x256 and 0.6 mW for each other fakeram, as the specification sets. The top's own drop up to
+the block's M9 pins comes on top of that, so the chip's budget must share the 3% between the levels.
 
 Clock
 =====
@@ -82,21 +85,21 @@ SRAMs early (ps)       33.4            23.9            26.9            15.2
 pin load (fF)          3.44            3.94            3.11            3.60
 =====================  ==============  ==============  ==============  ==============
 
-The figures are those of run 33 (base) and run 34 (bins), the layouts that ship, and the pin loads those of their
-Liberty models. The sign-off extraction prices the trunk's wide wires at the least width, so these insertion
-delays are pessimistic; on the drawn widths they are 298.3 ps (base) and 309.1 ps (bins) at SS. ``pclk`` is a
-separate, asynchronous clock of 100 MHz with its own small tree in the APB region.
+The figures are release 1.4's, from run 33 (base) and run 34 (bins), the layouts that it shipped, and the pin loads
+those of their Liberty models. The sign-off extraction prices the trunk's wide wires at the least width, so these
+insertion delays are pessimistic. On the drawn widths they are 298.3 ps (base) and 309.1 ps (bins) at SS.
+``pclk`` is a separate, asynchronous clock of 100 MHz with its own small tree in the APB region.
 
 Port timing
 ===========
 
-The port budgets of the specification are counted from the mean clock arrival at the block's registers, not from
-the clock pin, so the insertion delay is inside the block's own budget. The Liberty models
-(``views/REV-worst_count`` for the shipped layouts) carry the resulting checks and arcs against ``core_clk`` and
-``pclk`` at the pins. To use the budgets as written, the top must balance its own registers on the detector and
-grade streams to the block's mean register arrival (313.2 ps at SS in run 33, 22.9 ps before the latest register,
-and 316.8 ps in run 34, from the ``SCENE`` line of ``scripts/signoff/clock_tree.tcl`` at SS in the functional mode
-on the sign-off extraction). Every port was signed off with a BUFx4 driver and a 5 fF load.
+The port budgets of the specification are counted from the mean clock arrival at the block's registers, not from the
+clock pin, so the insertion delay is inside the block's own budget. The Liberty models (``views/REV``) carry the
+resulting checks and arcs against ``core_clk`` and ``pclk`` at the pins. To use the budgets as written, the top must
+balance its own registers on the detector and grade streams to the block's mean register arrival. In release 1.4
+that was 313.2 ps at SS in run 33, 22.9 ps before the latest register, and 316.8 ps in run 34, from the ``SCENE``
+line of ``scripts/signoff/clock_tree.tcl`` at SS in the functional mode on the sign-off extraction. Every port was
+signed off with a BUFx4 driver and a 5 fF load.
 
 =====================  =================  ========================================
 ports                  budget             at the top
@@ -125,61 +128,88 @@ held in registers while the levels pass two-flop synchronizers. The top needs no
 Scan
 ====
 
-The block has full scan with 16 chains, all shifted at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. Chains 0
-to 14 hold the core_clk flops (1,122 or 1,123 each) and chain 15 the 85 pclk flops. The scan flops have only an
-inverted output, so the data inverts at every flop of a chain, which the test patterns must allow for.
-In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
+The block has full scan with 16 chains, all shifted at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. Chains 0 to
+14 hold the core_clk flops (1,122 or 1,123 each in release 1.4) and chain 15 the 85 pclk flops. The scan flops have
+only an inverted output, so the data inverts at every flop of a chain, which the test patterns must allow for. In
+functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 
 Change level and WORST_COUNT
 ============================
 
-Release 1.4 ships each revision with one late change made in metal on its signed-off base layers:
-STATUS[8:5] reads WORST_COUNT, the number of valid entries in the eight-worst table, and ID[7:4] reads the change
-level 1. Software should read ID first. With ID[7:4] = 1 (ID[7:0] = 0x10 on ``base``, 0x11 on ``bins``) it can
-read WORST_COUNT and then only that many table entries; with 0 (the base layers alone, and every earlier
-release) STATUS[8:5] reads 0 and all eight entries must be read. The interface description gives both fields
-and what a read sees when a record enters or the table is cleared in the same cycle.
+Both revisions of release 1.5 carry one late change in their RTL. STATUS[8:5] reads WORST_COUNT, the number of
+valid entries in the eight-worst table, and ID[7:4] reads the change level 1, so ID[7:0] reads 0x10 on ``base`` and
+0x11 on ``bins``. Software should read ID first. With ID[7:4] = 1 it can read WORST_COUNT and then only that many
+table entries. With 0 (release 1.3 and earlier, and the base layers of release 1.4) STATUS[8:5] reads 0 and all
+eight entries must be read. The interface description gives both fields and what a read sees when a record enters
+or the table is cleared in the same cycle.
 
-The shipped layouts are built by ``make metal-eco ECO=worst_count`` on the base layers and signed off under
-``signoff/groyne-eco.toml`` (names ``groyne-base-eco`` and ``groyne-bins-eco``, runs 33 and 34). Their cells, places, pins,
-outline, clock tree and upper supply layers are those of the base layers; only signal wiring and vias differ.
+Release 1.4 shipped the same change made in metal on the signed-off base layers of each revision (runs 33 and 34),
+so its layouts read the same at the registers as those of release 1.5.
 
 Metal fixes
 ===========
 
 Both revisions hold spare cells for later fixes: clusters named ``spare_cNN`` of 33 gates (INV, NAND2/3,
 NOR2/3, AOI21, OAI21, AOI22, OAI22, AND2, OR2, AO21, OA21, XOR2, XNOR2 and BUFx4f), one plain flop and tie cells,
-with every register of the core within 30 um of a cluster (``runs/spare_cells.rst``). A spare's inputs are tied
-low and its outputs open; the flop's clock is tied too, so a fix that uses it must bring the clock in metal. A fix
-is written as a script like ``eco/worst_count.tcl`` with the procedures of ``flow/eco_spares.tcl``: it takes the
-free spare of a kind nearest a point, moves its inputs from the tie net to the logic's nets, and moves register
-pins to the new gates' outputs. ``flow/eco_route.tcl`` then routes only the nets that gained or lost a pin, with
-every other net held as it is, and ``scripts/compare_routing.py`` shows that no cell moved and which nets and
-masks changed. The RTL and bench change goes into ``eco/`` as a patch on a copy of the sources, and the fix gets
-its own sign-off configuration with a frozen table against the base layers.
+with every register of the core within 30 um of a cluster (run record *Spare cells (release 1.4)*). A spare's inputs
+are tied low and its outputs open. The flop's clock is tied too, so a fix that uses it must bring the clock in
+metal.
+
+A fix named NAME on the release 1.5 layout of a revision (``base`` here) is made in these steps:
+
+1. Write ``eco/NAME.tcl`` with the procedures of ``flow/eco_spares.tcl``. It reads the routed layout, takes the
+   free spare of a kind nearest a point, moves its inputs from the tie net to the logic's nets, moves register
+   pins to the new gates' outputs, and lists every net that gained or lost a pin.
+2. ``make metal-eco REV=base ECO=NAME`` builds the changed layout in ``build/flow-base-NAME``. It starts from the
+   routed all-layer layout of the revision (built first if it is missing), routes only the listed nets in a
+   session in which every other net is held as it is (``flow/eco_route.tcl``), and splices their wiring into the
+   start's DEF (``scripts/def_splice.py``).
+3. ``make eco-compare REV=base ECO=NAME`` shows that no cell moved and which nets and masks changed
+   (``scripts/compare_routing.py``).
+4. ``make views REV=base ECO=NAME`` builds the hand-off views, and ``make update-views REV=base ECO=NAME`` copies
+   LEF and Liberty to ``views/base-NAME``, which is committed because sign-off compares it with the rebuilt views.
+5. ``make signoff REV=base ECO=NAME`` signs the changed layout off under ``signoff/groyne-eco.toml`` (given
+   ``-D eco=NAME``). Its frozen table holds the layout to the start (ports, pins and their order, outline,
+   placement, base layers, clock tree and the masks V7 to M9), with goals of no cell added, removed, resized or
+   moved. ``make release REV=base ECO=NAME`` then runs the release bars on it.
+
+That configuration checks the layout against the RTL and testbench of the main tree. A fix that needs an RTL or
+testbench change as well brings back a patch that make applies to a copy of the sources, with the copy's own
+synthesis and design files, as release 1.4 did (``eco/eco.mk`` at commit 5d8b2ea).
+
+Release 1.4 layouts
+===================
+
+Release 1.4's four layouts are rebuilt from a checkout of commit 4bb8bbd with these targets, each followed by
+``make views`` with the same arguments:
+
+* ``make gds REV=base`` and ``make gds REV=bins``, the base layers;
+* ``make metal-eco REV=base ECO=worst_count`` and ``make metal-eco REV=bins ECO=worst_count``, the changed
+  layouts that shipped.
+
+Its sign-off and release runs were made at commit 5d8b2ea with ``make signoff RECORD=1`` and ``make release``.
 
 Power
 =====
 
-The power of the workload bench run (``test=workload``, sectors back to back) is given for each revision in
-``runs/revisions.rst``.
+The power of the workload bench run (``test=workload``, sectors back to back) is given for each revision of
+release 1.4 in the run record *The two revisions compared*.
 
 Views
 =====
 
 ``make views REV=base`` (or ``bins``) builds the hand-off views of a routed revision into
 ``build/flow-REV/views``: GDS, LEF, Liberty at SS and FF, the netlist, SPEF for SS and FF and the SDC of each mode.
-``make views REV=base ECO=worst_count`` builds those of the shipped layout into ``build/flow-REV-worst_count/views``.
-The LEF and Liberty files are committed in ``views/REV`` and ``views/REV-worst_count`` and compared with the
-rebuilt ones at sign-off. Each
-Liberty model was written with one corner loaded, from the functional constraints without port drivers. The ASAP7
-kit has one set of extraction rules, so the SS and FF SPEF files hold the same extraction. Netlists, GDS and SPEF
-are only built.
+``make views REV=base ECO=NAME`` builds those of a metal fix into ``build/flow-REV-NAME/views``.
+``make update-views`` with the same arguments copies the LEF and Liberty files to ``views/REV`` (or
+``views/REV-NAME``), where they are committed and compared with the rebuilt ones at sign-off. Each Liberty model
+was written with one corner loaded, from the functional constraints without port drivers. The ASAP7 kit has one set
+of extraction rules, so the SS and FF SPEF files hold the same extraction. Netlists, GDS and SPEF are only built.
 
 Open items
 ==========
 
-Every target of the specification is met in the sign-off runs listed in ``runs/revisions.rst``. One item stands in
-``signoff/pending``: the sign-off extraction prices wires of a non-default rule at the layer's least width, so
-its timing of the clock trunk is pessimistic. The chip team's own extraction should read the trunk's 0.16 um
-wires as drawn, and will then see the block's clock arrive earlier than the figures above.
+Every target of the specification was met in the sign-off runs of release 1.4 (run record *The two revisions
+compared*). One item stands in ``signoff/pending``: the sign-off extraction prices wires of a non-default rule at the
+layer's least width, so its timing of the clock trunk is pessimistic. The chip team's own extraction should read the
+trunk's 0.16 um wires as drawn, and will then see the block's clock arrive earlier than the figures above.

@@ -60,7 +60,7 @@ nothing.
 address    name             access  reset      fields
 =========  ===============  ======  =========  ============================================================
 0x000      ID               RO      see field  [31:16] 0x6C64, [15:8] ROWS_PER_CYCLE (64), [7:4] change
-                                               level (see below), [3:0] revision (0 base, 1 bins)
+                                               level (1, see below), [3:0] revision (0 base, 1 bins)
 0x004      CTRL             RW      0          [0] ENABLE: 1 starts validation; 0 stops taking sectors;
                                                reads as written, and 0 after a failed validation
 0x008      STATUS           RO      0          [0] ENABLED, [1] CODE_ERROR, [2] BUSY (validation, copy,
@@ -98,10 +98,10 @@ then only those entries, rather than all 24 words. It follows the table's valid 
 enters a table that is not full, stays at 8 when a record displaces the last entry, and is 0 after a core reset and
 after WORST_CLEAR.
 
-The change level in ID[7:4] tells software whether the block has WORST_COUNT. It reads 0 on the frozen RTL, on the
-layouts of earlier releases and on the base layers of release 1.4, where STATUS[8:5] reads 0 as well. It reads 1 on
-the ECO'd layouts of release 1.4, which carry WORST_COUNT, so ID[7:0] reads 0x10 on the ECO'd base revision and 0x11
-on the ECO'd bins revision.
+The change level in ID[7:4] tells software whether the block has WORST_COUNT. It reads 1 on both revisions, so
+ID[7:0] reads 0x10 on ``base`` and 0x11 on ``bins``. Blocks of release 1.3 and earlier, and the base layers of
+release 1.4, read 0 there and have no WORST_COUNT (STATUS[8:5] reads 0). The changed layouts of release 1.4, which
+made the change in metal, read 1 and behave as described here.
 
 Where requests meet
 ===================

@@ -305,11 +305,11 @@ Software reads an entry as three words. Reading word 0 of entry ``k`` copies the
 returns its first word; words 1 and 2 return the snapshot. An update of the table between the reads does not
 tear the entry. An update in the same cycle as the snapshot is seen after it.
 
-With the late change (`Late change`_), STATUS.WORST_COUNT gives the number of valid entries, 0 to 8, so that
-software reads only those. It follows the valid flags. It counts up as records enter a table that is not full,
-stays at 8 while records displace the last entry, and is 0 after a core reset and after WORST_CLEAR. A clear in the
-cycle in which a record enters wins, so the table is then empty and the count 0. A read whose data is taken in
-the cycle in which a record enters sees the count before the record.
+STATUS.WORST_COUNT gives the number of valid entries, 0 to 8, so that software reads only those
+(`Late change`_). It follows the valid flags. It counts up as records enter a table that is not full, stays at 8
+while records displace the last entry, and is 0 after a core reset and after WORST_CLEAR. A clear in the cycle in
+which a record enters wins, so the table is then empty and the count 0. A read whose data is taken in the cycle in
+which a record enters sees the count before the record.
 
 Code description
 ----------------
@@ -408,6 +408,10 @@ lane's multiplexers at the six levels lie along the data they move. The steps ar
 function and the latency are unchanged. The base netlist has 52,025 cells after synthesis (17,257 registers) and
 places at 44.38% (10,922 um2) in the same outline. The run record of the write rotator gives the paths before and
 after.
+
+A third change folds the late change (`Late change`_) into the RTL from release 1.5, on both revisions. It is
+exactly the logic that release 1.4 made in metal: the count encoder, the STATUS and ID read decode and the merge
+into the read data register, with the table's valid flags brought out of the grader. It adds no register.
 
 The macros total 51,800 um2, about two thirds of the core. The fakerams have their pins on one vertical edge on
 M4 and block M1 to M4 only, so they stand in columns, R0 or MY, mirrored in pairs so that two pin edges share a
@@ -534,47 +538,46 @@ and the clock tree. The clusters keep away from the registers of the clock tree'
 Late change
 ===========
 
-After the base layers of release 1.4 were fixed, two read-only fields were added to the register block, and the
-change is made in metal on those layers with the spare cells placed for it:
+Two read-only fields were added to the register block after the RTL freeze:
 
 ==============  ====================================================================================
 field           content
 ==============  ====================================================================================
 STATUS[8:5]     WORST_COUNT, the number of valid entries of the eight-worst table, 0 to 8
-ID[7:4]         change level, 0 without this change and 1 with it
+ID[7:4]         change level, 1 with this change and 0 without it
 ==============  ====================================================================================
 
 Reading the whole table takes 24 APB reads of five pclk cycles each. With the count, software reads only the
 valid entries, and the change level tells it whether a block has the count, since STATUS[8:5] reads 0 on a block
-without the change.
+without the change. Both revisions of release 1.5 carry the change in their RTL, so ID[7:0] reads 0x10 on ``base``
+and 0x11 on ``bins``.
 
-A metal fix cannot add a register, so the count is decoded from the table's valid flags as they are stored. The
-flags always fill from entry 0 up, and the count is written in the RTL as an encoder of where they end, not as a
-population count. The two give the same value for every code that the table can hold, but the equivalence and RTL
-checks compare register by register from any matching state, so the RTL must state the logic that the spares build.
-The count and the change level are ORed into the register block's read data register at its input, for STATUS and ID
-reads only, so writes to those addresses still return 0.
+The count is decoded from the table's valid flags as they are stored, with no register of its own. The flags
+always fill from entry 0 up, and the count is an encoder of where they end, not a population count. The two agree
+for every state that the table can reach. The encoder is the logic that release 1.4 built from spare cells, and it
+is kept exactly, because the equivalence and RTL checks compare register by register from any matching state, where
+the two could differ. The count and the change level are ORed into the register block's read data register at its
+input, for STATUS and ID reads only, so writes to those addresses still return 0.
 
-The frozen RTL, its testbench and its model are left as they were, so that the base layers are rebuilt from them,
-and the change is a patch that make applies to a copy of the sources (``make eco-source``). The base layers of both
-revisions in release 1.4 carry the frozen RTL and read change level 0, as release 1.3 did. The ECO'd layouts of both
-revisions carry the change and read ID[7:0] = 0x10 (base) and 0x11 (bins).
+Release 1.4 made the change in metal on spare cells of its fixed base layers, with the RTL and testbench change
+kept as a patch on a copy of the sources. Its base layers read change level 0 and its changed layouts read 1. From
+release 1.5 the change is in the RTL of both revisions, and every layout is built on all layers.
 
 Verification
 ============
 
 A Python reference model in ``model/`` implements this document bit-exactly: arithmetic, scheduling rules and
-stall count, stop decision, readout, record and eight-worst table. It also compiles a code description from a
-parity-check matrix (ordering the layers and each layer's columns) and writes test codes, codewords, noisy sectors
-and expected records to ``tests/cases/``. The self-checking testbench in ``tb/`` is written from this document and
-the interface description; the workload run prints ``FIGURE sector_load_cycles``, ``FIGURE rows_per_cycle`` and
-``FIGURE iteration_cycles``, the last measured from two decodes of one sector at two iteration limits, less the
-stall counter's difference, divided by the difference of the limits.
+stall count, stop decision, readout, record, and eight-worst table with its count. It also compiles a code
+description from a parity-check matrix (ordering the layers and each layer's columns) and writes test codes,
+codewords, noisy sectors and expected records to ``tests/cases/``. The self-checking testbench in ``tb/`` is written
+from this document and the interface description; the workload run prints ``FIGURE sector_load_cycles``,
+``FIGURE rows_per_cycle`` and ``FIGURE iteration_cycles``, the last measured from two decodes of one sector at two
+iteration limits, less the stall counter's difference, divided by the difference of the limits.
 
-The testbench of the patched copy has one more run, ``worst_count``, on both revisions. It reads the count as the
-table fills from 0 to 8, as records displace an entry and as one is kept out of a full table, after WORST_CLEAR and
-after a core reset, and it reads ID. The cycle of a clear is not visible at the ports, so for a clear in the cycle
-in which a record enters, the run holds a sector's last beat, releases it at a different core cycle in each trial,
-always from the same phase of the two clocks, and finds the earliest release at which the record enters after the
-clear. Released one cycle earlier, the record enters in the clear's cycle, and the count must read 0. The frozen
-testbench expects STATUS[8:5] and ID[7:4] to read 0.
+The testbench has a run ``worst_count`` on both revisions. It reads the count as the table fills from 0 to 8, as
+records displace an entry and as one is kept out of a full table, after WORST_CLEAR and after a core reset, and it
+reads ID. The cycle of a clear is not visible at the ports, so for a clear in the cycle in which a record enters,
+the run holds a sector's last beat, releases it at a different core cycle in each trial, always from the same phase
+of the two clocks, and finds the earliest release at which the record enters after the clear. Released one cycle
+earlier, the record enters in the clear's cycle, and the count must read 0. Every run also reads ID[7:4] = 1 after
+power-up and checks WORST_COUNT against the testbench's own table at its end.

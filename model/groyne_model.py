@@ -2,9 +2,9 @@
 """Reference model of the Groyne-LDPC decoder and grader.
 
 The model is bit-exact for the decode arithmetic, the pass 1 and pass 2 schedule with its stall count, the stop
-decision, the readout with its bin counts, the grade record and the eight-worst table. It leaves out the APB port
-and its clock crossing, resets, the timing of both streams, the sector copy and the record register's wait, and
-framing errors beyond the content of their record.
+decision, the readout with its bin counts, the grade record and the eight-worst table with its count of valid
+entries. It leaves out the APB port and its clock crossing, resets, the timing of both streams, the sector copy and
+the record register's wait, and framing errors beyond the content of their record.
 """
 
 import os
@@ -506,6 +506,10 @@ class WorstTable:
 
     def clear(self):
         self.entries = []
+
+    def count(self):
+        """Valid entries, as STATUS.WORST_COUNT reads them."""
+        return len(self.entries)
 
     def words(self, number):
         """The three APB words of entry number: word 0, word 1, word 2."""

@@ -246,12 +246,22 @@ def worst_table_order():
     table = WorstTable()
     offers = [(1, 2, 10, 1), (2, 3, 5, 1), (3, 2, 10, 1), (4, 16, 900, 2), (5, 1, 0, 1), (6, 3, 5, 1),
               (7, 2, 11, 1), (8, 1, 1, 1), (9, 2, 10, 1), (10, 1, 0, 1), (11, 0, 0, 4), (12, 3, 4, 1)]
+    counts = []
     for lba, iterations, flips, status in offers:
         table.offer(record(lba, iterations, flips, status))
+        counts.append(table.count())
     order = [model.unpack_record(value)["lba"] for value in table.entries]
     assert order == [4, 2, 6, 12, 7, 1, 3, 9], order
     assert table.words(0) == (4, 900 << 16, 1 << 31 | 2 << 8 | 16)
     assert table.words(8) == (0, 0, 0)
+
+    # WORST_COUNT: up by one while not full, 8 once full, unchanged by a framing error, 0 after a clear
+    assert counts == [1, 2, 3, 4, 5, 6, 7, 8, 8, 8, 8, 8], counts
+    assert table.count() == sum(table.words(k)[2] >> 31 for k in range(WorstTable.SIZE))
+    table.clear()
+    assert table.count() == 0
+    table.offer(model.framing_record(13))
+    assert table.count() == 0
 
 
 # Code description
