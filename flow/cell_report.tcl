@@ -1,99 +1,13 @@
-# Cells of the routed design by unit and by kind. Synthesis flattens the
-# design, so a cell of logic counts for the unit of the nearest register that
-# it feeds, and a cell that feeds none for the unit of the macro or port.
-# Spare cells count in no unit and are listed apart, by kind and by cluster.
+# Cells of the routed design by unit and by kind (cell_kinds.tcl). Spare
+# cells count in no unit and are listed apart, by kind and by cluster.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] cell_kinds.tcl]
 read_libraries
 read_db [file join $flow_dir $env(REPORT_STAGE).odb]
 
-proc unit_of {name} {
-    set parts [split [string map {\\ ""} $name] .]
-    if {[llength $parts] < 2} {
-        return ""
-    }
-    if {[lindex $parts 0] eq "u_dec" && [llength $parts] > 2} {
-        return [join [lrange $parts 0 1] .]
-    }
-    return [lindex $parts 0]
-}
-
-proc kind_of {inst} {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    switch -glob -- $master {
-        TAPCELL* - FILLER* - DECAP* { return physical }
-    }
-    if {[[$inst getMaster] isBlock]} {
-        return macro
-    }
-    if {[[$inst getMaster] getType] eq "ENDCAP"} {
-        return physical
-    }
-    if {[string match spare_* $name]} {
-        return spare
-    }
-    switch -glob -- $master {
-        SDF* - DFF* { return register }
-    }
-    switch -glob -- $name {
-        clock_trunk_* - sram_clock_root - sram_delay_* - clkbuf_* - clone_* { return "clock tree" }
-        hold* { return "hold cells" }
-    }
-    if {[string match ICG* $master]} {
-        return "clock gates"
-    }
-    if {[string match HB* $master]} {
-        return "hold cells"
-    }
-    foreach prefix {rebuffer load_slew input output split remap repair_ wire max_ gate_clone sizeup buffer} {
-        if {[string match $prefix* $name]} {
-            return "repair buffers"
-        }
-    }
-    return logic
-}
-
-# units of registers, macros and clock gates by name
-set unit {}
-set kinds {}
-set frontier {}
-foreach inst [[block] getInsts] {
-    set kind [kind_of $inst]
-    dict set kinds $inst $kind
-    if {$kind in {register macro "clock gates"}} {
-        set owner [unit_of [$inst getName]]
-        if {$owner ne ""} {
-            dict set unit $inst $owner
-            lappend frontier $inst
-        }
-    }
-}
-
-# logic and buffers, by the nearest unit that they feed
-while {[llength $frontier] > 0} {
-    set next {}
-    foreach inst $frontier {
-        set owner [dict get $unit $inst]
-        foreach term [$inst getITerms] {
-            if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
-                continue
-            }
-            foreach driver [[$term getNet] getITerms] {
-                if {![$driver isOutputSignal]} {
-                    continue
-                }
-                set source [$driver getInst]
-                if {[dict exists $unit $source] || [dict get $kinds $source] in {register macro physical spare}} {
-                    continue
-                }
-                dict set unit $source $owner
-                lappend next $source
-            }
-        }
-    }
-    set frontier $next
-}
+set kinds [cell_kinds]
+set unit [cell_units $kinds]
 
 set table {}
 set order {logic register "clock gates" "clock tree" "hold cells" "repair buffers"}
