@@ -350,6 +350,8 @@ ci:
 	$(MAKE) spare-distance-test
 	$(MAKE) hold-cells-test
 	$(MAKE) compare-routing-test
+	$(MAKE) power-report-test
+	$(MAKE) workload-vcd-check-test
 	$(MAKE) ci-flow
 
 # The whole sign-off of one revision, on a layout built to GDS from this
@@ -512,9 +514,92 @@ cell-report: $(FLOW_DIR)/13_finish.odb flow/cell_report.tcl
 	$(call run_stage,flow/cell_report.tcl,$(FLOW_DIR)/logs/cell_report.log,REPORT_STAGE=13_finish)
 	@sed -n '/^unit /,$$p' $(FLOW_DIR)/logs/cell_report.log | tee $(FLOW_DIR)/reports/cell_report.txt
 
+# Power of a routed layout by the sign-off's groups, by kind and unit, and for
+# each macro, from the power folder of a whole sign-off run; nothing is built.
+# ACTIVITY names that run's activity file (activity/activity.tcl), which
+# prices the macros' clock pins and gives their enable duty.
+POWER_DIR ?= $(SIGNOFF_OUT)/power
+REPORT_DB ?= $(ROUTED_DB)
+ACTIVITY ?=
+.PHONY: power-report power-report-test
+power-report:
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs && rm -f $(FLOW_DIR)/reports/power_report.txt
+	POWER_DIR=$(POWER_DIR) REPORT_DB=$(REPORT_DB) ACTIVITY=$(ACTIVITY) POWER_REPORT=$(FLOW_DIR)/reports/power_report.txt \
+	    $(ROUTER) -threads $(THREADS) -exit flow/power_report.tcl > $(FLOW_DIR)/logs/power_report.log 2>&1 \
+	    || { grep -h "FLOW-ERROR" $(FLOW_DIR)/logs/power_report.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/power_report.txt
+
+# The power report must give the expected tables on the good case of
+# tests/cases/power_report and refuse each bad one (case:activity file).
+POWER_CASES := tests/cases/power_report
+POWER_BAD_CASES := unknown_instance:activity truncated:activity no_clocks:activity no_column:activity \
+    unreconciled:activity good:activity_no_enable
+POWER_TEST_DIR := $(BUILD)/power-report-test
+power-report-test:
+	@rm -rf $(POWER_TEST_DIR) && mkdir -p $(POWER_TEST_DIR)
+	@POWER_DIR=$(POWER_CASES)/good/power REPORT_DB=$(POWER_CASES)/block.def ACTIVITY=$(POWER_CASES)/activity.tcl \
+	    POWER_REPORT=$(POWER_TEST_DIR)/good.txt $(ROUTER) -threads $(THREADS) -exit flow/power_report.tcl \
+	    > $(POWER_TEST_DIR)/good.log 2>&1 || { echo "FAIL power-report-test: good"; tail -3 $(POWER_TEST_DIR)/good.log; exit 1; }
+	@tail -n +3 $(POWER_TEST_DIR)/good.txt | diff - $(POWER_CASES)/good/expected.txt \
+	    || { echo "FAIL power-report-test: good gives other tables"; exit 1; }
+	@echo "good: as expected"
+	@for case in $(POWER_BAD_CASES); do \
+	    folder=$(POWER_CASES)/$${case%%:*}; log=$(POWER_TEST_DIR)/$${case%%:*}-$${case##*:}.log; \
+	    if POWER_DIR=$$folder/power REPORT_DB=$(POWER_CASES)/block.def ACTIVITY=$(POWER_CASES)/$${case##*:}.tcl \
+	        POWER_REPORT=$(POWER_TEST_DIR)/bad.txt $(ROUTER) -threads $(THREADS) -exit flow/power_report.tcl \
+	        > $$log 2>&1; then echo "FAIL power-report-test: $$case passed"; exit 1; fi; \
+	    grep -q "could not run" $$log || { echo "FAIL power-report-test: $$case"; tail -3 $$log; exit 1; }; \
+	    echo "$$case: $$(grep -h 'could not run' $$log | tail -1)"; \
+	done
+	@echo "PASS power-report-test"
+
 # Each own sign-off script must fail on its bad input.
 signoff-scripts-test:
 	ROUTER=$(ROUTER) SIM="$(XCHECK_SIM)" THREADS=$(THREADS) sh scripts/signoff/selftest.sh
+
+# Port activity of the workload test for the router's power: a VCD of every
+# port of groyne, from sim/port_dump.sv bound into the design under the
+# testbench. It covers the whole run, unless DUMP_START_NS and DUMP_CYCLES cut
+# a window of core_clk cycles from the first falling edge after that time.
+# On base, DUMP_START_NS=38000 DUMP_CYCLES=2048 holds the end of the decode of
+# sector 1 and its record, with sector 2 waiting in the buffer, and then the
+# first 1,044 beats of sector 3 (576 on bins, whose record comes 415 ns later).
+WORKLOAD_DIR := $(BUILD)/workload-$(REV)
+WORKLOAD_SOURCES := tb/groyne_tb.sv $(wildcard tb/models/*.v) sim/port_dump.sv
+WORKLOAD_PLUSARGS := +test=workload +cases=tests/cases +dump_file=$(WORKLOAD_DIR)/dump.vcd \
+    $(if $(DUMP_START_NS),+dump_start_ns=$(DUMP_START_NS)) $(if $(DUMP_CYCLES),+dump_cycles=$(DUMP_CYCLES))
+PORT_CHECK := python3 scripts/check_port_vcd.py --design designs/groyne-$(REV).json
+
+.PHONY: workload-vcd workload-vcd-check workload-vcd-check-test
+
+# A window ends in $dumpoff, which turns every port unknown, and the simulator
+# stamps the end of the run behind it, so the dump is cut there.
+workload-vcd:
+	@mkdir -p $(WORKLOAD_DIR) && rm -f $(WORKLOAD_DIR)/ports.vcd
+	$(call run_bench,groyne_tb,$(WORKLOAD_SOURCES),$(WORKLOAD_PLUSARGS),$(WORKLOAD_DIR)/bench.log)
+	sed '/^\$$dumpoff/,$$d' $(WORKLOAD_DIR)/dump.vcd > $(WORKLOAD_DIR)/ports.vcd
+	@rm $(WORKLOAD_DIR)/dump.vcd
+	@grep -h "^port dump" $(WORKLOAD_DIR)/bench.log
+	@ls -l $(WORKLOAD_DIR)/ports.vcd
+
+workload-vcd-check:
+	$(PORT_CHECK) --vcd $(WORKLOAD_DIR)/ports.vcd --handshake det_valid:det_ready \
+	    --handshake grd_valid:grd_ready --busy
+
+# The check must pass the short dump of every port and fail the one without a
+# port and the one with a slow clock.
+workload-vcd-check-test:
+	@mkdir -p $(WORKLOAD_DIR)
+	@$(PORT_CHECK) --vcd tests/cases/workload_vcd/ports.vcd > $(WORKLOAD_DIR)/check-test.log 2>&1 \
+	    || { cat $(WORKLOAD_DIR)/check-test.log; echo "FAIL workload-vcd-check-test: ports.vcd failed"; exit 1; }
+	@for case in missing_port:"port scan_out" slow_clock:"clock core_clk"; do \
+	    if $(PORT_CHECK) --vcd tests/cases/workload_vcd/$${case%%:*}.vcd > $(WORKLOAD_DIR)/check-test.log 2>&1; then \
+	        echo "FAIL workload-vcd-check-test: $${case%%:*} passed"; exit 1; fi; \
+	    grep -q "^fault: $${case#*:}" $(WORKLOAD_DIR)/check-test.log \
+	        || { cat $(WORKLOAD_DIR)/check-test.log; echo "FAIL workload-vcd-check-test: $${case%%:*}"; exit 1; }; \
+	    grep "^fault:" $(WORKLOAD_DIR)/check-test.log; \
+	done
+	@echo "PASS workload-vcd-check-test"
 
 include scripts/signoff/spares.mk
 include scripts/hold_cells/hold_cells.mk
