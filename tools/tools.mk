@@ -96,6 +96,14 @@ define stream_gds
 	@tail -1 $(basename $(2))_gds.log
 endef
 
+# One run of the testbench: $(call run_bench,top,sources,plusargs,log). The RTL
+# of $(REV) comes from $(FILES_F); the run fails unless the testbench passes.
+define run_bench
+	$(SIMULATOR) sim --threads $(THREADS) --top $(1) $(if $(filter bins,$(REV)),-D GROYNE_BINS) \
+	    -f $(FILES_F) $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	@grep -q "^BENCH PASS" $(4) || { tail -20 $(4); exit 1; }
+endef
+
 # signoff's early check of the placed DEF
 define run_early
 	$(SIGNOFF) run signoff/groyne.toml -D variant=$(REV) --early $(1)
