@@ -413,6 +413,15 @@ A third change folds the late change (`Late change`_) into the RTL from release 
 exactly the logic that release 1.4 made in metal: the count encoder, the STATUS and ID read decode and the merge
 into the read data register, with the table's valid flags brought out of the grader. It adds no register.
 
+A fourth change, for power in release 1.5, puts a clock gate in each SRAM wrapper, enabled by the macro's ``ce``
+and held open by ``scan_en``. The fakeram views charge 1.345 pJ at every clock edge, with or without ``ce``, so in
+release 1.4 the 22 macros' clock pins took 66.6 mW of the base's 132.5 mW on the workload at SS (sign-off power
+report, taken apart in the power and area record), while the minimum stores are enabled in 3.6% of cycles, the
+input buffer in 6.9%, the posterior banks in 36.5% and the Q, sign and code stores in about half. A macro without
+``ce`` now keeps its read data where its model gives unknown values. No reader takes them in such a cycle, and
+the testbench, coverage and mutants pass unchanged. The saving rests on the abstract SRAM model and is an
+estimate.
+
 The macros total 51,800 um2, about two thirds of the core. The fakerams have their pins on one vertical edge on
 M4 and block M1 to M4 only, so they stand in columns, R0 or MY, mirrored in pairs so that two pin edges share a
 channel, and M5 to M7 above them carry the long buses. A column of about 234 um holds two 256x256 macros but not
@@ -462,7 +471,8 @@ pin, and that slew stays in the figure. Insertion delay is the largest latency, 
 smallest.
 
 The SRAM clock pins hang on their own branch, early against their registers, because every fakeram input needs
-50 ps of hold. The early offset trades hold at the macro inputs against the skew limit: 57 ps at SS would clear
+50 ps of hold. The branch ends at the SRAM clock gates, each placed beside its macro's clock pin, and its offset
+is measured at the macro pins behind them. The early offset trades hold at the macro inputs against the skew limit: 57 ps at SS would clear
 the worst input at FF but leave no room in the 80 ps for the spread of the registers and of the routing. The
 branch is therefore aimed 25 ps before the registers' mean at SS, and hold repair at FF covers the rest with the
 kit's delay cells (HB1 to HB4) and buffers in front of the macro inputs. The aim was 35 ps up to release 1.1; the

@@ -86,15 +86,53 @@ if {$tree_style ni {trunk taps}} {
     stop_flow "no clock tree style $tree_style"
 }
 
+# Each SRAM's clock passes its own clock gate in the SRAM wrapper. The gates
+# are the SRAM branch's sinks, and each one stands beside its macro's clock
+# pin, so that the gated net to the macro is a short stub.
+proc macro_clock_pin {gate} {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        return ""
+    }
+    set pins [lmap term [$output getITerms] { expr {[[[$term getInst] getMaster] isBlock] ? $term : [continue]} }]
+    if {[llength $pins] != 1 || [llength [$output getITerms]] != 2} {
+        return ""
+    }
+    return [lindex $pins 0]
+}
+
 set sinks [$clock_net getITerms]
 set sram_pins {}
+set sram_macro_pins {}
 foreach term $sinks {
-    if {[[[$term getInst] getMaster] isBlock]} {
+    set inst [$term getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [set pin [macro_clock_pin $inst]] ne ""} {
         lappend sram_pins $term
+        lappend sram_macro_pins $pin
+    } elseif {[[$inst getMaster] isBlock]} {
+        stop_flow "macro [$inst getName] is clocked without its clock gate"
     }
 }
 if {[llength $sram_pins] != 22} {
-    stop_flow "core_clk reaches [llength $sram_pins] macro clock pins, not 22"
+    stop_flow "core_clk reaches [llength $sram_pins] SRAM clock gates, not 22"
+}
+foreach term $sram_pins pin $sram_macro_pins {
+    set gate [$term getInst]
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+        stop_flow "no place for the clock pin of [[$pin getInst] getName]"
+    }
+    set x [microns $x]
+    set y [microns $y]
+    set macro_box [[$pin getInst] getBBox]
+    if {$x < [microns [$macro_box xMin]] + 1.0} {
+        set x [expr {$x - $halo_x - 1.0}]
+    } else {
+        set x [expr {$x + $halo_x + 1.0}]
+    }
+    $gate setLocation [dbu $x] [dbu $y]
+    $gate setPlacementStatus PLACED
 }
 
 set net $clock_net
@@ -292,7 +330,7 @@ set branch_net [new_buffer $sram_branch_buffer sram_clock_root $root_x [expr {$r
 foreach term $sram_pins {
     $term connect $branch_net
 }
-set sram_clock_pins [lmap term $sram_pins { get_pins [[$term getInst] getName]/[[$term getMTerm] getName] }]
+set sram_clock_pins [lmap term $sram_macro_pins { get_pins [[$term getInst] getName]/[[$term getMTerm] getName] }]
 detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [$branch_net getName] -buf_list $clock_buffers {*}$env(CTS_ARGS)

@@ -153,6 +153,8 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_layers {M6 M7}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set sram_branch_buffer BUFx12f_ASAP7_75t_SL
+# A gate drives one macro clock pin of 25 fF.
+set sram_gate_cell ICGx4_ASAP7_75t_SL
 set sram_delay_buffer BUFx4f_ASAP7_75t_SL
 set sram_clock_offset 25
 set sram_offset_tolerance 6

@@ -80,30 +80,33 @@ module input_buffer (
 
     // macros
     sram_256x256 u_inbuf0 (
-        .clk   (clk),
-        .ce    (port_enable),
-        .we    (port_write),
-        .addr  (port_address),
-        .wdata (write_data[255:0]),
-        .rdata (macro_data[255:0])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (port_enable),
+        .we          (port_write),
+        .addr        (port_address),
+        .wdata       (write_data[255:0]),
+        .rdata       (macro_data[255:0])
     );
 
     sram_256x256 u_inbuf1 (
-        .clk   (clk),
-        .ce    (port_enable),
-        .we    (port_write),
-        .addr  (port_address),
-        .wdata (write_data[511:256]),
-        .rdata (macro_data[511:256])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (port_enable),
+        .we          (port_write),
+        .addr        (port_address),
+        .wdata       (write_data[511:256]),
+        .rdata       (macro_data[511:256])
     );
 
     sram_256x256 u_inbuf2 (
-        .clk   (clk),
-        .ce    (port_enable),
-        .we    (port_write),
-        .addr  (port_address),
-        .wdata (write_data[767:512]),
-        .rdata (macro_data[767:512])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (port_enable),
+        .we          (port_write),
+        .addr        (port_address),
+        .wdata       (write_data[767:512]),
+        .rdata       (macro_data[767:512])
     );
 
     // bank select

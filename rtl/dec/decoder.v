@@ -92,12 +92,13 @@ module decoder #(
     );
 
     sram_256x64 u_code (
-        .clk   (clk),
-        .ce    (code_ce),
-        .we    (code_we),
-        .addr  (code_address),
-        .wdata (code_word),
-        .rdata (code_read)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (code_ce),
+        .we          (code_we),
+        .addr        (code_address),
+        .wdata       (code_word),
+        .rdata       (code_read)
     );
 
     // scheduler

@@ -115,39 +115,43 @@ module min_store (
 
     // macros
     sram_64x256 u_min0 (
-        .clk   (clk),
-        .ce    (enable),
-        .we    (write_enable),
-        .addr  (address),
-        .wdata (pin_word[255:0]),
-        .rdata (macro_data[255:0])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (enable),
+        .we          (write_enable),
+        .addr        (address),
+        .wdata       (pin_word[255:0]),
+        .rdata       (macro_data[255:0])
     );
 
     sram_64x256 u_min1 (
-        .clk   (clk),
-        .ce    (enable),
-        .we    (write_enable),
-        .addr  (address),
-        .wdata (pin_word[511:256]),
-        .rdata (macro_data[511:256])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (enable),
+        .we          (write_enable),
+        .addr        (address),
+        .wdata       (pin_word[511:256]),
+        .rdata       (macro_data[511:256])
     );
 
     sram_64x256 u_min2 (
-        .clk   (clk),
-        .ce    (enable),
-        .we    (write_enable),
-        .addr  (address),
-        .wdata (pin_word[767:512]),
-        .rdata (macro_data[767:512])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (enable),
+        .we          (write_enable),
+        .addr        (address),
+        .wdata       (pin_word[767:512]),
+        .rdata       (macro_data[767:512])
     );
 
     sram_64x256 u_min3 (
-        .clk   (clk),
-        .ce    (enable),
-        .we    (write_enable),
-        .addr  (address),
-        .wdata (pin_word[1023:768]),
-        .rdata (macro_data[1023:768])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (enable),
+        .we          (write_enable),
+        .addr        (address),
+        .wdata       (pin_word[1023:768]),
+        .rdata       (macro_data[1023:768])
     );
 
 endmodule

@@ -181,57 +181,63 @@ module post_store (
 
     // macros
     sram_256x256 u_bank0_lo (
-        .clk   (clk),
-        .ce    (pin_enable[0]),
-        .we    (pin_write[0]),
-        .addr  (pin_address[7:0]),
-        .wdata (pin_word[255:0]),
-        .rdata (macro_data[255:0])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[0]),
+        .we          (pin_write[0]),
+        .addr        (pin_address[7:0]),
+        .wdata       (pin_word[255:0]),
+        .rdata       (macro_data[255:0])
     );
 
     sram_256x256 u_bank0_hi (
-        .clk   (clk),
-        .ce    (pin_enable[0]),
-        .we    (pin_write[0]),
-        .addr  (pin_address[7:0]),
-        .wdata (pin_word[511:256]),
-        .rdata (macro_data[511:256])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[0]),
+        .we          (pin_write[0]),
+        .addr        (pin_address[7:0]),
+        .wdata       (pin_word[511:256]),
+        .rdata       (macro_data[511:256])
     );
 
     sram_256x256 u_bank1_lo (
-        .clk   (clk),
-        .ce    (pin_enable[1]),
-        .we    (pin_write[1]),
-        .addr  (pin_address[15:8]),
-        .wdata (pin_word[255:0]),
-        .rdata (macro_data[767:512])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[1]),
+        .we          (pin_write[1]),
+        .addr        (pin_address[15:8]),
+        .wdata       (pin_word[255:0]),
+        .rdata       (macro_data[767:512])
     );
 
     sram_256x256 u_bank1_hi (
-        .clk   (clk),
-        .ce    (pin_enable[1]),
-        .we    (pin_write[1]),
-        .addr  (pin_address[15:8]),
-        .wdata (pin_word[511:256]),
-        .rdata (macro_data[1023:768])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[1]),
+        .we          (pin_write[1]),
+        .addr        (pin_address[15:8]),
+        .wdata       (pin_word[511:256]),
+        .rdata       (macro_data[1023:768])
     );
 
     sram_256x256 u_bank2_lo (
-        .clk   (clk),
-        .ce    (pin_enable[2]),
-        .we    (pin_write[2]),
-        .addr  (pin_address[23:16]),
-        .wdata (pin_word[255:0]),
-        .rdata (macro_data[1279:1024])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[2]),
+        .we          (pin_write[2]),
+        .addr        (pin_address[23:16]),
+        .wdata       (pin_word[255:0]),
+        .rdata       (macro_data[1279:1024])
     );
 
     sram_256x256 u_bank2_hi (
-        .clk   (clk),
-        .ce    (pin_enable[2]),
-        .we    (pin_write[2]),
-        .addr  (pin_address[23:16]),
-        .wdata (pin_word[511:256]),
-        .rdata (macro_data[1535:1280])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[2]),
+        .we          (pin_write[2]),
+        .addr        (pin_address[23:16]),
+        .wdata       (pin_word[511:256]),
+        .rdata       (macro_data[1535:1280])
     );
 
 endmodule

@@ -107,39 +107,43 @@ module q_store (
 
     // macros
     sram_64x256 u_q0_lo (
-        .clk   (clk),
-        .ce    (pin_enable[0]),
-        .we    (pin_write[0]),
-        .addr  (pin_address[5:0]),
-        .wdata (write_word[255:0]),
-        .rdata (macro_data[255:0])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[0]),
+        .we          (pin_write[0]),
+        .addr        (pin_address[5:0]),
+        .wdata       (write_word[255:0]),
+        .rdata       (macro_data[255:0])
     );
 
     sram_64x256 u_q0_hi (
-        .clk   (clk),
-        .ce    (pin_enable[0]),
-        .we    (pin_write[0]),
-        .addr  (pin_address[5:0]),
-        .wdata (write_word[511:256]),
-        .rdata (macro_data[511:256])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[0]),
+        .we          (pin_write[0]),
+        .addr        (pin_address[5:0]),
+        .wdata       (write_word[511:256]),
+        .rdata       (macro_data[511:256])
     );
 
     sram_64x256 u_q1_lo (
-        .clk   (clk),
-        .ce    (pin_enable[1]),
-        .we    (pin_write[1]),
-        .addr  (pin_address[11:6]),
-        .wdata (write_word[255:0]),
-        .rdata (macro_data[767:512])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[1]),
+        .we          (pin_write[1]),
+        .addr        (pin_address[11:6]),
+        .wdata       (write_word[255:0]),
+        .rdata       (macro_data[767:512])
     );
 
     sram_64x256 u_q1_hi (
-        .clk   (clk),
-        .ce    (pin_enable[1]),
-        .we    (pin_write[1]),
-        .addr  (pin_address[11:6]),
-        .wdata (write_word[511:256]),
-        .rdata (macro_data[1023:768])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[1]),
+        .we          (pin_write[1]),
+        .addr        (pin_address[11:6]),
+        .wdata       (write_word[511:256]),
+        .rdata       (macro_data[1023:768])
     );
 
 endmodule

@@ -133,39 +133,43 @@ module sign_store (
 
     // macros
     sram_2048x39 u_sign0_lo (
-        .clk   (clk),
-        .ce    (pin_enable[0]),
-        .we    (pin_write[0]),
-        .addr  (pin_address[10:0]),
-        .wdata (pin_word[38:0]),
-        .rdata (macro_data[38:0])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[0]),
+        .we          (pin_write[0]),
+        .addr        (pin_address[10:0]),
+        .wdata       (pin_word[38:0]),
+        .rdata       (macro_data[38:0])
     );
 
     sram_2048x39 u_sign0_hi (
-        .clk   (clk),
-        .ce    (pin_enable[0]),
-        .we    (pin_write[0]),
-        .addr  (pin_address[10:0]),
-        .wdata (pin_word[77:39]),
-        .rdata (macro_data[77:39])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[0]),
+        .we          (pin_write[0]),
+        .addr        (pin_address[10:0]),
+        .wdata       (pin_word[77:39]),
+        .rdata       (macro_data[77:39])
     );
 
     sram_2048x39 u_sign1_lo (
-        .clk   (clk),
-        .ce    (pin_enable[1]),
-        .we    (pin_write[1]),
-        .addr  (pin_address[21:11]),
-        .wdata (pin_word[38:0]),
-        .rdata (macro_data[116:78])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[1]),
+        .we          (pin_write[1]),
+        .addr        (pin_address[21:11]),
+        .wdata       (pin_word[38:0]),
+        .rdata       (macro_data[116:78])
     );
 
     sram_2048x39 u_sign1_hi (
-        .clk   (clk),
-        .ce    (pin_enable[1]),
-        .we    (pin_write[1]),
-        .addr  (pin_address[21:11]),
-        .wdata (pin_word[77:39]),
-        .rdata (macro_data[155:117])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pin_enable[1]),
+        .we          (pin_write[1]),
+        .addr        (pin_address[21:11]),
+        .wdata       (pin_word[77:39]),
+        .rdata       (macro_data[155:117])
     );
 
 endmodule

@@ -1,5 +1,6 @@
 module sram_256x64 (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         ce,
     input  wire         we,
     input  wire [7:0]  addr,
@@ -7,8 +8,19 @@ module sram_256x64 (
     output wire [63:0] rdata
 );
 
+    // Every clock edge at the macro costs its full access energy, with or
+    // without ce, so the macro is clocked only in cycles that use it.
+    wire ram_clk;
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (ce),
+        .test_enable (test_enable),
+        .gated_clk   (ram_clk)
+    );
+
     fakeram_256x64 u_ram (
-        .clk     (clk),
+        .clk     (ram_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),
