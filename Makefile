@@ -351,6 +351,7 @@ ci:
 	$(MAKE) hold-cells-test
 	$(MAKE) compare-routing-test
 	$(MAKE) power-report-test
+	$(MAKE) added-cells-test
 	$(MAKE) workload-vcd-check-test
 	$(MAKE) ci-flow
 
@@ -552,6 +553,20 @@ power-report-test:
 	    echo "$$case: $$(grep -h 'could not run' $$log | tail -1)"; \
 	done
 	@echo "PASS power-report-test"
+
+# Cells that each layout step added or took out, by reason, from the stage
+# databases of FLOW_DIR. They are read as plain files, so no stage is built.
+.PHONY: added-cells added-cells-test
+added-cells:
+	@mkdir -p $(FLOW_DIR)/logs
+	$(ROUTER) -threads $(THREADS) -exit flow/added_cells.tcl > $(FLOW_DIR)/logs/added_cells.log 2>&1 \
+	    || { grep -h "^any \|FLOW-ERROR\|ERROR" $(FLOW_DIR)/logs/added_cells.log | tail -5; exit 1; }
+	@cat $(FLOW_DIR)/reports/added_cells.txt
+
+# The count must stop on a missing stage, stages out of order, a database
+# that cannot be read and a cell of no known step.
+added-cells-test:
+	ROUTER=$(ROUTER) sh scripts/added_cells_selftest.sh
 
 # Each own sign-off script must fail on its bad input.
 signoff-scripts-test:
