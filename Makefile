@@ -91,15 +91,15 @@ $(FLOW_DIR)/02_tapcell.sha256: $(FLOW_DIR)/01_floorplan.odb
 $(FLOW_DIR)/03_pdn.sha256: $(FLOW_DIR)/02_tapcell.odb
 $(FLOW_DIR)/04_scan_swap.sha256: $(FLOW_DIR)/03_pdn.odb
 $(FLOW_DIR)/05_global_place.sha256: $(FLOW_DIR)/04_scan_swap.odb
-$(FLOW_DIR)/06_scan_stitch.sha256: $(FLOW_DIR)/05_global_place.odb
+$(FLOW_DIR)/06_scan_stitch.sha256: $(FLOW_DIR)/05_global_place.odb flow/tap_regions.tcl
 $(FLOW_DIR)/07_repair.sha256: $(FLOW_DIR)/06_scan_stitch.odb flow/spare_cells.tcl flow/spare_plan.py
-$(FLOW_DIR)/08_cts.sha256: $(FLOW_DIR)/07_repair.odb flow/clock_taps.tcl $(FLOW_HOOKS)/trunk_layers.tcl $(FLOW_DIR)/cts_args.txt
+$(FLOW_DIR)/08_cts.sha256: $(FLOW_DIR)/07_repair.odb flow/clock_taps.tcl flow/tap_regions.tcl $(FLOW_HOOKS)/trunk_layers.tcl $(FLOW_DIR)/cts_args.txt
 $(FLOW_DIR)/09_cts_repair.sha256: $(FLOW_DIR)/08_cts.odb
 $(FLOW_DIR)/10_global_route.sha256: $(FLOW_DIR)/09_cts_repair.odb flow/congestion_map.tcl
 $(FLOW_DIR)/11_detailed_route.sha256: $(FLOW_DIR)/10_global_route.odb $(FLOW_HOOKS)/routed_repair.tcl \
     $(FLOW_HOOKS)/finish_route.tcl $(FLOW_DIR)/route_args.txt
 $(FLOW_DIR)/12_eco.sha256: $(FLOW_DIR)/11_detailed_route.odb $(FLOW_HOOKS)/eco_repair.tcl \
-    $(FLOW_HOOKS)/finish_route.tcl $(FLOW_HOOKS)/route_check.tcl
+    $(FLOW_HOOKS)/finish_route.tcl $(FLOW_HOOKS)/route_check.tcl $(FLOW_DIR)/11_trunk_SS.tcl $(FLOW_DIR)/11_trunk_FF.tcl
 
 # The tools' own options of a stage, rewritten only when they change.
 $(FLOW_DIR)/cts_args.txt: FORCE
@@ -125,6 +125,16 @@ $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.sha256
 	$(call run_stage,flow/12_eco.tcl,$(FLOW_DIR)/logs/12_eco.log)
 
 $(PLACED_DEF) $(FLOW_DIR)/07_repair.v: $(FLOW_DIR)/07_repair.odb
+$(FLOW_DIR)/11_detailed_route.def $(FLOW_DIR)/11_detailed_route.spef: $(FLOW_DIR)/11_detailed_route.odb
+
+# The clock trunk as the sign-off's extraction reads it, and the delays of its
+# last arcs at each corner on that reading, for the ECO stage's hold repair.
+$(FLOW_DIR)/11_trunk.spef: $(FLOW_DIR)/11_detailed_route.def flow/trunk_parasitics.tcl
+	$(call run_extraction,flow/trunk_parasitics.tcl,$(FLOW_DIR)/logs/11_trunk.log,TRUNK_DEF=$< TRUNK_SPEF=$@)
+
+$(FLOW_DIR)/11_trunk_%.tcl: $(FLOW_DIR)/11_trunk.spef $(FLOW_DIR)/11_detailed_route.spef flow/trunk_delta.tcl
+	$(call run_stage,flow/trunk_delta.tcl,$(FLOW_DIR)/logs/11_trunk_$*.log,CORNER=$* TRUNK_STAGE=11_detailed_route \
+	    STAGE_SPEF=$(FLOW_DIR)/11_detailed_route.spef TRUNK_SPEF=$< TRUNK_DELTA=$@)
 
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/groyne.def

@@ -1,10 +1,14 @@
-# Scan stitching by location: 16 chains, each of one clock.
+# Scan stitching: 16 chains, each of one clock, that pass the registers of one
+# clock gate copy after another.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] tap_regions.tcl]
 open_stage 05_global_place
 
-# The clock port behind a flop, followed back through clock gates and buffers.
-proc clock_port {term} {
+# The clock gate behind a flop and its clock port, followed back through
+# buffers and further gates. An ungated flop gives the port for both.
+proc clock_source {term} {
+    set gate ""
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$term getNet]
         if {$net eq "NULL"} {
@@ -12,7 +16,10 @@ proc clock_port {term} {
         }
         foreach port [$net getBTerms] {
             if {[$port getIoType] eq "INPUT"} {
-                return [$port getName]
+                if {$gate eq ""} {
+                    set gate [$port getName]
+                }
+                return [list $gate [$port getName]]
             }
         }
         set driver ""
@@ -25,6 +32,9 @@ proc clock_port {term} {
             return ""
         }
         set inst [$driver getInst]
+        if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+            set gate [$inst getName]
+        }
         set term [$inst findITerm CLK]
         if {$term eq "NULL"} {
             set term [$inst findITerm A]
@@ -36,27 +46,27 @@ proc clock_port {term} {
     return ""
 }
 
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# scan flops by clock
+# scan flops by clock gate
+set gated {}
+set gate_clock {}
 set flops {}
 foreach inst [[block] getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-        set clock [clock_port [$inst findITerm CLK]]
+        set term [$inst findITerm CLK]
+        lassign [clock_source $term] gate clock
         if {$clock eq ""} {
             stop_flow "no clock port behind [$inst getName]"
         }
-        dict lappend flops $clock $inst
+        dict lappend gated $gate $term
+        dict set gate_clock $gate $clock
+        dict incr flops $clock
     }
 }
-dict for {clock members} $flops {
+dict for {clock count} $flops {
     if {![dict exists $scan_clock_chains $clock]} {
-        stop_flow "[llength $members] scan flops on $clock, which has no chains"
+        stop_flow "$count scan flops on $clock, which has no chains"
     }
-    puts "scan flops on $clock: [llength $members]"
+    puts "scan flops on $clock: $count, behind [llength [lsearch -all [dict values $gate_clock] $clock]] gates and the port"
 }
 
 # A first synchronizer stage samples, through buffers and a gate or two, a flop
@@ -84,7 +94,7 @@ proc first_stage {inst clock} {
                 set source [$driver getInst]
                 set clock_pin [$source findITerm CLK]
                 if {$clock_pin ne "NULL"} {
-                    if {[string match SDFH* [[$source getMaster] getName]] && [clock_port $clock_pin] ne $clock} {
+                    if {[string match SDFH* [[$source getMaster] getName]] && [lindex [clock_source $clock_pin] 1] ne $clock} {
                         return 1
                     }
                     continue
@@ -103,28 +113,112 @@ proc first_stage {inst clock} {
     return 0
 }
 
-# Order a set of flops into a U: up the west half, down the east half, so that
-# a chain starts and ends near the south edge where its pins are.
-proc u_order {members} {
-    set by_x [lsort -integer -index 1 [lmap inst $members { list $inst {*}[center $inst] }]]
-    set half [expr {[llength $by_x] / 2}]
-    set west [lsort -integer -index 2 -increasing [lrange $by_x 0 [expr {$half - 1}]]]
-    set east [lsort -integer -index 2 -decreasing [lrange $by_x $half end]]
-    return [lmap entry [concat $west $east] { lindex $entry 0 }]
+# parts
+# The core_clk registers split into regions round the taps of the clock tree,
+# and the registers of a gate (or of the port) within a region into parts
+# (tap_regions.tcl). Each part is stored on its instances, and the tree stage
+# puts a tap in each region and drives each gated part from a gate copy of its
+# own, so a chain sees no skew inside a part. pclk has neither taps nor copies,
+# and its parts only order its chain. A part is its region, its middle and its
+# flops, each an instance with its place.
+set points {}
+dict for {gate terms} $gated {
+    if {[dict get $gate_clock $gate] eq "core_clk"} {
+        lappend points {*}[lmap term $terms { location $term }]
+    }
+}
+lassign [tap_regions $points [tree_root [macro_channels]]] centres
+set parts {}
+set part_count 0
+dict for {gate terms} $gated {
+    set clock [dict get $gate_clock $gate]
+    set groups {}
+    foreach term $terms {
+        dict lappend groups [expr {$clock eq "core_clk" ? [nearest [location $term] $centres] : 0}] $term
+    }
+    dict for {region members} $groups {
+        foreach part [split_by_span $members $gate_span $gate_registers] {
+            set part_flops {}
+            foreach term $part {
+                set inst [$term getInst]
+                if {$clock eq "core_clk"} {
+                    store_part $inst $region $part_count
+                }
+                lappend part_flops [list $inst {*}[location $term]]
+            }
+            dict lappend parts $clock [list $region {*}[middle [lmap flop $part_flops { lrange $flop 1 2 }]] $part_flops]
+            incr part_count
+        }
+    }
+}
+
+# Order the parts of a chain into a U: up the west half, down the east half,
+# so that a chain starts and ends near the south edge where its pins are. Each
+# half passes its regions one after the other, lowest first on the way up, and
+# the flops of a part follow each other.
+proc u_order {parts} {
+    set by_x [lsort -real -index 1 $parts]
+    set half [expr {[tcl::mathop::+ {*}[lmap part $parts { llength [lindex $part 3] }]] / 2}]
+    set west {}
+    set east {}
+    set count 0
+    foreach part $by_x {
+        if {$count < $half} {
+            lappend west $part
+        } else {
+            lappend east $part
+        }
+        incr count [llength [lindex $part 3]]
+    }
+    set ordered {}
+    foreach side [list $west $east] direction {-increasing -decreasing} {
+        set heights {}
+        foreach part $side {
+            dict lappend heights [lindex $part 0] [lindex $part 2]
+        }
+        set keyed [lmap part $side {
+            set ys [dict get $heights [lindex $part 0]]
+            list [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] {*}$part
+        }]
+        foreach part [lsort -real -index 0 $direction [lsort -real -index 3 $direction $keyed]] {
+            lappend ordered {*}[lmap flop [lsort -real -index 2 $direction [lindex $part 4]] { lindex $flop 0 }]
+        }
+    }
+    return $ordered
 }
 
 # chains, west to east within each clock
+# The parts are taken west to east by their middle and cut into chains of
+# equal length, so that a part on a cut is shared by two chains.
 set chains {}
 dict for {clock count} $scan_clock_chains {
     if {![dict exists $flops $clock]} {
         stop_flow "no scan flops on $clock"
     }
-    set members [lsort -integer -index 1 [lmap inst [dict get $flops $clock] { list $inst {*}[center $inst] }]]
+    set members {}
+    set index 0
+    foreach part [lsort -real -index 1 [dict get $parts $clock]] {
+        foreach flop [lindex $part 3] {
+            lappend members [list $index [lindex $part 0] {*}$flop]
+        }
+        incr index
+    }
     set total [llength $members]
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
-        set ordered [u_order [lmap entry [lrange $members $first $last] { lindex $entry 0 }]]
+        set regions {}
+        set pieces {}
+        foreach member [lrange $members $first $last] {
+            lassign $member index region inst x y
+            dict set regions $index $region
+            dict lappend pieces $index [list $inst $x $y]
+        }
+        set chain_parts {}
+        dict for {index piece} $pieces {
+            lappend chain_parts [list [dict get $regions $index] {*}[middle [lmap flop $piece { lrange $flop 1 2 }]] $piece]
+        }
+        set ordered [u_order $chain_parts]
 
         # never end on a first stage
         set end [expr {[llength $ordered] - 1}]
@@ -141,6 +235,7 @@ dict for {clock count} $scan_clock_chains {
 if {[llength $chains] != $scan_chains} {
     stop_flow "[llength $chains] chains, not $scan_chains"
 }
+puts "parts: [join [lmap {clock list} $parts { format "%s %d" $clock [llength $list] }] {, }]"
 
 proc port_net {name} {
     set term [[block] findBTerm $name]
@@ -222,12 +317,22 @@ proc sweep_constants {} {
     return $removed
 }
 
+proc port_location {name} {
+    set box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
 # wiring
+# The length of a chain is the sum of the distances from pin to flop to flop
+# to pin, a rough measure of its wire.
 set index 0
 set report {}
+set total_length 0
 foreach chain $chains {
     lassign $chain clock ordered
     set previous [port_net "scan_in\[$index\]"]
+    set point [port_location "scan_in\[$index\]"]
+    set length 0
     foreach inst $ordered {
         set scan_input [$inst findITerm SI]
         if {[$scan_input getNet] ne "NULL"} {
@@ -235,12 +340,19 @@ foreach chain $chains {
         }
         $scan_input connect $previous
         set previous [output_net $inst]
+        set place [location $scan_input]
+        set length [expr {$length + [distance $point $place]}]
+        set point $place
     }
     free_output "scan_out\[$index\]"
     [[block] findBTerm "scan_out\[$index\]"] connect $previous
-    lappend report [format "chain %2d  %-8s %5d flops, ends on %s" $index $clock [llength $ordered] [[lindex $ordered end] getName]]
+    set length [expr {$length + [distance $point [port_location "scan_out\[$index\]"]]}]
+    set total_length [expr {$total_length + $length}]
+    lappend report [format "chain %2d  %-8s %5d flops, %6.0f um, ends on %s" $index $clock [llength $ordered] $length \
+        [[lindex $ordered end] getName]]
     incr index
 }
+lappend report [format "total %d um" [expr {round($total_length)}]]
 puts "removed [sweep_constants] tie cells and buffers"
 puts [join $report "\n"]
 file mkdir [file join $flow_dir reports]

@@ -1,6 +1,7 @@
 # Clock trees: the core_clk trunk, the register tree, the SRAM branch and pclk.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] tap_regions.tcl]
 open_stage 07_repair
 set_layers
 estimate_parasitics -placement
@@ -23,40 +24,10 @@ proc new_buffer {master name x y input} {
 # The gaps between the macro columns, west to east. The widest is the main
 # channel, where the tree starts.
 set core [[block] getCoreArea]
-set columns {}
-foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend columns [list [microns [$box xMin]] [microns [$box xMax]]]
-    }
-}
-set merged {}
-foreach column [lsort -real -index 0 $columns] {
-    lassign $column left right
-    if {[llength $merged] > 0 && $left <= [lindex $merged end 1]} {
-        lset merged end 1 [expr {max($right, [lindex $merged end 1])}]
-    } else {
-        lappend merged [list $left $right]
-    }
-}
-set channels {}
-set edge [microns [$core xMin]]
-foreach column $merged {
-    lappend channels [list $edge [lindex $column 0]]
-    set edge [lindex $column 1]
-}
-lappend channels [list $edge [microns [$core xMax]]]
-set main 0
-for {set i 1} {$i < [llength $channels]} {incr i} {
-    lassign [lindex $channels $i] left right
-    lassign [lindex $channels $main] main_left main_right
-    if {$right - $left > $main_right - $main_left} {
-        set main $i
-    }
-}
+set channels [macro_channels]
+set main [main_channel $channels]
 lassign [lindex $channels $main] main_left main_right
-set root_x [expr {($main_left + $main_right) / 2}]
-set root_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2}]
+lassign [tree_root $channels] root_x root_y
 puts [format "main channel %d: %.2f to %.2f um, tree root at %.2f %.2f" $main $main_left $main_right $root_x $root_y]
 
 # trunk
@@ -228,6 +199,7 @@ foreach term [[[block] findNet pclk] getITerms] {
 }
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers {*}$env(CTS_ARGS)
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers {*}$env(CTS_ARGS)
+unset_dont_touch [get_cells $sized_gates]
 clock_tree_synthesis -clk_nets pclk -buf_list $clock_buffers {*}$env(CTS_ARGS)
 
 }
@@ -323,6 +295,60 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     }
 }
 
+set target [expr {[mean [arrivals $register_pins]] - $sram_clock_offset}]
+set sram_clock_pins [lmap term $sram_macro_pins { get_pins [[$term getInst] getName]/[[$term getMTerm] getName] }]
+set delays 0
+if {$tree_style eq "taps"} {
+
+# Each SRAM clock gate is fed from the tap nearest to it, where the clock comes
+# some 80 ps ahead of the registers, by a buffer beside the tap, so that the
+# tap net takes one more pin and no long wire. It then takes delay buffers of
+# its own in front until its macro comes sram_clock_offset before the
+# registers. A branch of its own, built by the tree builder from the root, came
+# out 0 to 22 ps early behind the gates, by placement, and spread the macros
+# over 50 ps on the sign-off extraction.
+set feeds 0
+foreach term $sram_pins {
+    set k [nearest [location $term] $centres]
+    set tap [[[block] findNet [lindex $tap_nets $k]] getFirstOutput]
+    lassign [[$tap getInst] getLocation] tap_x tap_y
+    set net [new_buffer $sram_branch_buffer sram_clock_feed_$feeds [microns $tap_x] \
+        [expr {[microns $tap_y] + 0.27 * ($feeds % 4 + 1)}] [$tap getNet]]
+    $term connect $net
+    incr feeds
+}
+estimate_parasitics -placement
+foreach term $sram_pins pin $sram_clock_pins {
+    set gate [$term getInst]
+    lassign [$gate getLocation] gate_x gate_y
+    set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+    set added 0
+    while {[get_property $pin arrival_max_rise] < $target - $sram_offset_tolerance && $added < 8} {
+        set input [$term getNet]
+        $term disconnect
+        set net [new_buffer $sram_delay_buffer sram_delay_${delays} [microns $gate_x] \
+            [expr {[microns $gate_y] + 0.27 * ($added + 1)}] $input]
+        $term connect $net
+        estimate_parasitics -placement
+        set new_error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+        if {$new_error >= $error} {
+            $term disconnect
+            odb::dbInst_destroy [[block] findInst sram_delay_${delays}]
+            odb::dbNet_destroy $net
+            $term connect $input
+            estimate_parasitics -placement
+            break
+        }
+        set error $new_error
+        incr added
+        incr delays
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+} else {
+
 # The branch starts ahead of the last stage before the registers' trees, so
 # that the delay buffers have something to set.
 unset_dont_touch [get_nets [$branch_source getName]]
@@ -330,19 +356,16 @@ set branch_net [new_buffer $sram_branch_buffer sram_clock_root $root_x [expr {$r
 foreach term $sram_pins {
     $term connect $branch_net
 }
-set sram_clock_pins [lmap term $sram_macro_pins { get_pins [[$term getInst] getName]/[[$term getMTerm] getName] }]
 detailed_placement
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [$branch_net getName] -buf_list $clock_buffers {*}$env(CTS_ARGS)
+clock_tree_synthesis -clk_nets [$branch_net getName] -buf_list $sram_clock_buffers {*}$env(CTS_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # A delay buffer stays only if it brings the SRAMs nearer the offset. Each one
 # is worth 15 to 20 ps, so one that overshoots can leave them further off than
 # before, and every picosecond less early costs hold buffers at the fakerams.
-set target [expr {[mean [arrivals $register_pins]] - $sram_clock_offset}]
 set root [[block] findInst sram_clock_root]
-set delays 0
 set error [expr {abs([mean [arrivals $sram_clock_pins]] - $target)}]
 while {[mean [arrivals $sram_clock_pins]] < $target - $sram_offset_tolerance && $delays < 16} {
     set input [[$root findITerm A] getNet]
@@ -363,8 +386,13 @@ while {[mean [arrivals $sram_clock_pins]] < $target - $sram_offset_tolerance && 
     set error $new_error
     incr delays
 }
-set_dont_touch [get_cells {clock_trunk_* sram_clock_root sram_delay_*}]
+
+}
+set_dont_touch [get_cells {clock_trunk_* sram_delay_* sram_clock_feed_*}]
 set_dont_touch [get_nets [$branch_source getName]]
+if {$tree_style ne "taps"} {
+    set_dont_touch [get_cells sram_clock_root]
+}
 
 # reports
 set registers [arrivals $register_pins]

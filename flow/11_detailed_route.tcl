@@ -28,6 +28,7 @@ report_to detailed_route_unrepaired_worst_slack.txt {report_worst_slack -max}
 run_hook routed_repair
 run_hook finish_route
 save_stage 11_detailed_route
+write_def [file join $flow_dir 11_detailed_route.def]
 
 # Parasitics for the timing of each corner ahead of the ECO. The extraction
 # reaches the timer only through the SPEF.

@@ -26,18 +26,15 @@ report_to eco_slew_before.txt {report_check_types -max_slew -violators}
 # Whatever the first repair left. The router's repair extracts, repairs,
 # routes the changed nets and extracts again in each round, and takes back a
 # round that loses. Hold repair may use the kit's delay cells here too.
-# This repair keeps 15 ps of hold. The sign-off extraction prices the trunk's
-# 0.16 um wires at the least width, which makes the far taps later, and read
-# one scan path of the base 12 ps worse than the flow's extraction does.
-set eco_hold_margin 15
+# The trunk's last arcs take the delays of the sign-off's reading at each
+# corner, which every extraction of this session keeps.
+foreach {trunk_corner file} {slow 11_trunk_SS.tcl fast 11_trunk_FF.tcl} {
+    source [file join $flow_dir $file]
+}
+set eco_hold_margin $routed_hold_margin
 
-# For this repair alone the input ports' data may come 10 ps earlier than the
-# budget allows. A port's budget counts from the register nearest the mean
-# clock arrival, and the sign-off extraction, which reads the tree's wide wires
-# at the least width, can put that register 9 ps further from the capture
-# register than the flow's extraction does (scan_in[10] of the base read +0.9
-# ps at sign-off with 11.5 ps in the flow; with this margin +5.4 ps).
-set port_hold_margin 10
+# For this repair alone the input ports' data may come port_hold_margin
+# earlier than the budget allows.
 set core_inputs [get_ports {det_valid det_llr[*] det_lba[*] det_last grd_ready scan_in[0] scan_in[1] scan_in[2]
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
     scan_in[12] scan_in[13] scan_in[14]}]

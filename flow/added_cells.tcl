@@ -43,7 +43,7 @@ set kinds {
     hold       "hold repair"
     trunk      "clock trunk"
     clock_taps "clock taps, their roots, repeaters and delays"
-    sram       "SRAM clock branch"
+    sram       "SRAM clock feeds and delays"
     tree       "clock tree buffers"
     gates      "clock gate copies"
     decaps     "fill, decap cells"
@@ -60,7 +60,7 @@ set rules {
     07_repair       outputs    {^output[0-9]+$}
     08_cts          trunk      {^clock_trunk_(feed_)?[0-9]+$}
     08_cts          clock_taps {^clock_tap_((root_|repeater_)?[0-9]+|[0-9]+_delay_[0-9]+)$}
-    08_cts          sram       {^(sram_clock_root|sram_delay_[0-9]+)$}
+    08_cts          sram       {^(sram_clock_root|sram_clock_feed_[0-9]+|sram_delay_[0-9]+)$}
     08_cts          tree       {^clkbuf_}
     08_cts          gates      {^clock_tap_gate_[0-9]+_}
 }

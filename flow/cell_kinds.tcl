@@ -34,7 +34,7 @@ proc kind_of {inst} {
     }
     switch -glob -- $name {
         clock_tap_gate_* { return "clock gates" }
-        clock_trunk_* - clock_tap_* - sram_clock_root - sram_delay_* - clkbuf_* - clone_* { return "clock tree" }
+        clock_trunk_* - clock_tap_* - sram_clock_root - sram_clock_feed_* - sram_delay_* - clkbuf_* - clone_* { return "clock tree" }
         hold* { return "hold cells" }
     }
     if {[string match ICG* $master]} {

@@ -5,47 +5,10 @@
 # part of its registers in a region. Root buffers for a few taps each, rather
 # than a driver for each tap behind the last trunk buffer, save a stage.
 
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc nearest {point centres} {
-    set best 0
-    set best_distance Inf
-    set index 0
-    foreach centre $centres {
-        set d [distance $point $centre]
-        if {$d < $best_distance} {
-            set best $index
-            set best_distance $d
-        }
-        incr index
-    }
-    return $best
-}
-
-proc location {term} {
-    lassign [$term getAvgXY] found x y
-    if {!$found} {
-        set box [[$term getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list [microns $x] [microns $y]]
-}
-
-proc middle {points} {
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
-        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
-}
-
 # registers and gates on the root net
-# A gated register counts at its own place.
 set gates {}
 set plain_sinks {}
-set points {}
+set registers {}
 foreach term [$root_net getITerms] {
     if {[$term isOutputSignal]} {
         continue
@@ -55,55 +18,35 @@ foreach term [$root_net getITerms] {
         lappend gates $inst
         foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
             if {[$sink getInst] ne $inst} {
-                lappend points [location $sink]
+                lappend registers $sink
             }
         }
     } else {
         lappend plain_sinks $term
-        lappend points [location $term]
+        lappend registers $term
     }
 }
 
 # regions
-# k-means over the clock pins, seeded from the register nearest the root
-# outwards: each further seed is the pin farthest from the seeds so far.
+# The scan stitching split the registers into regions and parts
+# (tap_regions.tcl), and its chains pass one part after another, so the tree
+# keeps that split rather than clustering again. Legalization moves a few
+# registers far, and a k-means on the legal placement found other regions. A
+# gated register counts at its own place, and each tap sits at the middle of
+# its region.
+foreach term $registers {
+    lappend member([lindex [register_part $term] 0]) [location $term]
+}
+set members {}
+set centres {}
+for {set k 0} {$k < $tap_count} {incr k} {
+    if {![info exists member($k)]} {
+        stop_flow "tap region $k holds no register"
+    }
+    lappend members $member($k)
+    lappend centres [middle $member($k)]
+}
 set root [list $root_x $root_y]
-set seed [lindex $points 0]
-foreach point $points {
-    if {[distance $point $root] < [distance $seed $root]} {
-        set seed $point
-    }
-}
-set centres [list $seed]
-set gaps [lmap point $points {distance $point $seed}]
-while {[llength $centres] < $tap_count} {
-    set far 0
-    for {set i 1} {$i < [llength $points]} {incr i} {
-        if {[lindex $gaps $i] > [lindex $gaps $far]} {
-            set far $i
-        }
-    }
-    set seed [lindex $points $far]
-    lappend centres $seed
-    set gaps [lmap point $points gap $gaps {expr {min($gap, [distance $point $seed])}}]
-}
-for {set round 0} {$round < 30} {incr round} {
-    array unset member
-    foreach point $points {
-        lappend member([nearest $point $centres]) $point
-    }
-    set members {}
-    set moved_centres {}
-    for {set k 0} {$k < $tap_count} {incr k} {
-        set group [expr {[info exists member($k)] ? $member($k) : {}}]
-        lappend members $group
-        lappend moved_centres [expr {[llength $group] > 0 ? [middle $group] : [lindex $centres $k]}]
-    }
-    if {$moved_centres eq $centres} {
-        break
-    }
-    set centres $moved_centres
-}
 
 # taps
 # The taps are shared out by angle round the root into root_buffers sectors of
@@ -176,57 +119,38 @@ for {set k 0} {$k < $tap_count} {incr k} {
 puts "root buffers: [llength $sectors], taps by sector: $sectors"
 
 foreach term $plain_sinks {
-    set k [nearest [location $term] $centres]
+    set k [lindex [register_part $term] 0]
     $term disconnect
     $term connect [[block] findNet [lindex $tap_nets $k]]
 }
 
 # gate copies
-# A gate's registers are grouped by region, and a group wider than gate_span
-# (dx + dy) or larger than gate_registers is halved across its longer side
-# until each part fits, so that a gate can drive its part with one level or
-# none below it. Each gate keeps its largest part and is copied for the rest,
-# with the copy's enables on the gate's own nets. Every gate and copy then
-# takes the strong SLVT cell, because the tree builder sizes a gate only
-# after it has built the tree below it.
-proc span {points} {
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc split_by_span {sinks limit most} {
-    set points [lmap sink $sinks {location $sink}]
-    if {[llength $sinks] < 2 || ([span $points] <= $limit && [llength $sinks] <= $most)} {
-        return [list $sinks]
+# Each gate keeps its largest part and is copied for the rest, with the
+# copy's enables on the gate's own nets. Each gate and copy takes the smallest
+# cell listed for at least its number of registers (clock_gate_cells).
+proc gate_cell {registers} {
+    foreach {most cell} $::clock_gate_cells {
+        if {$registers <= $most} {
+            return $cell
+        }
     }
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -real -index 0 [lmap sink $sinks point $points {list [lindex $point $axis] $sink}]]
-    set half [expr {[llength $sorted] / 2}]
-    set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
-    set high [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
-    return [concat [split_by_span $low $limit $most] [split_by_span $high $limit $most]]
+    stop_flow "no clock gate cell for $registers registers"
 }
 
 set gated_nets {}
+set sized_gates {}
 set copies 0
 foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
     set groups [dict create]
     foreach sink [$output getITerms] {
         if {[$sink getInst] ne $gate} {
-            dict lappend groups [nearest [location $sink] $centres] $sink
+            dict lappend groups [register_part $sink] $sink
         }
     }
     set clusters {}
-    dict for {k sinks} $groups {
-        foreach part [split_by_span $sinks $gate_span $gate_registers] {
-            lappend clusters [list $k $part]
-        }
+    dict for {part sinks} $groups {
+        lappend clusters [list [lindex $part 0] $sinks]
     }
     set keep 0
     for {set i 1} {$i < [llength $clusters]} {incr i} {
@@ -258,7 +182,8 @@ foreach gate $gates {
             }
             incr copies
         }
-        $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+        $inst swapMaster [[ord::get_db] findMaster [gate_cell [llength $sinks]]]
+        lappend sized_gates [$inst getName]
         [$inst findITerm CLK] disconnect
         [$inst findITerm CLK] connect [[block] findNet [lindex $tap_nets $k]]
         $inst setLocation [dbu $x] [dbu $y]
@@ -268,6 +193,7 @@ foreach gate $gates {
     }
 }
 puts "clock gates: [llength $gates], copies at the taps: $copies"
+set_dont_touch [get_cells $sized_gates]
 
 # The last trunk buffer now drives nothing.
 set idle_net [[$last_trunk findITerm Y] getNet]

@@ -78,32 +78,35 @@ set utilization_tolerance 2.0
 # the scan chains are stitched. Every register lies within spare_reach of a
 # cluster's centre, which leaves 4 um of the 30 um allowed for the block's own
 # spread. The mix follows the gates that the netlist uses most, with the
-# AO and OAI gates that a change to a read mux or a decoder needs.
+# AO and OAI gates that a change to a read mux or a decoder needs. At 2.7 um2
+# a cluster the 68 clusters of the base take about 1.5% of its cell area of
+# release 1.5, inside the 1 to 2% that the spare check holds; the 4.1 um2 of
+# release 1.4 would pass 2% there.
 set spare_reach 26
 set spare_grid 2.7
 set spare_row_margin 1.0
 set spare_block_rows 3
 set spare_tie_loads 24
 set spare_mix {
-    inv    INVx2_ASAP7_75t_L     4
-    nand2  NAND2x1_ASAP7_75t_L   3
-    nor2   NOR2x1_ASAP7_75t_L    3
-    nand3  NAND3x1_ASAP7_75t_L   2
-    nor3   NOR3x1_ASAP7_75t_L    2
-    aoi21  AOI21x1_ASAP7_75t_L   2
-    oai21  OAI21x1_ASAP7_75t_L   2
-    aoi22  AOI22x1_ASAP7_75t_L   2
-    oai22  OAI22x1_ASAP7_75t_L   2
-    and2   AND2x2_ASAP7_75t_L    2
-    or2    OR2x2_ASAP7_75t_L     2
+    inv    INVx2_ASAP7_75t_L     3
+    nand2  NAND2x1_ASAP7_75t_L   2
+    nor2   NOR2x1_ASAP7_75t_L    2
+    nand3  NAND3x1_ASAP7_75t_L   1
+    nor3   NOR3x1_ASAP7_75t_L    1
+    aoi21  AOI21x1_ASAP7_75t_L   1
+    oai21  OAI21x1_ASAP7_75t_L   1
+    aoi22  AOI22x1_ASAP7_75t_L   1
+    oai22  OAI22x1_ASAP7_75t_L   1
+    and2   AND2x2_ASAP7_75t_L    1
+    or2    OR2x2_ASAP7_75t_L     1
     ao21   AO21x1_ASAP7_75t_L    2
     oa21   OA21x2_ASAP7_75t_L    1
     xor2   XOR2x2_ASAP7_75t_L    1
     xnor2  XNOR2x2_ASAP7_75t_L   1
-    buf    BUFx4f_ASAP7_75t_L    2
+    buf    BUFx4f_ASAP7_75t_L    1
     dff    DFFHQNx1_ASAP7_75t_L  1
     tiehi  TIEHIx1_ASAP7_75t_L   1
-    tielo  TIELOx1_ASAP7_75t_L   4
+    tielo  TIELOx1_ASAP7_75t_L   3
 }
 # Clusters keep spare_clearance from the registers of the clock gates whose
 # branches came latest in the layouts of release 1.3 (make clock-branches), so
@@ -145,14 +148,24 @@ set tap_window 30
 
 # Each clock gate is copied for every part of its registers that spans more
 # than gate_span or holds more than gate_registers, so that it drives its part
-# directly. At 24 registers and 40 um an ICGx5p33DC needs no buffer below it.
+# directly. Each gate and copy then takes the smallest cell listed for at least
+# its number of registers, and keeps it while the trees are built: left free,
+# the tree builder gave 1,034 of 1,237 gates the ICGx8DC, of 0.70 um2 against
+# 0.28 to 0.31 um2 for the ICGx2 to ICGx4.
 set gate_span 40
 set gate_registers 24
-set clock_gate_cell ICGx5p33DC_ASAP7_75t_SL
+set clock_gate_cells {
+    8       ICGx4_ASAP7_75t_SL
+    1000000 ICGx5_ASAP7_75t_SL
+}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_layers {M6 M7}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set sram_branch_buffer BUFx12f_ASAP7_75t_SL
+# The SRAM branch takes the two strongest buffers alone. With the whole list,
+# a BUFx6f on a long net of the branch put one macro 40 ps behind the others on
+# the sign-off extraction, and the SRAM clock gates leave it less to spare.
+set sram_clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # A gate drives one macro clock pin of 25 fF.
 set sram_gate_cell ICGx4_ASAP7_75t_SL
 set sram_delay_buffer BUFx4f_ASAP7_75t_SL
@@ -161,14 +174,18 @@ set sram_offset_tolerance 6
 
 # repair behind the tree
 set setup_margin 10
-set hold_margin 5
-# The repairs on routed wires keep 15 ps of hold, as the ECO stage does. The
-# sign-off extraction reads hold at the fakeram inputs 3 to 5 ps worse than
-# the flow's, and the far taps later. At 10 ps here the ECO stage was left to
-# pad the ends between 10 and 15 ps, and where its round moved a neighbouring
-# end it was taken back whole; one scan input then missed hold by 3.4 ps at
-# sign-off.
-set routed_hold_margin 15
+# Hold is repaired for ends that miss it, not padded, ahead of routing, and
+# repaired once more on the routed wires in the ECO stage, on the sign-off's
+# reading of the clock trunk (trunk_delta.tcl). A margin just under 0 ends the
+# padding of ends that meet hold narrowly.
+set hold_margin -0.5
+# On the trunk as the sign-off reads it, the flow's hold at FF came within 2.3
+# ps of the sign-off's on the base of release 1.4 (7.6 against 5.4 ps, where the
+# flow's own extraction read 15.0 ps).
+set routed_hold_margin 6
+# An input port's budget counts from the mean clock arrival, which the trunk's
+# reading moves too.
+set port_hold_margin 2
 # Slew is repaired at SS with room to spare, because sign-off also holds the
 # typical corner to Liberty's limit, which some pins reached there first.
 set slew_margin 20
