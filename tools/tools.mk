@@ -4,6 +4,7 @@ SYNTHESIS   := gatesyn
 ROUTER      := laypnr
 EQUIVALENCE := eqcheck
 VIEWER      := openroad
+EXTRACTOR   := openroad
 SCALER      := convert
 SIGNOFF     := signoff
 STREAM      := klayout
@@ -41,6 +42,14 @@ endef
 define run_stage
 	@mkdir -p $(FLOW_DIR)/logs
 	$(3) $(ROUTER) -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	    || { grep -h "FLOW-ERROR\|ERROR" $(2) | tail -5; tail -5 $(2); exit 1; }
+endef
+
+# An extraction of a routed DEF made as the sign-off makes its own, in
+# OpenROAD: $(call run_extraction,script,log[,environment])
+define run_extraction
+	@mkdir -p $(FLOW_DIR)/logs
+	$(3) $(EXTRACTOR) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
 	    || { grep -h "FLOW-ERROR\|ERROR" $(2) | tail -5; tail -5 $(2); exit 1; }
 endef
 
