@@ -155,8 +155,8 @@ set tap_window 30
 set gate_span 40
 set gate_registers 24
 set clock_gate_cells {
-    8       ICGx4_ASAP7_75t_SL
-    1000000 ICGx5_ASAP7_75t_SL
+    8       ICGx5_ASAP7_75t_SL
+    1000000 ICGx8DC_ASAP7_75t_SL
 }
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_layers {M6 M7}
