@@ -181,3 +181,69 @@ checks, and the flow's scan stages. Its findings are numbered on from the table 
      - Insertion delay, skew and hold at FF of the base layers beside runs 25 and 26 (``runs/spare_cells.rst``,
        runs 27, 28, 31 and 32). Hold at FF was mended before the whole runs. The base's insertion delay stays
        11.6 ps later than in run 25 and its skew 13.0 ps larger, within the limits, and is not mended.
+
+The plan of release 1.5 (power and area recovery, an all-layer build with the late change in the RTL) had a
+review of its own before the work, by a reviewer who read the requirements, the plan, the locked testbench, the
+sign-off command's notes on the lock, goals and release, the router's notes, and the flow's scan, tree, repair
+and ECO stages. The SRAM clock gates, which the power report of release 1.4 called for during the work, were
+checked against the same plan afterwards (case 28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - The job's power and area targets written as bounded sign-off goals: a miss goes on the pending list, the
+       run is not signed off, and the release, which allows nothing open, refuses release 1.5 although every
+       target of the specification is met.
+     - high
+     - The job's targets are judged in the power and area record and the README from the sign-off's figures; a
+       bound goes into a revision's sign-off file only once a run meets it; a missed target is listed with its
+       best figure, never as a pending row.
+     - Release runs of both revisions with the job's figures from their report. Not yet run; the ``--only``
+       runs of the record give the figures so far.
+   * - 24
+     - At 64 clusters the spares of the bins (265 um2) pass 2% of a cell area below 13,250 um2, so the spare
+       check fails once the area comes down.
+     - high
+     - Spare mix re-sized to the new area, for a share of 1 to 2% with every register within 30 um, read at
+       each area change.
+     - Spare distance and share of both final DEFs (``runs/power_area.rst``).
+   * - 25
+     - Chains are stitched after global placement, but the gate copies are made only in the tree stage, so
+       there is nothing to order the chains by; a restitch after the tree moves the chains away from what CI's
+       floorplan, mode and equivalence checks read.
+     - high
+     - The tap regions and the copy parts are made at stitching and stored on the registers; the tree stage
+       builds its taps and copies from them; the first-stage guard stays.
+     - Hold cells at scan inputs by stage before and after, ``make check-floorplan``, ``make check-modes``,
+       ``make equivalence`` and the scan-shift script (``runs/power_area.rst``).
+   * - 26
+     - The ``--only`` runs leave out placement (where ``cell_area_um2`` comes from), goals and the checks that
+       VT swaps, reordered chains and RTL changes touch, and the own clock script reads the default output
+       folder, so it can read another layout's extraction.
+     - medium
+     - The ``--only`` runs take placement and the checks named; ``SIGNOFF_OUT`` points the own scripts and
+       ``make clock-branches`` at the run's own folder.
+     - The ``--only`` runs of the record, each with its own output folder.
+   * - 27
+     - ``make signoff`` and ``make release`` without a revision still took the metal-only layouts, whose
+       patch no longer applies once the change is in the RTL.
+     - medium
+     - Both take the all-layer layouts of both revisions; a metal-only layout only when one is named; the
+       README names the commits that rebuild release 1.4.
+     - ``make signoff RECORD=1`` in a clean clone. Not yet run.
+   * - 28
+     - A clock gate in front of each SRAM adds its delay to the SRAM clock, which must come about 25 ps before
+       the registers for the 50 ps of hold at every fakeram input; a branch built from the root to the gates
+       came out 0 to 22 ps early by placement and spread the macros over 50 ps on the sign-off extraction.
+     - high
+     - Each SRAM gate is fed from its nearest tap through a buffer and takes delay buffers of its own until its
+       macro comes 25 ps before the registers' mean.
+     - Clock tree of the gated layouts on the sign-off extraction (own clock script, ``runs/power_area.rst``);
+       bench, coverage and mutants on the gated RTL.

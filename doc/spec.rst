@@ -368,7 +368,9 @@ Minimum lengths
 
 The modes are ``func`` and ``scan_shift``. In ``scan_shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks
 shift at 100 MHz. Full scan uses SDFH scan flops, which have only an inverted output, so the chains invert. There
-are 16 chains, stitched by location after placement. Core and pclk flops never share a chain, and no chain ends on
+are 16 chains, stitched after placement by the clock tree's register regions and the parts of each clock gate's
+registers that one gate copy drives, so that consecutive flops mostly share a clock leaf and the shift paths need
+few hold cells. Core and pclk flops never share a chain, and no chain ends on
 a synchronizer's first stage. Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``.
 In the RTL ``scan_out`` is tied low; the layout flow rewires it.
 
@@ -470,11 +472,11 @@ pin. The port's own arrival is 0 ps, because the driving cell of the constraints
 pin, and that slew stays in the figure. Insertion delay is the largest latency, and skew the largest less the
 smallest.
 
-The SRAM clock pins hang on their own branch, early against their registers, because every fakeram input needs
-50 ps of hold. The branch ends at the SRAM clock gates, each placed beside its macro's clock pin, and its offset
-is measured at the macro pins behind them. The early offset trades hold at the macro inputs against the skew limit: 57 ps at SS would clear
-the worst input at FF but leave no room in the 80 ps for the spread of the registers and of the routing. The
-branch is therefore aimed 25 ps before the registers' mean at SS, and hold repair at FF covers the rest with the
+The SRAM clocks come early against their registers, because every fakeram input needs 50 ps of hold. Each SRAM
+clock gate stands beside its macro's clock pin and is fed from its nearest tap through a buffer, with delay
+buffers of its own that set its macro's offset. The early offset trades hold at the macro inputs against the skew limit: 57 ps at SS would clear
+the worst input at FF but leave no room in the 80 ps for the spread of the registers and of the routing. Each
+SRAM is therefore aimed 25 ps before the registers' mean at SS, and hold repair at FF covers the rest with the
 kit's delay cells (HB1 to HB4) and buffers in front of the macro inputs. The aim was 35 ps up to release 1.1; the
 routed offset comes out a few ps larger than the aim and the fakerams spread by about 40 ps among themselves, so
 25 ps keeps the skew over every sink within 80 ps. Slower flops are not an option, because

@@ -48,6 +48,15 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 32    bins      A       884   55,958  sign-off      +29.0     0         +4.3       0         0      11,887    48.3%
 33    base      A       884   52,003  ECO sign-off  +37.6     0         +4.7       0         0      11,183    45.5%
 34    bins      A       884   55,958  ECO sign-off  +29.0     0         +4.3       0         0      11,887    48.3%
+35    base      A       884   51,945  --only, power --        --        --         0         0      --        --
+36    base      A       884   51,945  --only        +24.6     0         +1.9       0         0      --        --
+37    base      A       884   51,945  --only        +27.9     0         +4.2       0         0      --        --
+38    base      A       884   51,945  --only        +25.6     0         +1.0       0         0      --        --
+39    base      A       884   51,945  --only        +32.7     0         +3.2       0         0      --        --
+40    base      A       884   51,945  --only        +32.0     0         +3.9       0         0      10,986    44.6%
+41    bins      A       884   55,815  --only        +43.8     0         +2.9       0         0      11,664    47.4%
+42    base      A       884   51,945  --only        +44.4     0         +4.9       0         0      10,986    44.6%
+43    bins      A       884   55,815  --only        +45.2     0         +4.6       0         0      11,664    47.4%
 ====  ========  ======  ====  ======  ============  ========  ========  =========  ========  =====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
@@ -56,6 +65,8 @@ placement repair, global route figures on the routed wires without further repai
 Records
 =======
 
+* ``power_area.rst``: where the power and the added cells of release 1.4 go (runs 33 and 34), the changes of
+  release 1.5 that win them back, and what each gave (runs 35 to 43).
 * ``spare_cells.rst``: the spare-cell plan of release 1.4, the trials that set it, its cost against runs 25
   and 26, and the sign-off of the base layers (runs 27, 28, 31 and 32).
 * ``eco_worst_count.rst``: the metal-only change of release 1.4, its logic, spares, routing, masks, frozen
@@ -109,6 +120,12 @@ checkout at c1eadc5. They are not whole runs. Their area and utilization count t
 RECORD=1`` in a clean clone at 4bb8bbd: the base layers of both revisions (31 and 32) and their metal-only change
 (33 and 34, frozen against 31 and 32), each SIGNOFF PASS, with the own scripts and the layout comparison passing.
 They differ from runs 27 to 30 in the hold cells of the ECO stage, which since keeps a port hold margin.
+Runs 35 to 43 are the layouts of release 1.5, on the RTL with the late change and the SRAM clock gates, judged by
+``--only`` runs (parasitics, slack, corners, clocks, electrical, placement and power) with their own output
+folders and the own scripts. Runs 35 to 39 are trials of the power and area changes stacked one on another on the
+base, runs 40 and 41 both revisions of the flow at 5aa4bd3, and runs 42 and 43 both revisions of the flow at
+ad261f6, the candidates of release 1.5 (``power_area.rst``). They are not whole runs; their area and
+utilization count the spares.
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an
