@@ -235,6 +235,16 @@ on the bins. Not met:
   repairs.
 * The bins' skew, 60.7 ps against 60.3 ps: its earliest sink is an SRAM 18.3 ps ahead of the registers' mean.
 
+Not tried: power-driven sizing on the workload's activity. The port dump of ``test=workload`` is built
+(``make workload-vcd``), and the router takes it, but its own simulation of the netlist read the release 1.4 base
+at 93 to 95 mW where the sign-off read 132.5 mW: it lets the fakerams' outputs move at random and prices the
+macros from the kit's views, and it left most registers hardly clocked (13,830 of 18,589 over the whole run),
+so sizing for it would follow the wrong nets. The repair steps that buffer for margins of their own are found but not bounded: placement repair
+reports 1,110 (base) and 1,051 (bins) nets that meet their limits too narrowly for what routing may add and
+buffers them, and the 20% slew margin after the tree adds a few hundred buffers. The first level below the late tap of the base of release 1.4 was not traced again,
+since the scan order changed the tap regions; the late taps are now tap 8 (base) and tap 2 (bins), both behind a
+repeater. The trunk is unchanged, and ``make clock-bound`` was not run on the new layouts.
+
 Not run yet on runs 42 and 43: gatesim, size, sdc, constrained, exceptions, drc, lvs, rebuilt and goals, and the
 whole runs. Run 40's base also passed design, structure, grid, crossings, equiv, rtl, macros, routing and ir (its
 gate-level simulation was left unread, since its layout was overwritten while it ran).
