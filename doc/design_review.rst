@@ -198,14 +198,14 @@ checked against the same plan afterwards (case 28).
      - fix
      - covered by
    * - 23
-     - The job's power and area targets written as bounded sign-off goals: a miss goes on the pending list, the
+     - The power and area targets of release 1.5 written as bounded sign-off goals: a miss goes on the pending list, the
        run is not signed off, and the release, which allows nothing open, refuses release 1.5 although every
        target of the specification is met.
      - high
-     - The job's targets are judged in the power and area record and the README from the sign-off's figures; a
+     - These targets are judged in the power and area record and the README from the sign-off's figures; a
        bound goes into a revision's sign-off file only once a run meets it; a missed target is listed with its
        best figure, never as a pending row.
-     - Release runs of both revisions with the job's figures from their report. Not yet run; the ``--only``
+     - Release runs of both revisions with the figures of these targets from their report. Not yet run; the ``--only``
        runs of the record give the figures so far.
    * - 24
      - At 64 clusters the spares of the bins (265 um2) pass 2% of a cell area below 13,250 um2, so the spare

@@ -245,6 +245,9 @@ buffers them, and the 20% slew margin after the tree adds a few hundred buffers.
 since the scan order changed the tap regions; the late taps are now tap 8 (base) and tap 2 (bins), both behind a
 repeater. The trunk is unchanged, and ``make clock-bound`` was not run on the new layouts.
 
-Not run yet on runs 42 and 43: gatesim, size, sdc, constrained, exceptions, drc, lvs, rebuilt and goals, and the
-whole runs. Run 40's base also passed design, structure, grid, crossings, equiv, rtl, macros, routing and ir (its
-gate-level simulation was left unread, since its layout was overwritten while it ran).
+Further ``--only`` runs on runs 42 and 43, each with its own output folder, passed: design, gatesim, size,
+equiv, rtl, structure, crossings, sdc, constrained, exceptions, rebuilt (against the views committed from these
+layouts), macros, grid, routing, electrical, corners, ir (2.59% on the base, 2.08% on the bins) and lvs on both,
+and drc on the base (0 violations). Lock, bench, coverage and mutants pass on the RTL in CI. Not run on these
+layouts: drc on the bins (running when this was written), goals and record, which need a whole run, and the
+whole sign-off and release runs, which come from a clean clone.
