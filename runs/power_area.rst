@@ -248,6 +248,6 @@ repeater. The trunk is unchanged, and ``make clock-bound`` was not run on the ne
 Further ``--only`` runs on runs 42 and 43, each with its own output folder, passed: design, gatesim, size,
 equiv, rtl, structure, crossings, sdc, constrained, exceptions, rebuilt (against the views committed from these
 layouts), macros, grid, routing, electrical, corners, ir (2.59% on the base, 2.08% on the bins) and lvs on both,
-and drc on the base (0 violations). Lock, bench, coverage and mutants pass on the RTL in CI. Not run on these
-layouts: drc on the bins (running when this was written), goals and record, which need a whole run, and the
-whole sign-off and release runs, which come from a clean clone.
+and drc on both (0 violations). Lock, bench, coverage and mutants pass on the RTL in CI. Not run on these
+layouts: goals and record, which need a whole run, and the whole sign-off and release runs, which come from a
+clean clone.
