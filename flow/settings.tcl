@@ -148,10 +148,11 @@ set tap_window 30
 
 # Each clock gate is copied for every part of its registers that spans more
 # than gate_span or holds more than gate_registers, so that it drives its part
-# directly. Each gate and copy then takes the smallest cell listed for at least
+# directly. Each gate and copy then takes the first cell listed for at least
 # its number of registers, and keeps it while the trees are built: left free,
-# the tree builder gave 1,034 of 1,237 gates the ICGx8DC, of 0.70 um2 against
-# 0.28 to 0.31 um2 for the ICGx2 to ICGx4.
+# the tree builder gave 1,034 of 1,237 gates the ICGx8DC (0.70 um2). The
+# single-height ICGx5 (0.32 um2) drives up to 8 registers; above that it came
+# too slow on the latest branch of the bins.
 set gate_span 40
 set gate_registers 24
 set clock_gate_cells {
