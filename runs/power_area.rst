@@ -203,6 +203,29 @@ tree got faster while the SRAM gates' delay buffers can only delay; so the base'
 rose to 5,041. An ICGx5 up to 12 registers was tried on both; its bins layout did not route (53 shorts left after
 detailed routing) and it was dropped.
 
+Sizing for area. Run 42's base came 4 um2 over its area target with 44.4 ps of setup at sign-off, so the
+router's recovery of area on paths with slack was tried on it, each time through the whole flow at 8 threads in a
+working tree of f0550c3 (trials, not commits):
+
+===================================  ==================  ==============================================
+where in the flow                    setup kept          result
+===================================  ==================  ==============================================
+global route, after setup repair     30 ps               no cell changed; the estimate read 37.0 ps
+global route, after setup repair     15 ps               no cell changed; its one sizing step taken back
+first routed repair                  10 ps               no round: the flow read 18.7 ps, under the
+                                                         margin plus the 1% of the period it needs
+first routed repair                  0 ps                8,216 cells resized, all taken back by the
+                                                         router at -2.2 ps against its own aim
+===================================  ==================  ==============================================
+
+The cells are there to take. On the saved global-route database, priced by the placement estimate, the same
+recovery resized 5,956 cells (2,606 smaller, 2,537 to a higher threshold voltage, 813 larger) and took 80 um2
+off (12,487 to 12,406 um2) for a worst setup of 24.8 ps on that estimate. What stops it is the flow's reading of
+setup, 18.7 to 23.1 ps on the routed base against 44.4 ps at sign-off; why the two differ by some 20 ps was not
+traced. In the first trial the bins were run too and their detailed route did not close (88 violations left, 25
+of them shorts on M6 near (206, 219) um, over the crowded column 5), so no revision keeps the recovery. The
+bins with the settings file changed in comments alone rebuilt to the same final DEF as run 43.
+
 Against the targets
 ===================
 
@@ -224,7 +247,9 @@ Met and held as goals in each revision's sign-off file: power, clock power and s
 on the bins. Not met:
 
 * The base's cell area, 12,504 um2 against 12,500 um2. Run 40 had 12,126 um2 with smaller gates, which put the
-  bins over the insertion delay limit, and the gates that keep it (the ICGx8DC) cost 380 um2 on the base.
+  bins over the insertion delay limit, and the gates that keep it (the ICGx8DC) cost 380 um2 on the base. The
+  router's area recovery on paths with slack gave nothing that it kept, since the flow reads setup some 20 ps
+  below the sign-off (Sizing for area, above).
 * Hold cells and repair buffers, 14,782 and 14,038 against 12,000 and 13,000 (best on the base 13,283, run 39).
   Three changes aimed at them: hold repaired once on the sign-off's reading (12,436 hold cells in run 33, 8,267
   in run 36), no placement buffers (about 2,500 fewer) and the scan order (scan-input hold cells at the end 121
@@ -235,7 +260,7 @@ on the bins. Not met:
   repairs.
 * The bins' skew, 60.7 ps against 60.3 ps: its earliest sink is an SRAM 18.3 ps ahead of the registers' mean.
 
-Not tried: power-driven sizing on the workload's activity. The port dump of ``test=workload`` is built
+Not tried: sizing for power on the workload's activity. The port dump of ``test=workload`` is built
 (``make workload-vcd``), and the router takes it, but its own simulation of the netlist read the release 1.4 base
 at 93 to 95 mW where the sign-off read 132.5 mW: it lets the fakerams' outputs move at random and prices the
 macros from the kit's views, and it left most registers hardly clocked (13,830 of 18,589 over the whole run),
