@@ -205,8 +205,9 @@ checked against the same plan afterwards (case 28).
      - These targets are judged in the power and area record and the README from the sign-off's figures; a
        bound goes into a revision's sign-off file only once a run meets it; a missed target is listed with its
        best figure, never as a pending row.
-     - Release runs of both revisions with the figures of these targets from their report. Not yet run; the ``--only``
-       runs of the record give the figures so far.
+     - Release runs of both revisions with the figures of these targets from their report: runs 44 and 45 and
+       their release runs pass, with goals for the targets that each met (``runs/release.rst``,
+       ``runs/power_area.rst``).
    * - 24
      - At 64 clusters the spares of the bins (265 um2) pass 2% of a cell area below 13,250 um2, so the spare
        check fails once the area comes down.
@@ -230,14 +231,16 @@ checked against the same plan afterwards (case 28).
      - medium
      - The ``--only`` runs take placement and the checks named; ``SIGNOFF_OUT`` points the own scripts and
        ``make clock-branches`` at the run's own folder.
-     - The ``--only`` runs of the record, each with its own output folder.
+     - The ``--only`` runs of the record, each with its own output folder; goals in the whole runs 44 and 45.
+       ``make clock-bound`` and ``make clock-branches`` read the release runs' folders of the same layouts.
    * - 27
      - ``make signoff`` and ``make release`` without a revision still took the metal-only layouts, whose
        patch no longer applies once the change is in the RTL.
      - medium
      - Both take the all-layer layouts of both revisions; a metal-only layout only when one is named; the
        README names the commits that rebuild release 1.4.
-     - ``make signoff RECORD=1`` in a clean clone. Not yet run.
+     - ``make signoff RECORD=1`` in a clean clone at 643262a took both all-layer layouts (runs 44 and 45), and
+       ``make release`` both (``runs/release.rst``).
    * - 28
      - A clock gate in front of each SRAM adds its delay to the SRAM clock, which must come about 25 ps before
        the registers for the 50 ps of hold at every fakeram input; a branch built from the root to the gates

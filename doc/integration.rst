@@ -7,9 +7,8 @@ the outline, the pins, the macro placement and the power grid. The top instantia
 Release 1.5 ships the all-layer layouts of both revisions, built from the RTL that carries the late change, with
 their LEF and Liberty views in ``views/base`` and ``views/bins``. This note gives what the chip team needs to place,
 connect, time and test the block. The function and the registers are in the specification (Groyne-LDPC decoder:
-specification) and the interface description (Groyne-LDPC interface). The layouts of release 1.5 have no sign-off
-figures yet, so the measured figures below are those of release 1.4 (runs 31 to 34 in the run record *The two
-revisions compared*), and each says so.
+specification) and the interface description (Groyne-LDPC interface). The measured figures below are those of
+release 1.5's sign-off runs 44 (base) and 45 (bins) in the run record *The two revisions compared*.
 
 Outline
 =======
@@ -24,7 +23,7 @@ Pins
 
 Every signal pin is a shape of 0.024 x 0.096 um at the die edge, on M4 on the west edge and on M5 on the north and
 south edges. Buses run in index order, bit 0 nearest the south-west corner. Locations are the pin centres of
-release 1.4's routed layouts, equal in both revisions (``make compare-layouts``).
+the routed layouts, equal in both revisions (``make compare-layouts``) and unchanged since release 1.4.
 
 ==============  =====  ======  =====  ==========================  ======================
 pin             width  edge    layer  location (um)               pitch (um)
@@ -64,7 +63,7 @@ Supply
 240.849), on a 21.6 um pitch, VDD centred at x = 16.64 + 21.6 k and VSS at x = 14.04 + 21.6 k. The block's M8
 straps run under them on the same pitch. The top must join every M9 strap of the block to its own mesh.
 
-In release 1.4 static drop was signed off at under 3% per rail with the supply fed at the M9 straps and the macros
+In release 1.5 static drop was signed off at 2.59% (base) and 2.08% (bins) on the worst rail with the supply fed at the M9 straps and the macros
 at 1.5 mW for each 256x256 and 0.6 mW for each other fakeram, as the specification sets. The top's own drop up to
 the block's M9 pins comes on top of that, so the chip's budget must share the 3% between the levels.
 
@@ -73,21 +72,21 @@ Clock
 
 ``core_clk`` enters at the south-west corner (y = 3.036 um on the west edge) and should be driven from the read
 channel's clock generator beside it. The constraints assume a BUFx4 driver at the pin. The tree inside the block
-(a trunk of 0.16 um M6 and M7 wires to the middle of the main channel, ten taps at the register clusters, an
-early branch for the fakerams) gives, on the sign-off extraction:
+(a trunk of 0.16 um M6 and M7 wires to the middle of the main channel, ten taps at the register clusters, and a
+gated branch from the nearest tap to each fakeram) gives, on the sign-off extraction:
 
 =====================  ==============  ==============  ==============  ==============
 figure                 base, SS        base, FF        bins, SS        bins, FF
 =====================  ==============  ==============  ==============  ==============
-insertion delay (ps)   336.1           245.7           334.6           243.0
-skew, every sink (ps)  69.7            55.2            60.3            40.5
-SRAMs early (ps)       33.4            23.9            26.9            15.2
-pin load (fF)          3.44            3.94            3.11            3.60
+insertion delay (ps)   321.4           238.8           333.6           242.6
+skew, every sink (ps)  50.4            46.7            60.7            45.7
+SRAMs early (ps)       13.8            12.2            18.3            15.1
+pin load (fF)          3.53            4.02            3.25            3.75
 =====================  ==============  ==============  ==============  ==============
 
-The figures are release 1.4's, from run 33 (base) and run 34 (bins), the layouts that it shipped, and the pin loads
-those of their Liberty models. The sign-off extraction prices the trunk's wide wires at the least width, so these
-insertion delays are pessimistic. On the drawn widths they are 298.3 ps (base) and 309.1 ps (bins) at SS.
+The figures are from run 44 (base) and run 45 (bins), and the pin loads those of their Liberty models. The
+sign-off extraction prices the trunk's wide wires at the least width, so these insertion delays are pessimistic.
+On the drawn widths they are 303.9 ps (base) and 311.3 ps (bins) at SS.
 ``pclk`` is a separate, asynchronous clock of 100 MHz with its own small tree in the APB region.
 
 Port timing
@@ -96,8 +95,8 @@ Port timing
 The port budgets of the specification are counted from the mean clock arrival at the block's registers, not from the
 clock pin, so the insertion delay is inside the block's own budget. The Liberty models (``views/REV``) carry the
 resulting checks and arcs against ``core_clk`` and ``pclk`` at the pins. To use the budgets as written, the top must
-balance its own registers on the detector and grade streams to the block's mean register arrival. In release 1.4
-that was 313.2 ps at SS in run 33, 22.9 ps before the latest register, and 316.8 ps in run 34, from the ``SCENE``
+balance its own registers on the detector and grade streams to the block's mean register arrival. In release 1.5
+that is 302.3 ps at SS in run 44, 19.1 ps before the latest register, and 315.6 ps in run 45, from the ``SCENE``
 line of ``scripts/signoff/clock_tree.tcl`` at SS in the functional mode on the sign-off extraction. Every port was
 signed off with a BUFx4 driver and a 5 fF load.
 
@@ -129,7 +128,7 @@ Scan
 ====
 
 The block has full scan with 16 chains, all shifted at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. Chains 0 to
-14 hold the core_clk flops (1,122 or 1,123 each in release 1.4) and chain 15 the 85 pclk flops. The scan flops have
+14 hold the core_clk flops (1,144 or 1,145 each in release 1.5) and chain 15 the 85 pclk flops. The scan flops have
 only an inverted output, so the data inverts at every flop of a chain, which the test patterns must allow for. In
 functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 
@@ -149,9 +148,10 @@ so its layouts read the same at the registers as those of release 1.5.
 Metal fixes
 ===========
 
-Both revisions hold spare cells for later fixes: clusters named ``spare_cNN`` of 33 gates (INV, NAND2/3,
-NOR2/3, AOI21, OAI21, AOI22, OAI22, AND2, OR2, AO21, OA21, XOR2, XNOR2 and BUFx4f), one plain flop and tie cells,
-with every register of the core within 30 um of a cluster (run record *Spare cells (release 1.4)*). A spare's inputs
+Both revisions hold spare cells for later fixes: 68 (base) and 80 (bins) clusters named ``spare_cNN`` of 21
+gates (INV, NAND2/3, NOR2/3, AOI21, OAI21, AOI22, OAI22, AND2, OR2, AO21, OA21, XOR2, XNOR2 and BUFx4f), one plain
+flop and tie cells, with every register of the core within 30 um of a cluster (run record *Spare cells (release
+1.4)*, section Release 1.5). A spare's inputs
 are tied low and its outputs open. The flop's clock is tied too, so a fix that uses it must bring the clock in
 metal.
 
@@ -192,8 +192,10 @@ Its sign-off and release runs were made at commit 5d8b2ea with ``make signoff RE
 Power
 =====
 
-The power of the workload bench run (``test=workload``, sectors back to back) is given for each revision of
-release 1.4 in the run record *The two revisions compared*.
+The power of the workload bench run (``test=workload``, sectors back to back) at SS is 83.7 mW on the base and
+84.7 mW on the bins in release 1.5, 12.9 and 13.2 mW of it in the clock network (runs 44 and 45). The macro share
+rests on the fakeram views and the specification's assumed figures, so it is an estimate. The run record
+*Power and area* takes it apart.
 
 Views
 =====
@@ -209,7 +211,7 @@ of extraction rules, so the SS and FF SPEF files hold the same extraction. Netli
 Open items
 ==========
 
-Every target of the specification was met in the sign-off runs of release 1.4 (run record *The two revisions
+Every target of the specification was met in the sign-off runs of release 1.5 (run record *The two revisions
 compared*). One item stands in ``signoff/pending``: the sign-off extraction prices wires of a non-default rule at the
 layer's least width, so its timing of the clock trunk is pessimistic. The chip team's own extraction should read the
 trunk's 0.16 um wires as drawn, and will then see the block's clock arrive earlier than the figures above.

@@ -541,9 +541,9 @@ Spare cells
 ===========
 
 From release 1.4 on, both revisions carry spare cells for fixes made in metal after the base layers are fixed.
-They stand in clusters named ``spare_cNN``, each a block of three rows with 33 gates (INV, NAND2 and NAND3, NOR2
-and NOR3, AOI21, OAI21, AOI22, OAI22, AND2, OR2, AO21, OA21, XOR2, XNOR2 and BUFx4f), one plain flop and tie
-cells. Every register of the core must lie within 30 um of a cluster's centre, and the spares take 1% to 2% of the
+They stand in clusters named ``spare_cNN``, each a block of three rows with 21 gates from release 1.5 on (33 in
+release 1.4) of the kinds INV, NAND2 and NAND3, NOR2 and NOR3, AOI21, OAI21, AOI22, OAI22, AND2, OR2, AO21, OA21,
+XOR2, XNOR2 and BUFx4f, one plain flop and tie cells. Every register of the core must lie within 30 um of a cluster's centre, and the spares take 1% to 2% of the
 placed standard-cell area. A spare's inputs are tied, its outputs are open, and it stays out of the scan chains
 and the clock tree. The clusters keep away from the registers of the clock tree's latest branches.
 

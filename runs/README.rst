@@ -57,6 +57,8 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 41    bins      A       884   55,815  --only        +43.8     0         +2.9       0         0      11,664    47.4%
 42    base      A       884   51,945  --only        +44.4     0         +4.9       0         0      10,986    44.6%
 43    bins      A       884   55,815  --only        +45.2     0         +4.6       0         0      11,664    47.4%
+44    base      A       884   51,923  sign-off      +44.4     0         +4.9       0         0      10,986    44.6%
+45    bins      A       884   55,793  sign-off      +45.2     0         +4.6       0         0      11,664    47.4%
 ====  ========  ======  ====  ======  ============  ========  ========  =========  ========  =====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
@@ -125,7 +127,10 @@ Runs 35 to 43 are the layouts of release 1.5, on the RTL with the late change an
 folders and the own scripts. Runs 35 to 39 are trials of the power and area changes stacked one on another on the
 base, runs 40 and 41 both revisions of the flow at 5aa4bd3, and runs 42 and 43 both revisions of the flow at
 ad261f6, the candidates of release 1.5 (``power_area.rst``). They are not whole runs; their area and
-utilization count the spares.
+utilization count the spares. Runs 44 and 45 are the same two layouts built again in a clean clone at 643262a
+(the final DEFs and views byte for byte those of runs 42 and 43) and signed off there by one ``make signoff
+RECORD=1``, each SIGNOFF PASS with the own scripts and the layout comparison passing; they are the layouts of
+release 1.5 (``revisions.rst``, ``release.rst``).
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an

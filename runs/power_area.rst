@@ -229,10 +229,11 @@ bins with the settings file changed in comments alone rebuilt to the same final 
 Against the targets
 ===================
 
-Runs 42 and 43, from ``--only`` runs and the own scripts (all of which pass on both):
+Runs 44 and 45, the whole sign-off of runs 42 and 43 built again in a clean clone at 643262a (the same final
+DEFs byte for byte), with ``make cell-report`` and the own scripts, all of which pass on both:
 
 ==========================================  ==============  ============  ==============  ============
-figure                                      base, run 42    target        bins, run 43    target
+figure                                      base, run 44    target        bins, run 45    target
 ==========================================  ==============  ============  ==============  ============
 power on the workload at SS                 83.7 mW         123.0 mW      84.7 mW         125.0 mW
 of it in the clock network                  12.9 mW         13.0 mW       13.2 mW         14.0 mW
@@ -273,6 +274,6 @@ repeater. The trunk is unchanged, and ``make clock-bound`` was not run on the ne
 Further ``--only`` runs on runs 42 and 43, each with its own output folder, passed: design, gatesim, size,
 equiv, rtl, structure, crossings, sdc, constrained, exceptions, rebuilt (against the views committed from these
 layouts), macros, grid, routing, electrical, corners, ir (2.59% on the base, 2.08% on the bins) and lvs on both,
-and drc on both (0 violations). Lock, bench, coverage and mutants pass on the RTL in CI. Not run on these
-layouts: goals and record, which need a whole run, and the whole sign-off and release runs, which come from a
-clean clone.
+and drc on both (0 violations). Lock, bench, coverage and mutants pass on the RTL in CI. The whole runs 44 and
+45 then passed every check, the goals among them (7 of 7 on the base and 8 of 8 on the bins, the die area and the
+targets above that each met), and wrote the record; their release runs are in ``release.rst``.

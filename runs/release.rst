@@ -9,6 +9,69 @@ on the layouts that ``make signoff`` built, both revisions unless ``REV`` names 
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
+Release 1.5
+===========
+
+Release 1.5 ships the all-layer layouts of runs 44 (base) and 45 (bins), built in a clean clone at 643262a with
+``make views`` of each revision and signed off there by one ``make signoff RECORD=1`` (``revisions.rst``, 50
+minutes). Its release runs followed in the same clone, brought up to 895138d, the commit that carries the record
+of both runs in ``runs/signoff.csv`` (the rows of release 1.4's metal-only layouts left the record there), with
+``make release SIGNOFF_JOBS=10``. No flow input changed between the two, so the layouts were not built again. The
+clone stood beside the project's checkout, so the lock check ran.
+
+Both pass, in 47 minutes for the two::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-base: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-bins: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Lock, goals and record ran on both, and nothing is open in the command's own checks. The goals hold the die area
+and the release 1.5 targets that each revision met: power, clock power and setup on both, and the cell area on the
+bins. The own scripts pass on both layouts in runs 44 and 45, the clock tree script on the sign-off's extraction
+(321.4 and 333.6 ps of insertion delay) and on the flow's (303.9 and 311.3 ps), and the layout comparison, so the
+release is a sign-off of both revisions.
+
+The power of the base's release run at SS on the workload, by the sign-off's groups (``make power-report``), in
+mW::
+
+    group             cells   internal  switching    leakage   assumed      total   share
+    sequential        17325      7.955      1.654      0.537     0.000     10.145   12.1%
+    clock              2089      6.527      5.569      0.784     0.000     12.880   15.4%
+    combinational    144942      3.416      9.273      0.665     0.000     13.354   15.9%
+    macro                22     21.368      1.863      2.836    21.300     47.367   56.6%
+    total            164378     39.266     18.359      4.822    21.300     83.747  100.0%
+
+and of the bins::
+
+    sequential        17643      7.980      1.686      0.558     0.000     10.224   12.1%
+    clock              2119      6.818      5.626      0.786     0.000     13.230   15.6%
+    combinational    150199      3.529      9.540      0.763     0.000     13.832   16.3%
+    macro                22     21.444      1.874      2.836    21.300     47.454   56.0%
+    total            169983     39.771     18.727      4.942    21.300     84.740  100.0%
+
+The worst setup path of the base at SS and its worst hold path at FF, in the functional mode, from the sign-off's
+timing reports (ns)::
+
+    Startpoint: u_dec.u_sched.u3_shift[360]$_DFF_P_
+    Endpoint: u_dec.u_post.word_inverted[496]$_DFF_P_
+                                            1.0588   data arrival time
+                                  0.8888    0.8888   clock core_clk (rise edge)
+                                 -0.0250    1.1203   clock uncertainty
+                                  0.0039    1.1242   clock reconvergence pessimism
+                                 -0.0210    1.1032   library setup time
+                                            0.0444   slack (MET)
+
+    Startpoint: u_dec.u_q.g_bank[1].address[2]$_DFF_P_
+    Endpoint: u_dec.u_q.u_q1_lo.u_ram
+                                            0.2465   data arrival time
+                                  0.0080    0.2134   clock uncertainty
+                                 -0.0218    0.1916   clock reconvergence pessimism
+                                  0.0500    0.2416   library hold time
+                                            0.0049   slack (MET)
+
 Release 1.4
 ===========
 

@@ -4,13 +4,16 @@ The two revisions compared
 
 ``base`` and ``bins`` are built from one RTL tree (``bins`` with the define ``GROYNE_BINS``) by one flow, in one
 outline, pin placement, macro placement and power grid. The flow differs in one setting: the global routes of
-``bins`` keep a tenth of M6 free (``routing_bins.rst``). Since release 1.4 both hold spare cells
-(``spare_cells.rst``), and each ships with the metal-only change of ``eco_worst_count.rst`` on its base layers.
-Runs 31 to 34 are one ``make signoff RECORD=1`` in a clean clone at 4bb8bbd, which signed off the base layers of
-the base (31) and of the bins (32), then their changed layouts (33 and 34), and then compared the layouts. The
-layouts had been built in the same clone just before by the same make targets. The clone stood beside the project's checkout, so the lock check ran. Its final DEFs and hand-off views
-were byte for byte those of the same flow in the working checkout, so the flow repeats at 8 threads. Release 1.3
-had runs 25 and 26, release 1.2 runs 23 and 24, release 1.1 runs 21 and 22.
+``bins`` keep a tenth of M6 free (``routing_bins.rst``). Both hold spare cells (``spare_cells.rst``). Release
+1.5 builds both from the RTL that carries the late change of release 1.4 and the SRAM clock gates, with the
+power and area changes of ``power_area.rst``.
+
+Runs 44 and 45 are one ``make signoff RECORD=1`` in a clean clone at 643262a, which signed off the base (44) and
+the bins (45) and then compared the layouts. The layouts had been built in the same clone just before, with
+``make views`` of each revision, two at a time at 8 threads. The clone stood beside the project's checkout, so
+the lock check ran. Its final DEFs and hand-off views were byte for byte those of runs 42 and 43 in the working
+checkout. Release 1.4 had runs 31 to 34 (the base layers and their metal-only change), release 1.3 runs 25 and
+26, release 1.2 runs 23 and 24, release 1.1 runs 21 and 22.
 
 Runs
 ====
@@ -18,101 +21,98 @@ Runs
 =========================  =====================================  =====================================
                            base                                   bins
 =========================  =====================================  =====================================
-base layers                run 31                                 run 32
-shipped (metal-only        run 33                                 run 34
-change)
-commit                     4bb8bbd                                4bb8bbd
-sign-off command           SIGNOFF PASS, 29 checks (31) and       SIGNOFF PASS, 29 checks (32) and
-                           30 with frozen (33)                    30 with frozen (34)
+run                        44                                     45
+commit                     643262a                                643262a
+sign-off command           SIGNOFF PASS, 29 checks                SIGNOFF PASS, 29 checks
+goals                      7 of 7 (die area, power, clock         8 of 8 (as the base, and the cell
+                           power, setup)                          area)
 own scripts                all pass                               all pass
 release run                ``release.rst``                        ``release.rst``
 =========================  =====================================  =====================================
 
+The sign-off took 50 minutes for both at ten checks side by side.
+
 Size
 ====
 
-Cells by kind on the finished databases of runs 31 and 32, without taps, fillers, decaps and spares
-(``flow/cell_report.tcl``, ``make cell-report``). The metal-only change adds no cell, so runs 33 and 34 hold the
-same cells.
+Cells by kind on the finished databases of runs 44 and 45, without taps, fillers, decaps and spares
+(``flow/cell_report.tcl``, ``make cell-report``), beside runs 31 and 32 of release 1.4.
 
-=========================  ==============  ==============
-kind                       base            bins
-=========================  ==============  ==============
-after synthesis            52,003          55,958
-logic                      32,280          36,876
-registers                  17,257          17,563
-clock gates                1,275           1,423
-clock tree                 947             938
-hold cells                 12,436          12,840
-repair buffers             11,424          12,897
-total                      75,619          82,537
-spare cells                2,223           2,496
-standard-cell area         11,183 um2      11,887 um2
-of it, spares              236 um2         265 um2
-utilization                45.45%          48.31%
-SLVT share                 11.62%          12.84%
-=========================  ==============  ==============
+=========================  ==============  ==============  ==============  ==============
+kind                       base, run 44    bins, run 45    base, run 31    bins, run 32
+=========================  ==============  ==============  ==============  ==============
+after synthesis            51,923          55,793          52,003          55,958
+logic                      33,760          37,428          32,280          36,876
+registers                  17,257          17,563          17,257          17,563
+clock gates                1,432           1,413           1,275           1,423
+clock tree                 657             706             947             938
+hold cells                 6,472           4,738           12,436          12,840
+repair buffers             8,310           9,300           11,424          12,897
+total                      67,888          71,148          75,619          82,537
+spare cells                1,768           2,080           2,223           2,496
+area at placement          10,986 um2      11,664 um2      11,183 um2      11,887 um2
+of it, spares              185 um2         218 um2         236 um2         265 um2
+utilization                44.64%          47.40%          45.45%          48.31%
+cell area at sign-off      12,504 um2      13,068 um2      13,198 um2      14,135 um2
+SLVT share                 10.50%          12.10%          11.62%          12.84%
+=========================  ==============  ==============  ==============  ==============
 
 The utilization is the placed standard-cell area over the 24,607 um2 of core left free by the macros and their
-keep-outs (``scripts/signoff/utilization.tcl``), at placement; without the spares it is 44.49% and 47.23%, against
-44.59% and 47.13% in runs 25 and 26. The clock gates count their copies, one for each part of up to 24 registers
-within 40 um (``clock_tree.rst``). Against runs 25 and 26 the base has 733 fewer logic cells and 507 more hold
-cells, the bins 39 more logic cells and 124 fewer hold cells. The ECO stage keeps 15 ps of hold and, since this
-release, lets the input ports' data come 10 ps earlier for its own repair (``spare_cells.rst``).
+keep-outs (``scripts/signoff/utilization.tcl``), at placement; without the spares it is 43.89% and 46.51%. The
+cell area at sign-off is the command's ``cell_area_um2`` of the routed layout, with every repair in it (for runs
+31 and 32, that of their changed layouts, runs 33 and 34, which add no cell). The clock gates count their copies,
+one for each part of up to 24 registers within 40 um (``clock_tree.rst``). The clock tree row counts the buffers
+of the trunk, taps and tree builder; the SRAM clock feed and delay buffers are among them.
 
 Timing
 ======
 
 ==============================  ==============================  ==============================
-figure, sign-off                base, run 33 (run 31)           bins, run 34 (run 32)
+figure, sign-off                base, run 44                    bins, run 45
 ==============================  ==============================  ==============================
-setup, func, SS, TT, FF         +37.6, +191.2, +224.7 ps        +29.0, +156.2, +190.0 ps
-                                (+76.3, +192.4, +224.3 ps)      (+29.0, +156.1, +189.1 ps)
-hold, func, SS, TT, FF          +27.8, +13.0, +4.7 ps           +31.5, +20.5, +4.3 ps
-                                (+30.1, +14.8, +5.4 ps)         (the same)
-setup, scan_shift, SS           +5.12 ns                        +5.11 ns
-insertion delay, SS and FF      336.1 ps, 245.7 ps              334.6 ps, 243.0 ps
-                                (334.7 ps, 245.0 ps)            (334.1 ps, 243.0 ps)
-the same on the drawn widths    298.3 ps, 196.5 ps              309.1 ps, 203.6 ps
-skew over every sink, SS, FF    69.7 ps, 55.2 ps                60.3 ps, 40.5 ps
-SRAMs early against registers   33.4 ps at SS, 23.9 ps at FF    26.9 ps at SS, 15.2 ps at FF
+setup, func, SS, TT, FF         +44.4, +140.8, +186.7 ps        +45.2, +179.8, +222.4 ps
+hold, func, SS, TT, FF          +20.2, +12.0, +4.9 ps           +20.5, +12.2, +4.6 ps
+setup, scan_shift, SS           +5.08 ns                        +5.13 ns
+insertion delay, SS and FF      321.4 ps, 238.8 ps              333.6 ps, 242.6 ps
+the same on the drawn widths    303.9 ps, 197.0 ps              311.3 ps, 204.2 ps
+skew over every sink, SS, FF    50.4 ps, 46.7 ps                60.7 ps, 45.7 ps
+SRAMs early against registers   13.8 ps at SS, 12.2 ps at FF    18.3 ps at SS, 15.1 ps at FF
 slew over the limit             none                            none
 ==============================  ==============================  ==============================
 
 The insertion delay and skew are those of ``scripts/signoff/clock_tree.tcl``, on the sign-off's extraction and,
 in the row below them, on the flow's, which reads the trunk's wires at their drawn width (``clock_tree.rst``).
-The sign-off's extraction times the trunk as a least-width wire, and setup and hold above are read on it. On the
-base the register block's read path into the read data flops, which now passes the spare AO21 that merges the
-count, takes the worst setup from +76.3 to +37.6 ps; on the bins the worst setup path is not the change's
-(``eco_worst_count.rst``). The worst paths of runs 33 (base, from its release run, whose figures are the same)
-and 34::
+The sign-off's extraction times the trunk as a least-width wire, and setup and hold above are read on it. The
+worst paths (base from its release run, whose figures are the same as run 44's)::
 
-    setup/func/SS  0.037559 ns, u_regs.address_inverted[8]$_DFF_P_/QN to u_regs.rdata_q[7]$_DFF_P_/D
-    hold/func/FF   0.004652 ns, u_dec.u_array.g_lane[51].slot0[11]$_DFF_P_/QN to u_dec.u_array.g_lane[55].u_lane.min1[3]$_DFF_P_/SI
-    setup/func/SS  0.029031 ns, u_dec.u_write_rotator.g_group[6].part_inverted[51]$_DFF_P_/QN to u_dec.u_post.word_inverted[51]$_DFF_P_/D
-    hold/func/FF   0.004317 ns, u_dec.u_post.word_inverted[23]$_DFF_P_/QN to u_dec.u_post.u_bank1_lo.u_ram/wd_in[23]
+    setup/func/SS  0.044425 ns, u_dec.u_sched.u3_shift[360]$_DFF_P_/QN to u_dec.u_post.word_inverted[496]$_DFF_P_/D
+    hold/func/FF   0.004904 ns, u_dec.u_q.g_bank[1].address[2]$_DFF_P_/QN to u_dec.u_q.u_q1_lo.u_ram/addr_in[2]
+    setup/func/SS  0.045151 ns, u_dec.u_write_rotator.g_group[7].part_inverted[10]$_DFF_P_/QN to u_dec.u_post.word_inverted[386]$_DFF_P_/D
+    hold/func/FF   0.004599 ns, det_llr[30] to u_stream.g_slot[19].slot_q[30]$_DFF_P_/D
 
-Against runs 25 and 26 the base's insertion delay is 13.0 ps later on the sign-off's extraction and 6.1 ps
-earlier on the flow's, and its hold at FF is 1.6 ps better (``spare_cells.rst`` has the cause of both); the bins'
-insertion delay is 2.5 ps later. The fakeram timing views are typical only, so the macro paths are estimates at
-SS and FF, as the sign-off notes.
+Against release 1.4 (runs 33 and 34) the base's insertion delay is 14.7 ps earlier and its skew 19.3 ps smaller,
+the bins' insertion delay 1.0 ps earlier and its skew 0.4 ps larger. The worst hold ends of the earlier releases,
+a scan input on the base and the ``det_llr`` inputs, meet hold at FF with +4.6 ps and more: the base's worst hold
+end is now a Q store address, the bins' ``det_llr[30]``. The fakeram timing views are typical only, so the macro
+paths are estimates at SS and FF, as the sign-off notes.
 
 Layout and power
 ================
 
 ==============================  ==============================  ==============================
-figure, sign-off                base, run 33                    bins, run 34
+figure, sign-off                base, run 44                    bins, run 45
 ==============================  ==============================  ==============================
-static drop, worst rail         2.90%                           2.41%
-power on the workload, SS       132.5 mW                        134.3 mW
-of it in the clock network      15.4 mW                         16.6 mW
-wire length                     1.55 m                          1.62 m
+static drop, worst rail         2.59%                           2.08%
+power on the workload, SS       83.7 mW                         84.7 mW
+of it in the clock network      12.9 mW                         13.2 mW
+of it in the macros             47.4 mW                         47.5 mW
+wire length                     1.46 m                          1.52 m
 routing, DRC, LVS               clean                           clean
 ==============================  ==============================  ==============================
 
-Runs 31 and 32 read 2.90% and 2.41%, and 132.5 and 134.2 mW. In run 25 the base dropped 2.81% and took
-132.0 mW, 15.1 mW of it in the clock network (bins, run 26: 2.28%, 134.1 mW, 16.2 mW). The drop's worst spot was
-not taken apart.
+Release 1.4 read 2.90% and 2.41%, 132.5 and 134.3 mW, and 15.4 and 16.6 mW in the clock network (runs 33 and
+34). Most of the saving is in the macros, whose clock pins are now gated by ``ce`` (``power_area.rst``). The
+drop's worst spot was not taken apart.
 
 Hold at the detector inputs and the hold cells of release 1.2
 =============================================================

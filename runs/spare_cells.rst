@@ -189,3 +189,22 @@ latest register came at 389.3 ps against 367.1 ps (the tree stage's report): tap
 root buffer with tap 8 and its twin, came 24.5 ps later. The bins' latest register came at 379.3 against
 378.0 ps. The whole runs were made on the tree of run 27, which meets the limit on both extractions (334.7 ps
 on the sign-off's, 298.3 ps on the flow's).
+
+Release 1.5
+===========
+
+The release 1.5 netlists are smaller (12,504 and 13,068 um2 of cells against 13,198 and 14,135 um2), and the
+release 1.4 block of 4.14 um2 would have taken over 2% of the bins' area. The mix was cut to 21 gates, a flop and
+4 tie cells a block (2.7 um2: INV 3, NAND2 and NOR2 2 each, AO21 2, one of each other gate, TIELO 3), with the
+same kinds, so that no kind of fix is lost. Final DEFs of runs 44 and 45 (``make spare-distance``):
+
+======================================  ==================  ==================
+figure                                  base                bins
+======================================  ==================  ==================
+clusters                                68                  80
+spare cells                             1,768               2,080
+spare area                              185.4 um2           218.1 um2
+share of the standard-cell area         1.48%               1.67%
+largest register distance               26.15 um            25.87 um
+======================================  ==================  ==================
+
