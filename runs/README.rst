@@ -130,7 +130,8 @@ ad261f6, the candidates of release 1.5 (``power_area.rst``). They are not whole 
 utilization count the spares. Runs 44 and 45 are the same two layouts built again in a clean clone at 643262a
 (the final DEFs and views byte for byte those of runs 42 and 43) and signed off there by one ``make signoff
 RECORD=1``, each SIGNOFF PASS with the own scripts and the layout comparison passing; they are the layouts of
-release 1.5 (``revisions.rst``, ``release.rst``).
+release 1.5 (``revisions.rst``, ``release.rst``). Their cell count is the sign-off's count of the synthesized
+netlist, which leaves out the 22 macros that the count of runs 40 to 43 holds.
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an
