@@ -268,8 +268,12 @@ macros from the kit's views, and it left most registers hardly clocked (13,830 o
 so sizing for it would follow the wrong nets. The repair steps that buffer for margins of their own are found but not bounded: placement repair
 reports 1,110 (base) and 1,051 (bins) nets that meet their limits too narrowly for what routing may add and
 buffers them, and the 20% slew margin after the tree adds a few hundred buffers. The first level below the late tap of the base of release 1.4 was not traced again,
-since the scan order changed the tap regions; the late taps are now tap 8 (base) and tap 2 (bins), both behind a
-repeater. The trunk is unchanged, and ``make clock-bound`` was not run on the new layouts.
+since the scan order changed the tap regions. On the release runs of the layouts of runs 44 and 45 (their own
+extraction), ``make clock-branches`` finds no sink of the base later than 330 ps, and 227 sinks of the bins in 22
+branches. The latest (333.6 ps) hang below tap 2, 9 stages and 815 um of clock wire from the root, behind an
+ICGx5 copy of a row-processor group's gate. ``make clock-bound`` on the same folders puts the farthest register's bound at 179.8 ps
+(base) and 184.5 ps (bins), 170 and 166 ps under 350 ps, with the trunk wire fitted to within 0.4% in R and 6.1%
+in C; so the floorplan and trunk do not limit, and the trunk is unchanged.
 
 Further ``--only`` runs on runs 42 and 43, each with its own output folder, passed: design, gatesim, size,
 equiv, rtl, structure, crossings, sdc, constrained, exceptions, rebuilt (against the views committed from these
