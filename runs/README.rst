@@ -48,7 +48,7 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 32    bins      A       884   55,958  sign-off      +29.0     0         +4.3       0         0      11,887    48.3%
 33    base      A       884   52,003  ECO sign-off  +37.6     0         +4.7       0         0      11,183    45.5%
 34    bins      A       884   55,958  ECO sign-off  +29.0     0         +4.3       0         0      11,887    48.3%
-35    base      A       884   51,945  --only, power --        --        --         0         0      --        --
+35    base      A       884   51,945  power only    --        --        --         0         0      --        --
 36    base      A       884   51,945  --only        +24.6     0         +1.9       0         0      --        --
 37    base      A       884   51,945  --only        +27.9     0         +4.2       0         0      --        --
 38    base      A       884   51,945  --only        +25.6     0         +1.0       0         0      --        --
