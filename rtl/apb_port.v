@@ -9,6 +9,7 @@ module apb_port #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        rst_asserted,
     input  wire        scan_en,
 
     input  wire [11:0] paddr,
@@ -126,7 +127,9 @@ module apb_port #(
     end
 
     assign prdata = ~rdata_inverted;
-    assign pready = ready_q;
+    // PREADY is low from the moment presetn falls, two edges before the
+    // synchronized reset clears ready_q.
+    assign pready = ready_q & ~rst_asserted;
     assign pslverr = error_q;
     assign req = req_q;
     assign req_address = address_q;

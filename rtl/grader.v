@@ -2,6 +2,7 @@
 module grader (
     input  wire         clk,
     input  wire         rst,
+    input  wire         rst_asserted,
     input  wire         scan_en,
 
     input  wire         record_load,
@@ -15,6 +16,7 @@ module grader (
     input  wire         grd_ready,
     output wire [127:0] grd_data,
     output wire         record_sent,
+    output wire         record_pending,
 
     input  wire         worst_clear,
     input  wire         snapshot_take,
@@ -82,8 +84,11 @@ module grader (
         .valid_flags         (worst_valid)
     );
 
-    assign grd_valid = valid_q;
+    // grd_valid is low from the moment the core reset falls, two edges before
+    // the synchronized reset clears valid_q and what record_sent did.
+    assign grd_valid = valid_q & ~rst_asserted;
     assign grd_data = ~data_q;
     assign record_sent = valid_q & grd_ready;
+    assign record_pending = valid_q;
 
 endmodule

@@ -41,7 +41,9 @@ module groyne (
     localparam STROBES = (BINS != 0) ? 3 : 1;
 
     wire          core_rst;
+    wire          core_rst_asserted;
     wire          apb_rst;
+    wire          apb_rst_asserted;
 
     wire          req;
     wire [9:0]    req_address;
@@ -62,6 +64,7 @@ module groyne (
     wire          sector_busy;
     wire          buffer_full;
     wire          record_sent;
+    wire          record_pending;
     wire          stall;
 
     wire          worst_clear;
@@ -125,14 +128,16 @@ module groyne (
         .clk       (core_clk),
         .rst_n_in  (core_rst_n),
         .scan_mode (scan_mode),
-        .rst       (core_rst)
+        .rst       (core_rst),
+        .asserted  (core_rst_asserted)
     );
 
     reset_sync u_apb_reset (
         .clk       (pclk),
         .rst_n_in  (presetn),
         .scan_mode (scan_mode),
-        .rst       (apb_rst)
+        .rst       (apb_rst),
+        .asserted  (apb_rst_asserted)
     );
 
     // APB and registers
@@ -143,6 +148,7 @@ module groyne (
     ) u_apb (
         .clk         (pclk),
         .rst         (apb_rst),
+        .rst_asserted (apb_rst_asserted),
         .scan_en     (scan_en),
         .paddr       (apb_paddr),
         .psel        (apb_psel),
@@ -186,7 +192,7 @@ module groyne (
         .layer_degree        (layer_degree),
         .sector_busy         (sector_busy),
         .buffer_full         (buffer_full),
-        .record_pending      (grd_valid),
+        .record_pending      (record_pending),
         .record_sent         (record_sent),
         .stall               (stall),
         .worst_clear         (worst_clear),
@@ -213,6 +219,7 @@ module groyne (
     stream_input u_stream (
         .clk            (core_clk),
         .rst            (core_rst),
+        .rst_asserted   (core_rst_asserted),
         .scan_en        (scan_en),
         .det_valid      (det_valid),
         .det_ready      (det_ready),
@@ -253,7 +260,7 @@ module groyne (
         .scan_en           (scan_en),
         .enabled           (enabled),
         .buffer_full       (buffer_full),
-        .record_pending    (grd_valid),
+        .record_pending    (record_pending),
         .sector_lba        (sector_lba),
         .sector_framing    (sector_framing),
         .take              (take),
@@ -339,6 +346,7 @@ module groyne (
     grader u_grader (
         .clk                 (core_clk),
         .rst                 (core_rst),
+        .rst_asserted        (core_rst_asserted),
         .scan_en             (scan_en),
         .record_load         (record_load),
         .record_lba          (record_lba),
@@ -350,6 +358,7 @@ module groyne (
         .grd_ready           (grd_ready),
         .grd_data            (grd_data),
         .record_sent         (record_sent),
+        .record_pending      (record_pending),
         .worst_clear         (worst_clear),
         .snapshot_take       (snapshot_take),
         .snapshot_entry      (snapshot_entry),

@@ -9,6 +9,7 @@
 module stream_input (
     input  wire         clk,
     input  wire         rst,
+    input  wire         rst_asserted,
     input  wire         scan_en,
 
     input  wire         det_valid,
@@ -141,7 +142,10 @@ module stream_input (
         end
     endgenerate
 
-    assign det_ready = ready_q;
+    // det_ready is low from the moment the core reset falls, two edges before
+    // the synchronized reset clears ready_q. What the counters do with
+    // det_valid in those edges is cleared with them.
+    assign det_ready = ready_q & ~rst_asserted;
     assign buffer_full = full_q;
     assign sector_lba = lba_q;
     assign sector_framing = framing_q;

@@ -1030,8 +1030,10 @@ module groyne_tb;
                 $display("grade %0d: valid %b ready %b lba %h status %h", core_cycle, grd_valid, grd_ready,
                          grd_data[127:80], grd_data[55:48]);
 
+            // Only the power-up reset starts from flops of no known value. A reset
+            // that falls on this very edge is left to the next one.
             if (!core_rst_n) begin
-                if (core_reset_edges >= 4 && (det_ready !== 1'b0 || grd_valid !== 1'b0))
+                if (core_reset_applied && core_reset_edges >= 2 && (det_ready !== 1'b0 || grd_valid !== 1'b0))
                     fail("det_ready or grd_valid is not 0 in core reset");
             end else if (core_release_edges <= 2 && det_ready !== 1'b0) begin
                 fail("det_ready is 1 in the first core cycle after reset");
@@ -1059,6 +1061,14 @@ module groyne_tb;
             grade_previous_data = data;
             core_reset_seen = 1'b0;
         end
+    end
+
+    // No stream transfer at a core edge while core_rst_n is low. The reset must
+    // have been low at the falling edge before, so that it did not fall on this edge.
+    always @(posedge core_clk) begin
+        if (core_reset_applied && core_reset_edges >= 1 && core_rst_n === 1'b0
+            && ((det_valid && det_ready === 1'b1) || (grd_valid === 1'b1 && grd_ready)))
+            fail("a stream transfer at a core edge while core_rst_n is low");
     end
 
     // The core reset empties the DUT, so every expectation not yet met goes with it.
