@@ -53,9 +53,13 @@ set_output_delay {*}$outside -max 4500 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # resets
-# Both resets are asynchronous and reach only the first stage of their
-# two-flop synchronizer. The bound of one period of the capturing clock lets
-# the synchronizer see an edge within a cycle; hold has no meaning there.
+# Both resets are asynchronous. Each reaches the first stage of its two-flop
+# synchronizer and, through one gate, the handshake outputs of its ports
+# (det_ready and grd_valid, apb_pready), which drop as the reset falls. The
+# bound of one period of the capturing clock lets the synchronizer see an edge
+# within a cycle, and brings the outputs low within a cycle less their output
+# budgets, so that the receiver sees them low at its next edge but one. Hold
+# has no meaning there.
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -67,7 +67,8 @@ set_output_delay {*}$outside -min 0 $apb_outputs
 
 # resets
 # Both resets are asynchronous and reach only the first stage of their
-# two-flop synchronizer, bounded to one shift period; hold has no meaning there.
+# two-flop synchronizer, since scan_mode blocks their path to the port
+# outputs. They are bounded to one shift period; hold has no meaning there.
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

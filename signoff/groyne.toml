@@ -118,7 +118,7 @@ reason = "read data and error are held while the acknowledge is up; the pclk sid
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and reaches only the first stage of its own two-flop synchronizer"
+reason = "each reset is asserted asynchronously and reaches no register but the first stage of its own two-flop synchronizer; its other path, through one gate to the handshake outputs of its ports, ends at output ports"
 
 # APB inputs that the port does not read (interface description, ports)
 [[allow]]
