@@ -96,8 +96,8 @@ $(FLOW_DIR)/07_repair.sha256: $(FLOW_DIR)/06_scan_stitch.odb flow/spare_cells.tc
 $(FLOW_DIR)/08_cts.sha256: $(FLOW_DIR)/07_repair.odb flow/clock_taps.tcl flow/tap_regions.tcl $(FLOW_HOOKS)/trunk_layers.tcl $(FLOW_DIR)/cts_args.txt
 $(FLOW_DIR)/09_cts_repair.sha256: $(FLOW_DIR)/08_cts.odb
 $(FLOW_DIR)/10_global_route.sha256: $(FLOW_DIR)/09_cts_repair.odb flow/congestion_map.tcl
-$(FLOW_DIR)/11_detailed_route.sha256: $(FLOW_DIR)/10_global_route.odb $(FLOW_HOOKS)/routed_repair.tcl \
-    $(FLOW_HOOKS)/finish_route.tcl $(FLOW_DIR)/route_args.txt
+$(FLOW_DIR)/11_detailed_route.sha256: $(FLOW_DIR)/10_global_route.odb $(FLOW_HOOKS)/clear_markers.tcl \
+    $(FLOW_HOOKS)/routed_repair.tcl $(FLOW_HOOKS)/finish_route.tcl $(FLOW_DIR)/route_args.txt
 $(FLOW_DIR)/12_eco.sha256: $(FLOW_DIR)/11_detailed_route.odb $(FLOW_HOOKS)/eco_repair.tcl \
     $(FLOW_HOOKS)/finish_route.tcl $(FLOW_HOOKS)/route_check.tcl $(FLOW_DIR)/11_trunk_SS.tcl $(FLOW_DIR)/11_trunk_FF.tcl
 

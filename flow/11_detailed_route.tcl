@@ -15,9 +15,10 @@ if {$env(REV) eq "bins"} {
 
 # The guides are not kept in the database, so the global route is made again.
 global_route -allow_congestion
+set route_report [file join $flow_dir reports route_drc.rpt]
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -droute_end_iter $route_iterations -output_drc [file join $flow_dir reports route_drc.rpt] \
-    {*}$env(ROUTE_ARGS)
+    -droute_end_iter $route_iterations -output_drc $route_report {*}$env(ROUTE_ARGS)
+run_hook clear_markers
 
 # The first repair on the routed wires runs here, on the global route that
 # guided them. In a session of its own the same repair found the routes of
