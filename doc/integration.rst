@@ -113,16 +113,23 @@ apb_*                  4.5 ns of 10 ns    both ways, on pclk
 Resets
 ======
 
-``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and released into two-stage synchronizers.
-Either may be used alone. ``presetn`` must be low for at least 3 pclk cycles and ``core_rst_n`` for at least 50 ns.
-No order is needed between them. While the core is in reset, ``det_ready`` and ``grd_valid`` are low and every
-APB access ends with PSLVERR.
+``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and released into two-stage synchronizers,
+which reset the registers from the third edge of their clock after the pin falls. Each pin also gates the
+handshake outputs of its ports through one gate, with no register: ``det_ready`` and ``grd_valid`` fall with
+``core_rst_n``, and ``apb_pready`` with ``presetn``. So no transfer completes while a reset is low, and the top sees
+a path from each reset pin to those outputs. Either reset may be used alone, and no order is needed between them.
+``presetn`` must be low for at least 3 pclk cycles and ``core_rst_n`` for at least 50 ns (5 pclk cycles). An APB
+access that comes during a core reset, or shortly after it ends, ends with PSLVERR (the interface description gives
+the exact edges). ``scan_mode`` holds both resets inactive.
 
 Clock crossing
 ==============
 
 The only crossing between ``pclk`` and ``core_clk`` is the APB request and acknowledge handshake, with the words
-held in registers while the levels pass two-flop synchronizers. The top needs no relation between the clocks.
+held in registers while the levels pass two-flop synchronizers. The top needs no phase relation between the clocks.
+Their ratio matters for ``presetn``'s minimum length only: 3 pclk cycles are enough while ``core_clk`` runs at least
+10/3 times as fast as ``pclk`` (333 MHz against 100 MHz), and a slower core clock needs ``presetn`` low for the
+whole number of pclk cycles that covers 10 core cycles (specification, Clocks, resets and modes).
 
 Scan
 ====

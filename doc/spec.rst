@@ -177,9 +177,9 @@ pass 2 uses (two of each, alternating by row group and by layer counted from the
 before pass 1 refills them. The rules hold
 across iteration boundaries, and row groups of the next iteration issue before the current one has been judged.
 
-The stall counter counts the cycles from a sector's first pass 1 issue up to the cycle of the stop decision in
-which pass 1 issues nothing. Every other cycle of that span issues one edge group, so a decode of ``N`` iterations
-without stalls spans ``1,728 N`` plus a constant.
+The stall counter counts the cycles from a sector's first pass 1 issue up to and including the cycle of the stop
+decision in which pass 1 issues nothing. Every other cycle of that span issues one edge group, so a decode of ``N``
+iterations without stalls spans ``1,728 N`` plus a constant.
 
 Stop decision
 -------------
@@ -246,22 +246,23 @@ dropped, and the sector is not decoded but gets a record with the framing-error 
 after ``det_last`` is always a first beat. After a core reset in mid-sector the rest of the interrupted sector
 therefore arrives as a short sector, ends as a framing error, and the stream is aligned again.
 
-``det_ready`` comes from a register. It is 0 in core reset. Otherwise it is 1 inside a sector, and 1 at a first
-beat only while the input buffer is free, that is, holds no sector whose copy (or framing-error record) has not yet
-started. Sector N+1 can therefore stream in while sector N decodes, and a sector streams in 4,608 cycles when the
-detector does not pause.
+``det_ready`` comes from a register and is gated by ``core_rst_n``, so it is 0 from the moment ``core_rst_n``
+falls. After the reset it is 1 at a free buffer from the third core edge after ``core_rst_n`` rises. Otherwise it
+is 1 inside a sector, and 1 at a first beat only while the input buffer is free, that is, holds no sector whose
+copy (or framing-error record) has not yet started. Sector N+1 can therefore stream in while sector N decodes, and
+a sector streams in 4,608 cycles when the detector does not pause.
 
 Sector copy
 -----------
 
-When the decoder is enabled and idle, the record output is free, and the buffer holds a complete sector, the
-sector is taken: OFFSET, ITER_LIMIT, LLR_SCALE and the bin thresholds are latched for it, and the copy reads the
-buffer column by column and writes the three posterior banks of each column in three consecutive cycles, bank 0
-first, {decision, L0} for each of the bank's 64 bits. Scaling one bank a cycle needs 64 scalers rather than 192.
-The stream's column writes have priority on the buffer's port; since the next sector writes a column only 24 beats
-after its first beat, and the copy is far ahead by then, the stream keeps loading behind the copy. The copy takes
-576 cycles plus one for each stream write it meets. Decoding starts after the copy's last write. A framing-error
-sector is taken the same way but goes straight to its record.
+The sector is taken in the first core cycle in which the decoder is enabled and idle, the record output is free and
+the buffer holds a complete sector: OFFSET, ITER_LIMIT, LLR_SCALE and the bin thresholds are latched for it, and
+the copy reads the buffer column by column and writes the three posterior banks of each column in three consecutive
+cycles, bank 0 first, {decision, L0} for each of the bank's 64 bits. Scaling one bank a cycle needs 64 scalers
+rather than 192. The stream's column writes have priority on the buffer's port; since the next sector writes a
+column only 24 beats after its first beat, and the copy is far ahead by then, the stream keeps loading behind the
+copy. The copy takes 576 cycles plus one for each stream write it meets. Decoding starts after the copy's last
+write. A framing-error sector is taken the same way but goes straight to its record.
 
 Readout
 -------
@@ -302,8 +303,8 @@ smallest key is the youngest. It is placed after every entry whose key is equal 
 older record ranks first. The table holds lba, iterations, flips and status.
 
 Software reads an entry as three words. Reading word 0 of entry ``k`` copies the whole entry into a snapshot and
-returns its first word; words 1 and 2 return the snapshot. An update of the table between the reads does not
-tear the entry. An update in the same cycle as the snapshot is seen after it.
+returns its first word; words 1 and 2 return the snapshot. An update of the table between the reads does not tear
+the entry. An update in the same cycle as the snapshot is seen after it. WORST_CLEAR leaves the snapshot as it is.
 
 STATUS.WORST_COUNT gives the number of valid entries, 0 to 8, so that software reads only those
 (`Late change`_). It follows the valid flags. It counts up as records enter a table that is not full, stays at 8
@@ -314,13 +315,13 @@ which a record enters sees the count before the record.
 Code description
 ----------------
 
-The code description is the 21 layer degrees (LAYER_DEGREE registers) and the entries in the code description
-macro (CODE window). Both can be written only while the decoder is disabled and idle; other writes end with
-PSLVERR and change nothing. Setting CTRL.ENABLE starts validation, which reads every entry that the degrees cover
-and checks the supported family (`Code`_). The decoder is enabled when it passes; otherwise STATUS.CODE_ERROR is
-set and the decoder stays disabled. So a code cannot change under a running decoder, and a code that would make
-pass 1 wait on its own write (a column twice in one layer) never runs. Clearing CTRL.ENABLE lets a sector in
-progress finish; no further sector is taken.
+The code description is the 21 layer degrees (LAYER_DEGREE registers) and the entries in the code description macro
+(CODE window). Both can be written only while the decoder is disabled and idle; other writes end with PSLVERR and
+change nothing. Setting CTRL.ENABLE starts validation, which reads every entry that the degrees cover and checks
+the supported family (`Code`_). This takes 8 core cycles more than the sum of the degrees, at most 680 core cycles.
+The decoder is enabled when it passes; otherwise STATUS.CODE_ERROR is set and the decoder stays disabled. So a code
+cannot change under a running decoder, and a code that would make pass 1 wait on its own write (a column twice in
+one layer) never runs. Clearing CTRL.ENABLE lets a sector in progress finish; no further sector is taken.
 
 Clocks, resets and modes
 ========================
@@ -335,36 +336,62 @@ pclk        north edge             10 ns             10 ns
 The clocks are asynchronous. Uncertainty is 25 ps for setup and 8 ps for hold in both modes. Timing is closed at
 SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
 
-Each clock has its own active-low reset, ``core_rst_n`` and ``presetn``, asserted asynchronously from outside and
-taken through a two-stage synchronizer; the synchronized reset acts synchronously. In ``scan_mode`` the
-synchronized resets are held inactive.
+Each clock has its own active-low reset, ``core_rst_n`` and ``presetn``, asserted asynchronously from outside. The
+registers of the domain take it through a two-stage synchronizer and are reset synchronously, at every clock edge
+from the third after the pin falls to the second after it rises. The handshake outputs through which a port
+completes a transfer, ``det_ready`` and ``grd_valid`` on the core side and ``apb_pready`` on the pclk side, are
+also gated by the pin itself, with no register, so they are 0 from the moment their reset falls. No transfer
+therefore completes at a rising clock edge if the reset was already low at the falling edge before it. In
+``scan_mode`` both the synchronized resets and this gating are held inactive.
 
 APB requests cross to the core by a four-phase level handshake: the pclk side holds address, write data and
 direction in registers and raises ``req``; the core sees ``req`` through a synchronizer, performs the access, holds
 the read data and error in registers and raises ``ack``; the pclk side sees ``ack``, ends the APB transfer and
 drops ``req``; the core drops ``ack``. The core's reset state (``core_active``) reaches the pclk side through a
-synchronizer as well.
+synchronizer as well. The pclk side sees the core in reset at the pclk edges from the third after the core's third
+edge after ``core_rst_n`` falls up to the second after the core's third edge after ``core_rst_n`` rises. From the
+pclk edge that samples an access's setup phase on, at every edge at which the pclk side is out of reset (from the
+third pclk edge after ``presetn`` rises), it answers the access with PSLVERR if it sees the core in reset, raises
+``req`` if it sees ``ack`` low, and otherwise waits. While ``req`` is up it answers with the core's read data and
+error once it sees ``ack`` high, or withdraws ``req`` and answers with PSLVERR if it sees the core in reset. PREADY
+is 1 in the cycle after the edge at which the pclk side answers.
 
 Core reset alone
-  Clears every core register: settings to their defaults, decoder disabled, input buffer and record output empty,
-  eight-worst table and counters cleared. SRAM contents are kept, but the degrees are cleared, so software must
-  program the degrees and enable again. ``det_ready`` and ``grd_valid`` are 0 during it. The pclk side sees the
-  core in reset, withdraws a request that is up and ends that transfer with PSLVERR; while the core is seen in
-  reset, every APB access ends with PSLVERR at once. After reset the core accepts a request only once it has seen
-  ``req`` low, so a request raised before the reset is never performed afterwards. An APB access that begins in the
-  first pclk cycle after ``core_rst_n`` rises still ends with PSLVERR; the pclk side sees the core active within
-  three core and three pclk cycles. A sector that was streaming continues as a framing error (`Stream input`_).
+  Clears every core register but the CODE staging register: settings to their defaults, decoder disabled, input
+  buffer and record output empty, eight-worst table and counters cleared. SRAM contents are kept, but the degrees
+  are cleared, so software must program the degrees and enable again. ``det_ready`` and ``grd_valid`` are 0 from
+  the moment ``core_rst_n`` falls, and beats or a record hand-over that the core registers still see at the first
+  two core edges are cleared with everything else. An APB access in flight when ``core_rst_n`` falls ends normally
+  if the core answers it before its registers are reset, and otherwise with PSLVERR, and it may have been performed
+  either way. An access whose setup phase is sampled while ``core_rst_n`` is low ends with PSLVERR, and while the
+  pclk side sees the core in reset it does so at once, in its first access cycle (two pclk cycles from its setup
+  phase). After reset the core accepts a request only once it has seen ``req`` low, so a request raised before the
+  reset is never performed afterwards. An access whose setup phase is sampled up to the second pclk edge after the
+  core's third edge after ``core_rst_n`` rises still ends with PSLVERR, and every later one is served normally.
+  When ``presetn`` rises at the same time or later, the edge that counts for an access begun in its reset is the
+  third pclk edge after ``presetn`` rises. A sector that was streaming continues as a framing error
+  (`Stream input`_).
 
 APB reset alone
-  Clears the pclk side. A transfer in flight is abandoned (an abandoned write may or may not have taken effect).
-  The core finishes the access it has started and drops ``ack`` when it sees ``req`` low. After its reset the pclk
-  side raises a new request only once it has seen ``ack`` low, so an access in the first pclk cycle after
-  ``presetn`` rises waits with PREADY low and then completes normally. The core does not notice.
+  Clears the pclk side. ``apb_pready`` is 0 from the moment ``presetn`` falls, so no transfer completes during it.
+  A transfer in flight is abandoned, and so is an access whose setup phase is sampled at the first two pclk edges
+  after ``presetn`` falls, which can still raise ``req`` until the synchronized reset withdraws it. Any abandoned
+  access may or may not take effect. The core finishes the access it has started and drops ``ack`` when it sees
+  ``req`` low. After its reset the pclk side raises a new request only once it has seen ``ack`` low, so an access
+  in the first pclk cycle after ``presetn`` rises waits with PREADY low and then completes normally. The core does
+  not notice.
 
 Minimum lengths
-  ``presetn`` low for 3 pclk cycles: the synchronizer and one cycle in reset. ``core_rst_n`` low for 50 ns (five
-  pclk periods): the core synchronizer (three core cycles) and the capture of the core's reset state by the pclk
-  synchronizer, which needs the state low across a whole pclk period, with margin. Both together need both lengths.
+  ``presetn`` low for 3 pclk cycles or, where 3 pclk cycles are shorter than 10 core cycles, for the first whole
+  number of pclk cycles that reaches 10 core cycles. The pclk side needs its synchronizer and one cycle in reset. A
+  request raised at the second pclk edge in reset must be answered and dropped by the core before the second pclk
+  edge after ``presetn`` rises, where the pclk side samples ``ack`` for its next access, and that takes up to 9
+  core cycles (the synchronizer and a CODE access up to ``ack``, and one cycle to drop it), with one more as
+  margin. So 3 pclk cycles suffice while ``core_clk`` runs at least 10/3 times as fast as ``pclk`` (333 MHz against
+  100 MHz), which the rated clocks meet. ``core_rst_n`` low for 5 pclk cycles and at least 3 core cycles, which is
+  50 ns (56 core cycles) at the rated clocks: the core synchronizer and the capture of the core's reset state by
+  the pclk synchronizer, which needs the state low across a whole pclk period, with margin. Both together need both
+  lengths.
 
 The modes are ``func`` and ``scan_shift``. In ``scan_shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks
 shift at 100 MHz. Full scan uses SDFH scan flops, which have only an inverted output, so the chains invert. There
@@ -492,7 +519,10 @@ iteration                       576 circulants x 3 row groups = 1,728 edge group
 sector load                     36,864 bits / 8 per beat = 4,608 beats
 copy                            3 banks x 192 columns = 576 cycles, plus one per stream write met (at most 25)
 readout                         192 cycles; 576 in ``bins`` (three passes)
-sector time                     copy + 1,728 per iteration + readout: 4,224 cycles at two iterations in ``base``
+sector time                     copy + 1,728 per iteration + readout, plus stalls and pipeline latency: about 4,300
+                                cycles at two iterations in ``base`` and about 4,690 in ``bins``. The ``bins`` figure
+                                is more than the 4,608-cycle load, so a detector at full rate waits about 85 cycles at
+                                each first beat (one cycle in ``base``, while the full buffer is taken).
 read-to-write gap               9 cycles (pipeline tables above), 10 after a degree drop of one
 edge-sign positions             at most 3 x 21 x 32 = 2,016, in 2 x 2,048 words
 code entries                    at most 21 x 32 = 672, in 224 of 256 words
@@ -559,10 +589,9 @@ STATUS[8:5]     WORST_COUNT, the number of valid entries of the eight-worst tabl
 ID[7:4]         change level, 1 with this change and 0 without it
 ==============  ====================================================================================
 
-Reading the whole table takes 24 APB reads of five pclk cycles each. With the count, software reads only the
-valid entries, and the change level tells it whether a block has the count, since STATUS[8:5] reads 0 on a block
-without the change. Both revisions of release 1.5 carry the change in their RTL, so ID[7:0] reads 0x10 on ``base``
-and 0x11 on ``bins``.
+Reading the whole table takes 24 APB reads. With the count, software reads only the valid entries, and the change
+level tells it whether a block has the count, since STATUS[8:5] reads 0 on a block without the change. Both
+revisions of release 1.5 carry the change in their RTL, so ID[7:0] reads 0x10 on ``base`` and 0x11 on ``bins``.
 
 The count is decoded from the table's valid flags as they are stored, with no register of its own. The flags
 always fill from entry 0 up, and the count is an encoder of where they end, not a population count. The two agree
