@@ -57,13 +57,14 @@ set_output_delay {*}$outside -min 0 $apb_outputs
 # synchronizer and, through one gate, the handshake outputs of its ports
 # (det_ready and grd_valid, apb_pready), which drop as the reset falls. The
 # bound of one period of the capturing clock lets the synchronizer see an edge
-# within a cycle, and brings the outputs low within a cycle less their output
-# budgets, so that the receiver sees them low at its next edge but one. Hold
-# has no meaning there.
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
+# within a cycle, and has the outputs low at the receiver, after their output
+# budgets, within a period of the fall. The bound counts from the pin, so the
+# input delay is set against the ideal clock edge and not the mean clock
+# arrival, which would add the tree's latency to it. Hold has no meaning there.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports presetn]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
