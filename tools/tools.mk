@@ -18,11 +18,13 @@ FLOW_HOOKS := tools/hooks
 
 # laypnr's own options. The tree builder spends skew on timing unless
 # -max_skew bounds it. Copies of clock gates let each gate sit at its leaves,
-# which took three levels off the gated branches, and a sink slew of 45 ps
-# took the insertion delay at SS from 374 to 352 ps before the trunk. The
-# double-width rule on every level but the leaves took 12 ps off the latest
-# register on global routes.
-CTS_ARGS := -max_skew 40 -clone_clock_gates -max_slew 45 -apply_ndr full
+# which took three levels off the gated branches. The builder aims at four
+# fifths of -max_slew at the sinks: 45 ps took the insertion delay at SS from
+# 374 to 352 ps before the trunk, but with the taps it built a fourth and
+# fifth level under some taps for no gain in delay, and 50 ps leaves them out
+# (115 tree buffers fewer on the base). The double-width rule on every level
+# but the leaves took 12 ps off the latest register on global routes.
+CTS_ARGS := -max_skew 40 -clone_clock_gates -max_slew 50 -apply_ndr full
 ROUTE_ARGS :=
 
 # Synthesis of $(REV) into $(SYNTH_DIR). The RTL is copied first, so that the
