@@ -4,11 +4,12 @@ Groyne-LDPC: integration
 
 Groyne-LDPC is delivered as one hardened block, ``groyne``, in two revisions (``base`` and ``bins``) that share
 the outline, the pins, the macro placement and the power grid. The top instantiates either one in the same slot.
-Release 1.5 ships the all-layer layouts of both revisions, built from the RTL that carries the late change, with
-their LEF and Liberty views in ``views/base`` and ``views/bins``. This note gives what the chip team needs to place,
+Release 1.6 ships the all-layer layouts of both revisions, built from the RTL that carries the late change and
+gates the handshake outputs with their reset pins, with their LEF and Liberty views in ``views/base`` and
+``views/bins``. This note gives what the chip team needs to place,
 connect, time and test the block. The function and the registers are in the specification (Groyne-LDPC decoder:
 specification) and the interface description (Groyne-LDPC interface). The measured figures below are those of
-release 1.5's sign-off runs 44 (base) and 45 (bins) in the run record *The two revisions compared*.
+release 1.6's sign-off runs 48 (base) and 49 (bins) in the run record *The two revisions compared*.
 
 Outline
 =======
@@ -63,7 +64,7 @@ Supply
 240.849), on a 21.6 um pitch, VDD centred at x = 16.64 + 21.6 k and VSS at x = 14.04 + 21.6 k. The block's M8
 straps run under them on the same pitch. The top must join every M9 strap of the block to its own mesh.
 
-In release 1.5 static drop was signed off at 2.59% (base) and 2.08% (bins) on the worst rail with the supply fed at the M9 straps and the macros
+In release 1.6 static drop was signed off at 2.70% (base) and 2.27% (bins) on the worst rail with the supply fed at the M9 straps and the macros
 at 1.5 mW for each 256x256 and 0.6 mW for each other fakeram, as the specification sets. The top's own drop up to
 the block's M9 pins comes on top of that, so the chip's budget must share the 3% between the levels.
 
@@ -78,15 +79,15 @@ gated branch from the nearest tap to each fakeram) gives, on the sign-off extrac
 =====================  ==============  ==============  ==============  ==============
 figure                 base, SS        base, FF        bins, SS        bins, FF
 =====================  ==============  ==============  ==============  ==============
-insertion delay (ps)   321.4           238.8           333.6           242.6
-skew, every sink (ps)  50.4            46.7            60.7            45.7
-SRAMs early (ps)       13.8            12.2            18.3            15.1
-pin load (fF)          3.53            4.02            3.25            3.75
+insertion delay (ps)   335.2           247.0           334.4           243.9
+skew, every sink (ps)  43.9            42.8            53.0            40.9
+SRAMs early (ps)       16.1            14.2            18.9            15.9
+pin load (fF)          3.38            3.87            3.45            3.95
 =====================  ==============  ==============  ==============  ==============
 
-The figures are from run 44 (base) and run 45 (bins), and the pin loads those of their Liberty models. The
+The figures are from run 48 (base) and run 49 (bins), and the pin loads those of their Liberty models. The
 sign-off extraction prices the trunk's wide wires at the least width, so these insertion delays are pessimistic.
-On the drawn widths they are 303.9 ps (base) and 311.3 ps (bins) at SS.
+On the drawn widths they are 305.9 ps (base) and 304.9 ps (bins) at SS.
 ``pclk`` is a separate, asynchronous clock of 100 MHz with its own small tree in the APB region.
 
 Port timing
@@ -95,8 +96,8 @@ Port timing
 The port budgets of the specification are counted from the mean clock arrival at the block's registers, not from the
 clock pin, so the insertion delay is inside the block's own budget. The Liberty models (``views/REV``) carry the
 resulting checks and arcs against ``core_clk`` and ``pclk`` at the pins. To use the budgets as written, the top must
-balance its own registers on the detector and grade streams to the block's mean register arrival. In release 1.5
-that is 302.3 ps at SS in run 44, 19.1 ps before the latest register, and 315.6 ps in run 45, from the ``SCENE``
+balance its own registers on the detector and grade streams to the block's mean register arrival. In release 1.6
+that is 319.5 ps at SS in run 48, 15.7 ps before the latest register, and 313.9 ps in run 49, from the ``SCENE``
 line of ``scripts/signoff/clock_tree.tcl`` at SS in the functional mode on the sign-off extraction. Every port was
 signed off with a BUFx4 driver and a 5 fF load.
 
@@ -135,14 +136,15 @@ Scan
 ====
 
 The block has full scan with 16 chains, all shifted at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. Chains 0 to
-14 hold the core_clk flops (1,144 or 1,145 each in release 1.5) and chain 15 the 85 pclk flops. The scan flops have
+14 hold the core_clk flops (1,144 or 1,145 each on the base, 1,165 or 1,166 on the bins) and chain 15 the 85 pclk
+flops. The scan flops have
 only an inverted output, so the data inverts at every flop of a chain, which the test patterns must allow for. In
 functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 
 Change level and WORST_COUNT
 ============================
 
-Both revisions of release 1.5 carry one late change in their RTL. STATUS[8:5] reads WORST_COUNT, the number of
+Both revisions of release 1.6 carry one late change in their RTL. STATUS[8:5] reads WORST_COUNT, the number of
 valid entries in the eight-worst table, and ID[7:4] reads the change level 1, so ID[7:0] reads 0x10 on ``base`` and
 0x11 on ``bins``. Software should read ID first. With ID[7:4] = 1 it can read WORST_COUNT and then only that many
 table entries. With 0 (release 1.3 and earlier, and the base layers of release 1.4) STATUS[8:5] reads 0 and all
@@ -150,19 +152,19 @@ eight entries must be read. The interface description gives both fields and what
 or the table is cleared in the same cycle.
 
 Release 1.4 shipped the same change made in metal on the signed-off base layers of each revision (runs 33 and 34),
-so its layouts read the same at the registers as those of release 1.5.
+so its layouts read the same at the registers as those of releases 1.5 and 1.6.
 
 Metal fixes
 ===========
 
-Both revisions hold spare cells for later fixes: 68 (base) and 80 (bins) clusters named ``spare_cNN`` of 21
+Both revisions hold spare cells for later fixes: 62 (base) and 79 (bins) clusters named ``spare_cNN`` of 21
 gates (INV, NAND2/3, NOR2/3, AOI21, OAI21, AOI22, OAI22, AND2, OR2, AO21, OA21, XOR2, XNOR2 and BUFx4f), one plain
 flop and tie cells, with every register of the core within 30 um of a cluster (run record *Spare cells (release
-1.4)*, section Release 1.5). A spare's inputs
+1.4)*, sections Release 1.5 and Release 1.6). A spare's inputs
 are tied low and its outputs open. The flop's clock is tied too, so a fix that uses it must bring the clock in
 metal.
 
-A fix named NAME on the release 1.5 layout of a revision (``base`` here) is made in these steps:
+A fix named NAME on the release 1.6 layout of a revision (``base`` here) is made in these steps:
 
 1. Write ``eco/NAME.tcl`` with the procedures of ``flow/eco_spares.tcl``. It reads the routed layout, takes the
    free spare of a kind nearest a point, moves its inputs from the tie net to the logic's nets, moves register
@@ -199,8 +201,8 @@ Its sign-off and release runs were made at commit 5d8b2ea with ``make signoff RE
 Power
 =====
 
-The power of the workload bench run (``test=workload``, sectors back to back) at SS is 83.7 mW on the base and
-84.7 mW on the bins in release 1.5, 12.9 and 13.2 mW of it in the clock network (runs 44 and 45). The macro share
+The power of the workload bench run (``test=workload``, sectors back to back) at SS is 83.3 mW on the base and
+84.9 mW on the bins in release 1.6, 12.7 and 13.8 mW of it in the clock network (runs 48 and 49). The macro share
 rests on the fakeram views and the specification's assumed figures, so it is an estimate. The run record
 *Power and area* takes it apart.
 
@@ -218,7 +220,7 @@ of extraction rules, so the SS and FF SPEF files hold the same extraction. Netli
 Open items
 ==========
 
-Every target of the specification was met in the sign-off runs of release 1.5 (run record *The two revisions
+Every target of the specification was met in the sign-off runs of release 1.6 (run record *The two revisions
 compared*). One item stands in ``signoff/pending``: the sign-off extraction prices wires of a non-default rule at the
 layer's least width, so its timing of the clock trunk is pessimistic. The chip team's own extraction should read the
 trunk's 0.16 um wires as drawn, and will then see the block's clock arrive earlier than the figures above.

@@ -451,6 +451,11 @@ input buffer in 6.9%, the posterior banks in 36.5% and the Q, sign and code stor
 the testbench, coverage and mutants pass unchanged. The saving rests on the abstract SRAM model and is an
 estimate.
 
+A fifth change, in release 1.6, gates ``det_ready``, ``grd_valid`` and ``apb_pready`` with their reset pins
+(`Clocks, resets and modes`_), so that no transfer completes while a reset is low. It adds no register. The base
+netlist has 53,058 cells after synthesis (17,257 registers) and places at 44.88% (11,043 um2, spares included) in
+the same outline.
+
 The macros total 51,800 um2, about two thirds of the core. The fakerams have their pins on one vertical edge on
 M4 and block M1 to M4 only, so they stand in columns, R0 or MY, mirrored in pairs so that two pin edges share a
 channel, and M5 to M7 above them carry the long buses. A column of about 234 um holds two 256x256 macros but not
@@ -591,7 +596,7 @@ ID[7:4]         change level, 1 with this change and 0 without it
 
 Reading the whole table takes 24 APB reads. With the count, software reads only the valid entries, and the change
 level tells it whether a block has the count, since STATUS[8:5] reads 0 on a block without the change. Both
-revisions of release 1.5 carry the change in their RTL, so ID[7:0] reads 0x10 on ``base`` and 0x11 on ``bins``.
+revisions carry the change in their RTL from release 1.5 on, so ID[7:0] reads 0x10 on ``base`` and 0x11 on ``bins``.
 
 The count is decoded from the table's valid flags as they are stored, with no register of its own. The flags
 always fill from entry 0 up, and the count is an encoder of where they end, not a population count. The two agree

@@ -59,6 +59,10 @@ run   revision  stacks  rows  cells   stage         WNS (ps)  TNS (ns)  hold (ps
 43    bins      A       884   55,815  --only        +45.2     0         +4.6       0         0      11,664    47.4%
 44    base      A       884   51,923  sign-off      +44.4     0         +4.9       0         0      10,986    44.6%
 45    bins      A       884   55,793  sign-off      +45.2     0         +4.6       0         0      11,664    47.4%
+46    base      A       884   53,058  sign-off      +46.1     0         +5.7       0         0      11,043    44.9%
+47    bins      A       884   55,836  sign-off      +58.4     0         +5.3       0         0      11,630    47.3%
+48    base      A       884   53,058  sign-off      +51.7     0         +5.4       0         0      11,043    44.9%
+49    bins      A       884   55,836  sign-off      +24.5     0         +4.6       0         0      11,630    47.3%
 ====  ========  ======  ====  ======  ============  ========  ========  =========  ========  =====  ========  =====
 
 The cell count is that of synthesis where it was kept; the RTL moved on between runs. Placement figures are after
@@ -67,6 +71,9 @@ placement repair, global route figures on the routed wires without further repai
 Records
 =======
 
+* ``reset_ports.rst``: the stream ports' handshake outputs held low from the moment their reset falls, the
+  constraint of the reset path, the trunk violation that the detailed-route stage now routes again, and the tree's
+  sink slew that brought the clock power back under its goals (runs 46 to 49).
 * ``power_area.rst``: where the power and the added cells of release 1.4 go (runs 33 and 34), the changes of
   release 1.5 that win them back, and what each gave (runs 35 to 43).
 * ``spare_cells.rst``: the spare-cell plan of release 1.4, the trials that set it, its cost against runs 25
@@ -132,6 +139,12 @@ utilization count the spares. Runs 44 and 45 are the same two layouts built agai
 RECORD=1``, each SIGNOFF PASS with the own scripts and the layout comparison passing; they are the layouts of
 release 1.5 (``revisions.rst``, ``release.rst``). Their cell count is the sign-off's count of the synthesized
 netlist, which leaves out the 22 macros that the count of runs 40 to 43 holds.
+Runs 46 to 49 are both revisions on the RTL whose ``det_ready``, ``grd_valid`` and ``apb_pready`` are held low from
+the moment their reset falls (``reset_ports.rst``). Runs 46 and 47 were signed off by one ``make signoff RECORD=1``
+in a clean clone at e8bed4e and failed only the clock-power goals. Runs 48 and 49 add the tree's sink slew of
+50 ps and were signed off the same way at 11a399c, each SIGNOFF PASS with the own scripts and the layout comparison
+passing; they are the layouts of release 1.6. Their final DEFs are byte for byte those of the same flow in this
+checkout.
 
 Run 8 is the ``bins`` drop in the base outline: it places at 46.8%, its placement meets the clock after repair
 (+43.2 ps), and its worst RTL path before repair is the bins readout's ``sum_q`` to ``column_q`` (-1,023 ps on an

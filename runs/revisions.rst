@@ -5,15 +5,16 @@ The two revisions compared
 ``base`` and ``bins`` are built from one RTL tree (``bins`` with the define ``GROYNE_BINS``) by one flow, in one
 outline, pin placement, macro placement and power grid. The flow differs in one setting: the global routes of
 ``bins`` keep a tenth of M6 free (``routing_bins.rst``). Both hold spare cells (``spare_cells.rst``). Release
-1.5 builds both from the RTL that carries the late change of release 1.4 and the SRAM clock gates, with the
-power and area changes of ``power_area.rst``.
+1.6 builds both from the RTL of release 1.5 with the handshake outputs gated by their reset pins
+(``reset_ports.rst``), with the power and area changes of ``power_area.rst`` and a tree built to a sink slew of
+50 ps.
 
-Runs 44 and 45 are one ``make signoff RECORD=1`` in a clean clone at 643262a, which signed off the base (44) and
-the bins (45) and then compared the layouts. The layouts had been built in the same clone just before, with
+Runs 48 and 49 are one ``make signoff RECORD=1`` in a clean clone at 11a399c, which signed off the base (48) and
+the bins (49) and then compared the layouts. The layouts had been built in the same clone just before, with
 ``make views`` of each revision, two at a time at 8 threads. The clone stood beside the project's checkout, so
-the lock check ran. Its final DEFs and hand-off views were byte for byte those of runs 42 and 43 in the working
-checkout. Release 1.4 had runs 31 to 34 (the base layers and their metal-only change), release 1.3 runs 25 and
-26, release 1.2 runs 23 and 24, release 1.1 runs 21 and 22.
+the lock check ran. Its final DEFs were byte for byte those of the working checkout. Release 1.5 had runs 44 and
+45, release 1.4 runs 31 to 34 (the base layers and their metal-only change), release 1.3 runs 25 and 26, release
+1.2 runs 23 and 24, release 1.1 runs 21 and 22.
 
 Runs
 ====
@@ -21,8 +22,8 @@ Runs
 =========================  =====================================  =====================================
                            base                                   bins
 =========================  =====================================  =====================================
-run                        44                                     45
-commit                     643262a                                643262a
+run                        48                                     49
+commit                     11a399c                                11a399c
 sign-off command           SIGNOFF PASS, 29 checks                SIGNOFF PASS, 29 checks
 goals                      7 of 7 (die area, power, clock         8 of 8 (as the base, and the cell
                            power, setup)                          area)
@@ -35,84 +36,82 @@ The sign-off took 50 minutes for both at ten checks side by side.
 Size
 ====
 
-Cells by kind on the finished databases of runs 44 and 45, without taps, fillers, decaps and spares
-(``flow/cell_report.tcl``, ``make cell-report``), beside runs 31 and 32 of release 1.4.
+Cells by kind on the finished databases of runs 48 and 49, without taps, fillers, decaps and spares
+(``flow/cell_report.tcl``, ``make cell-report``), beside runs 44 and 45 of release 1.5.
 
 =========================  ==============  ==============  ==============  ==============
-kind                       base, run 44    bins, run 45    base, run 31    bins, run 32
+kind                       base, run 48    bins, run 49    base, run 44    bins, run 45
 =========================  ==============  ==============  ==============  ==============
-after synthesis            51,923          55,793          52,003          55,958
-logic                      33,760          37,428          32,280          36,876
+after synthesis            53,058          55,836          51,923          55,793
+logic                      35,038          36,796          33,760          37,428
 registers                  17,257          17,563          17,257          17,563
-clock gates                1,432           1,413           1,275           1,423
-clock tree                 657             706             947             938
-hold cells                 6,472           4,738           12,436          12,840
-repair buffers             8,310           9,300           11,424          12,897
-total                      67,888          71,148          75,619          82,537
-spare cells                1,768           2,080           2,223           2,496
-area at placement          10,986 um2      11,664 um2      11,183 um2      11,887 um2
-of it, spares              185 um2         218 um2         236 um2         265 um2
-utilization                44.64%          47.40%          45.45%          48.31%
-cell area at sign-off      12,504 um2      13,068 um2      13,198 um2      14,135 um2
-SLVT share                 10.50%          12.10%          11.62%          12.84%
+clock gates                1,377           1,425           1,432           1,413
+clock tree                 655             800             657             706
+hold cells                 4,598           4,683           6,472           4,738
+repair buffers             7,746           9,249           8,310           9,300
+total                      66,671          70,516          67,888          71,148
+spare cells                1,612           2,054           1,768           2,080
+area at placement          11,043 um2      11,630 um2      10,986 um2      11,664 um2
+of it, spares              169 um2         215 um2         185 um2         218 um2
+utilization                44.88%          47.26%          44.64%          47.40%
+cell area at sign-off      12,328 um2      13,044 um2      12,504 um2      13,068 um2
+SLVT share                 11.70%          11.87%          10.50%          12.10%
 =========================  ==============  ==============  ==============  ==============
 
 The utilization is the placed standard-cell area over the 24,607 um2 of core left free by the macros and their
-keep-outs (``scripts/signoff/utilization.tcl``), at placement; without the spares it is 43.89% and 46.51%. The
-cell area at sign-off is the command's ``cell_area_um2`` of the routed layout, with every repair in it (for runs
-31 and 32, that of their changed layouts, runs 33 and 34, which add no cell). The clock gates count their copies,
-one for each part of up to 24 registers within 40 um (``clock_tree.rst``). The clock tree row counts the buffers
-of the trunk, taps and tree builder; the SRAM clock feed and delay buffers are among them.
+keep-outs (``scripts/signoff/utilization.tcl``), at placement; without the spares it is 44.19% and 46.39%. The
+cell area at sign-off is the command's ``cell_area_um2`` of the routed layout, with every repair in it. The clock
+gates count their copies, one for each part of up to 24 registers within 40 um (``clock_tree.rst``). The clock
+tree row counts the buffers of the trunk, taps and tree builder; the SRAM clock feed and delay buffers are among
+them.
 
 Timing
 ======
 
 ==============================  ==============================  ==============================
-figure, sign-off                base, run 44                    bins, run 45
+figure, sign-off                base, run 48                    bins, run 49
 ==============================  ==============================  ==============================
-setup, func, SS, TT, FF         +44.4, +140.8, +186.7 ps        +45.2, +179.8, +222.4 ps
-hold, func, SS, TT, FF          +20.2, +12.0, +4.9 ps           +20.5, +12.2, +4.6 ps
-setup, scan_shift, SS           +5.08 ns                        +5.13 ns
-insertion delay, SS and FF      321.4 ps, 238.8 ps              333.6 ps, 242.6 ps
-the same on the drawn widths    303.9 ps, 197.0 ps              311.3 ps, 204.2 ps
-skew over every sink, SS, FF    50.4 ps, 46.7 ps                60.7 ps, 45.7 ps
-SRAMs early against registers   13.8 ps at SS, 12.2 ps at FF    18.3 ps at SS, 15.1 ps at FF
+setup, func, SS, TT, FF         +51.7, +142.6, +188.4 ps        +24.5, +143.3, +182.3 ps
+hold, func, SS, TT, FF          +20.5, +11.0, +5.4 ps           +20.3, +10.8, +4.6 ps
+setup, scan_shift, SS           +5.12 ns                        +5.17 ns
+insertion delay, SS and FF      335.2 ps, 247.0 ps              334.4 ps, 243.9 ps
+the same on the drawn widths    305.9 ps, 202.7 ps              304.9 ps, 201.0 ps
+skew over every sink, SS, FF    43.9 ps, 42.8 ps                53.0 ps, 40.9 ps
+SRAMs early against registers   16.1 ps at SS, 14.2 ps at FF    18.9 ps at SS, 15.9 ps at FF
 slew over the limit             none                            none
 ==============================  ==============================  ==============================
 
 The insertion delay and skew are those of ``scripts/signoff/clock_tree.tcl``, on the sign-off's extraction and,
 in the row below them, on the flow's, which reads the trunk's wires at their drawn width (``clock_tree.rst``).
 The sign-off's extraction times the trunk as a least-width wire, and setup and hold above are read on it. The
-worst paths (base from its release run, whose figures are the same as run 44's)::
+worst paths::
 
-    setup/func/SS  0.044425 ns, u_dec.u_sched.u3_shift[360]$_DFF_P_/QN to u_dec.u_post.word_inverted[496]$_DFF_P_/D
-    hold/func/FF   0.004904 ns, u_dec.u_q.g_bank[1].address[2]$_DFF_P_/QN to u_dec.u_q.u_q1_lo.u_ram/addr_in[2]
-    setup/func/SS  0.045151 ns, u_dec.u_write_rotator.g_group[7].part_inverted[10]$_DFF_P_/QN to u_dec.u_post.word_inverted[386]$_DFF_P_/D
-    hold/func/FF   0.004599 ns, det_llr[30] to u_stream.g_slot[19].slot_q[30]$_DFF_P_/D
+    setup/func/SS  0.051723 ns, u_dec.u_reader.f2_tags[7]$_DFF_P_/QN to u_dec.u_reader.f3_entry[12]$_DFF_P_/D
+    hold/func/FF   0.005384 ns, u_dec.u_sign.g_bank[1].write_enable$_DFF_P_/QN to u_dec.u_sign.u_sign1_lo.u_ram/we_in
+    setup/func/SS  0.024535 ns, det_llr[14] to u_stream.g_slot[16].slot_q[14]$_DFF_P_/D
+    hold/func/FF   0.004592 ns, u_dec.u_min.g_part[1].word_inverted[17]$_DFF_P_/QN to u_dec.u_min.u_min1.u_ram/wd_in[17]
 
-Against release 1.4 (runs 33 and 34) the base's insertion delay is 14.7 ps earlier and its skew 19.3 ps smaller,
-the bins' insertion delay 1.0 ps earlier and its skew 0.4 ps larger. The worst hold ends of the earlier releases,
-a scan input on the base and the ``det_llr`` inputs, meet hold at FF with +4.6 ps and more: the base's worst hold
-end is now a Q store address, the bins' ``det_llr[30]``. The fakeram timing views are typical only, so the macro
-paths are estimates at SS and FF, as the sign-off notes.
+Against release 1.5 (runs 44 and 45) the base's insertion delay is 13.8 ps later and its skew 6.5 ps smaller,
+and the bins' insertion delay 0.8 ps later and its skew 7.7 ps smaller. The bins' worst setup end is now a
+detector input, ``det_llr[14]`` into its stream slot, within the 360 ps budget of the specification. The gate from the reset pin to each handshake output is not on any of these paths. The fakeram timing
+views are typical only, so the macro paths are estimates at SS and FF, as the sign-off notes.
 
 Layout and power
 ================
 
 ==============================  ==============================  ==============================
-figure, sign-off                base, run 44                    bins, run 45
+figure, sign-off                base, run 48                    bins, run 49
 ==============================  ==============================  ==============================
-static drop, worst rail         2.59%                           2.08%
-power on the workload, SS       83.7 mW                         84.7 mW
-of it in the clock network      12.9 mW                         13.2 mW
-of it in the macros             47.4 mW                         47.5 mW
-wire length                     1.46 m                          1.52 m
+static drop, worst rail         2.70%                           2.27%
+power on the workload, SS       83.3 mW                         84.9 mW
+of it in the clock network      12.7 mW                         13.8 mW
+of it in the macros             47.3 mW                         47.3 mW
+wire length                     1.45 m                          1.50 m
 routing, DRC, LVS               clean                           clean
 ==============================  ==============================  ==============================
 
-Release 1.4 read 2.90% and 2.41%, 132.5 and 134.3 mW, and 15.4 and 16.6 mW in the clock network (runs 33 and
-34). Most of the saving is in the macros, whose clock pins are now gated by ``ce`` (``power_area.rst``). The
-drop's worst spot was not taken apart.
+Release 1.5 read 2.59% and 2.08%, 83.7 and 84.7 mW, and 12.9 and 13.2 mW in the clock network (runs 44 and 45).
+The drop's worst spot was not taken apart.
 
 Hold at the detector inputs and the hold cells of release 1.2
 =============================================================

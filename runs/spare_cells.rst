@@ -208,3 +208,18 @@ share of the standard-cell area         1.48%               1.67%
 largest register distance               26.15 um            25.87 um
 ======================================  ==================  ==================
 
+Release 1.6
+===========
+
+The same plan on the layouts of release 1.6 (runs 48 and 49), whose placement follows from the RTL with the reset
+gating of the handshake outputs (``make spare-distance`` on the final DEFs):
+
+======================================  ==================  ==================
+figure                                  base                bins
+======================================  ==================  ==================
+clusters                                62                  79
+spare cells                             1,612               2,054
+spare area                              169.0 um2           215.4 um2
+share of the standard-cell area         1.37%               1.65%
+largest register distance               26.06 um            26.83 um
+======================================  ==================  ==================
