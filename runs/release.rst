@@ -9,10 +9,92 @@ on the layouts that ``make signoff`` built, both revisions unless ``REV`` names 
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
+Release 1.6
+===========
+
+Release 1.6 ships the all-layer layouts of runs 48 (base) and 49 (bins), built and signed off in a clean clone at
+11a399c by one ``make signoff RECORD=1`` (``reset_ports.rst``, 50 minutes). Its release runs were made in a clean
+clone at 4be7b8b, which carries the record of both runs in ``runs/signoff.csv`` and changes no flow input against
+11a399c, with ``make release SIGNOFF_JOBS=10``: the flow built both layouts there again, and their LEF and Liberty
+views came out byte for byte the committed ones. The clone stood beside the project's checkout, so the lock check
+ran.
+
+Both pass, in 65 minutes for the two with the flows::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-base: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS groyne-bins: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Lock, goals and record ran on both, and nothing is open in the command's own checks. The goals hold the die area
+and the release 1.5 targets that each revision met: power, clock power and setup on both, and the cell area on the
+bins. The record check compares the main figures of each run with those of runs 48 and 49. The own scripts pass on
+both layouts in runs 48 and 49, the clock tree script on the sign-off's extraction (335.2 and 334.4 ps of
+insertion delay), and the layout comparison, so the release is a sign-off of both revisions.
+
+The power of the base's release run at SS on the workload, by the sign-off's groups (``make power-report``), in
+mW::
+
+    group             cells   internal  switching    leakage   assumed      total   share
+    sequential        17319      7.984      1.714      0.542     0.000     10.240   12.3%
+    clock              2032      6.434      5.462      0.755     0.000     12.651   15.2%
+    combinational    144861      3.436      8.971      0.707     0.000     13.115   15.7%
+    macro                22     21.368      1.779      2.836    21.300     47.283   56.8%
+    total            164234     39.222     17.925      4.841    21.300     83.288  100.0%
+
+and of the bins::
+
+    sequential        17642      7.948      1.642      0.565     0.000     10.156   12.0%
+    clock              2225      7.271      5.741      0.805     0.000     13.817   16.3%
+    combinational    149861      3.477      9.390      0.752     0.000     13.619   16.0%
+    macro                22     21.444      1.689      2.836    21.300     47.269   55.7%
+    total            169750     40.140     18.463      4.958    21.300     84.861  100.0%
+
+The worst setup path of the base at SS and its worst hold path at FF, in the functional mode, from the sign-off's
+timing reports (ns)::
+
+    Startpoint: u_dec.u_reader.f2_tags[7]$_DFF_P_
+    Endpoint: u_dec.u_reader.f3_entry[12]$_DFF_P_
+                                            1.0895   data arrival time
+                                  0.8888    0.8888   clock core_clk (rise edge)
+                                 -0.0250    1.1395   clock uncertainty
+                                  0.0188    1.1583   clock reconvergence pessimism
+                                 -0.0171    1.1412   library setup time
+                                            0.0517   slack (MET)
+
+    Startpoint: u_dec.u_sign.g_bank[1].write_enable$_DFF_P_
+    Endpoint: u_dec.u_sign.u_sign1_lo.u_ram
+                                            0.2544   data arrival time
+                                  0.0080    0.2209   clock uncertainty
+                                 -0.0219    0.1991   clock reconvergence pessimism
+                                  0.0500    0.2491   library hold time
+                                            0.0054   slack (MET)
+
+The bins' worst setup path at SS comes from a detector input, and its worst hold path at FF ends at an SRAM::
+
+    Startpoint: det_llr[14] (input port clocked by core_clk)
+    Endpoint: u_stream.g_slot[16].slot_q[14]$_DFF_P_
+                                  0.3600    0.6746 ^ input external delay
+                                            1.0897   data arrival time
+                                  0.8888    0.8888   clock core_clk (rise edge)
+                                 -0.0250    1.1357   clock uncertainty
+                                 -0.0215    1.1142   library setup time
+                                            0.0245   slack (MET)
+
+    Startpoint: u_dec.u_min.g_part[1].word_inverted[17]$_DFF_P_
+    Endpoint: u_dec.u_min.u_min1.u_ram
+                                            0.2437   data arrival time
+                                  0.0080    0.2111   clock uncertainty
+                                 -0.0219    0.1891   clock reconvergence pessimism
+                                  0.0500    0.2391   library hold time
+                                            0.0046   slack (MET)
+
 Release 1.5
 ===========
 
-Release 1.5 ships the all-layer layouts of runs 44 (base) and 45 (bins), built in a clean clone at 643262a with
+Release 1.5 shipped the all-layer layouts of runs 44 (base) and 45 (bins), built in a clean clone at 643262a with
 ``make views`` of each revision and signed off there by one ``make signoff RECORD=1`` (``revisions.rst``, 50
 minutes). Its release runs followed in the same clone, brought up to 895138d, the commit that carries the record
 of both runs in ``runs/signoff.csv`` (the rows of release 1.4's metal-only layouts left the record there), with
