@@ -316,12 +316,14 @@ Code description
 ----------------
 
 The code description is the 21 layer degrees (LAYER_DEGREE registers) and the entries in the code description macro
-(CODE window). Both can be written only while the decoder is disabled and idle; other writes end with PSLVERR and
-change nothing. Setting CTRL.ENABLE starts validation, which reads every entry that the degrees cover and checks
-the supported family (`Code`_). This takes 8 core cycles more than the sum of the degrees, at most 680 core cycles.
-The decoder is enabled when it passes; otherwise STATUS.CODE_ERROR is set and the decoder stays disabled. So a code
-cannot change under a running decoder, and a code that would make pass 1 wait on its own write (a column twice in
-one layer) never runs. Clearing CTRL.ENABLE lets a sector in progress finish; no further sector is taken.
+(CODE window). Both can be written only while the decoder is disabled and idle; other writes end with PSLVERR and change
+nothing. Setting CTRL.ENABLE starts validation, which reads every entry that the degrees cover and checks the supported
+family (`Code`_). When every degree is 2 to 32 this takes 8 core cycles more than the sum of the degrees, at most 680
+core cycles, counted from the cycle in which the CTRL write acts to the last cycle with STATUS.BUSY set, both included.
+Otherwise no entry is read and validation fails in 3 core cycles, counted the same way. The decoder is enabled when
+validation passes; otherwise STATUS.CODE_ERROR is set and the decoder stays disabled. So a code cannot change under a
+running decoder, and a code that would make pass 1 wait on its own write (a column twice in one layer) never runs.
+Clearing CTRL.ENABLE lets a sector in progress finish; no further sector is taken.
 
 Clocks, resets and modes
 ========================
